@@ -80,9 +80,12 @@ carries one transfer at a time, in the order of the host's commands (below). A f
 column 0 first. The beats of a write-back are sent after its request is accepted. The backing store keeps the
 status of every beat and returns it with the data on a later fill.
 
-The backing store must deliver the first fill beat within ``T_LINK`` = 32 ``ck_bs`` cycles of accepting the fill
-request, and hold ``bl_wb_ready`` and ``bl_req_ready`` low for at most ``T_LINK`` cycles in a row. These bounds are
-what tRCD and the reset lengths are derived from (specification, sections Fill and write-back timing and Resets).
+The timing figures of this document hold for a backing store that keeps these bounds, with ``T_LINK`` = 32
+``ck_bs`` cycles: it accepts each request within ``T_LINK`` cycles, delivers the first fill beat within ``T_LINK``
+cycles of accepting the fill request and the other 63 on consecutive cycles, and holds ``bl_wb_ready`` low for at
+most one stretch of ``T_LINK`` cycles in a write-back. tRCD and the reset lengths are derived from these bounds
+(Pickaxe-MDM specification, sections Fill and write-back timing and Resets). A slower store is served correctly,
+but the host's timings must then grow.
 
 APB (``pclk``)
 ~~~~~~~~~~~~~~
@@ -98,14 +101,14 @@ high; a failed write changes nothing.
 Status codes
 ~~~~~~~~~~~~
 
-===========  ====================  =========================================  ==================================
-Code         ``phy_rsev``          ``bl_wb_sev``                               ``bl_fill_sev``, as stored
-===========  ====================  =========================================  ==================================
-``2'b00``    clean                 clean                                       clean
-``2'b01``    corrected             not sent                                    stored as clean
-``2'b10``    uncorrectable         uncorrectable, raw data                     stored with a weight-2 check error
-``2'b11``    poisoned              poisoned, raw data                          stored with inverted check bits
-===========  ====================  =========================================  ==================================
+=========  ===============  ========================  ======================================
+Code       ``phy_rsev``     ``bl_wb_sev``             ``bl_fill_sev``, as stored
+=========  ===============  ========================  ======================================
+``2'b00``  clean            clean                     clean
+``2'b01``  corrected        not sent                  stored as clean
+``2'b10``  uncorrectable    uncorrectable, raw data   stored with a weight-2 check error
+``2'b11``  poisoned         poisoned, raw data        stored with inverted check bits
+=========  ===============  ========================  ======================================
 
 A corrected codeword is written back with its corrected data as clean.
 
@@ -114,17 +117,17 @@ Commands
 
 ``phy_cmd`` is decoded at every ``ck_dev`` edge.
 
-=========  ===========  ===============================  ====================================================
-Opcode     Name         Fields                           Action
-=========  ===========  ===============================  ====================================================
-``0x0``    ``NOP``                                       none
-``0x1``    ``ACT``      bank ``[19:16]``, row ``[15:0]``  open a row and fill it from the backing store
-``0x2``    ``PRE``      bank ``[19:16]``                 close the row, write it back if it was written
-``0x3``    ``RD``       bank ``[19:16]``, col ``[5:0]``   read 32 bytes
-``0x4``    ``WR``       bank ``[19:16]``, col ``[5:0]``   write 32 bytes
-``0x5``    ``WRP``      bank ``[19:16]``, col ``[5:0]``   write 32 bytes and mark them poisoned
-``0x6-F``  reserved                                      ignored, flags ``ILLEGAL``
-=========  ===========  ===============================  ====================================================
+=========  ===========  ==================================  ====================================================
+Opcode     Name         Fields                              Action
+=========  ===========  ==================================  ====================================================
+``0x0``    ``NOP``                                          none
+``0x1``    ``ACT``      bank ``[19:16]``, row ``[15:0]``    open a row and fill it from the backing store
+``0x2``    ``PRE``      bank ``[19:16]``                    close the row, write it back if it was written
+``0x3``    ``RD``       bank ``[19:16]``, col ``[5:0]``     read 32 bytes
+``0x4``    ``WR``       bank ``[19:16]``, col ``[5:0]``     write 32 bytes
+``0x5``    ``WRP``      bank ``[19:16]``, col ``[5:0]``     write 32 bytes and mark them poisoned
+``0x6-F``  reserved                                         ignored, flags ``ILLEGAL``
+=========  ===========  ==================================  ====================================================
 
 The opcode is ``phy_cmd[23:20]``. Bits ``[15:6]`` of a column command are ignored. ``RD``, ``WR`` and ``WRP`` are
 column commands.
@@ -155,21 +158,21 @@ Protocol violations
 
 Every violation sets its bit in ``VIOL`` and counts in ``CNT_VIOL``. The command's outcome is given below.
 
-====  ============  =========================================================  ===================================================
-Bit   Name          Condition                                                  Outcome
-====  ============  =========================================================  ===================================================
-0     ``ILLEGAL``   reserved opcode                                            ignored
-1     ``CCD``       column command less than 2 cycles after the previous one   ignored, no read beats
-2     ``CLOSED``    column command to an idle bank                             read returns zero data, 0 CRC, uncorrectable; write not stored
-3     ``ACTOPEN``   ``ACT`` to an open bank                                    ignored
-4     ``TRCD``      column command less than ``tRCD`` after the bank's ``ACT``  executed as below
-5     ``FILL``      column command while the bank is filling                   read returns zero data, 0 CRC, uncorrectable; write not stored
-6     ``TRP``       ``ACT`` less than ``tRP`` after the bank's ``PRE``          executed
-7     ``TRAS``      ``PRE`` less than ``tRAS`` after the bank's ``ACT``         executed
-8     ``TWTR``      ``RD`` less than ``tWTR`` after a write to the same bank    executed; old or new data (order free)
-9     ``CHANNEL``   ``ACT`` while the channel timer is not zero                executed
-10    ``QUEUE``     ``ACT`` or dirty ``PRE`` with the transfer queue full       ``ACT`` ignored; ``PRE`` closes and loses the data
-====  ============  =========================================================  ===================================================
+====  ============  ============================================================  ============================================================
+Bit   Name          Condition                                                     Outcome
+====  ============  ============================================================  ============================================================
+0     ``ILLEGAL``   reserved opcode                                               ignored
+1     ``CCD``       column command less than 2 cycles after the previous one      ignored, no read beats
+2     ``CLOSED``    column command to an idle bank                                read returns zero data, 0 CRC, uncorrectable; write not stored
+3     ``ACTOPEN``   ``ACT`` to an open bank                                       ignored
+4     ``TRCD``      column command less than ``tRCD`` after the bank's ``ACT``    executed as below
+5     ``FILL``      column command while the bank is filling                      read returns zero data, 0 CRC, uncorrectable; write not stored
+6     ``TRP``       ``ACT`` less than ``tRP`` after the bank's ``PRE``            executed
+7     ``TRAS``      ``PRE`` less than ``tRAS`` after the bank's ``ACT``           executed
+8     ``TWTR``      ``RD`` less than ``tWTR`` after a write to the same bank      executed; old or new data (order free)
+9     ``CHANNEL``   ``ACT`` while the channel timer is not zero                   executed
+10    ``QUEUE``     ``ACT`` or dirty ``PRE`` with the transfer queue full         ``ACT`` ignored; ``PRE`` closes and loses the data
+====  ============  ============================================================  ============================================================
 
 A ``PRE`` of an idle bank is a no-operation and is not flagged. One command can set several bits, for example
 ``TRCD`` and ``FILL``. A column command that is ignored for ``CCD`` sets no other bit. The ``QUEUE`` bit cannot be set
@@ -249,26 +252,26 @@ Registers
 ---------
 
 Addresses are byte offsets. Registers other than ``ID`` are in the ``ck_dev`` domain and take their reset values when
-``ck_dev`` is reset. Counters saturate at all ones and clear when written with any value.
+``ck_dev`` is reset. Counters (access ``RW0``) saturate at all ones and clear when written with any value.
 
-=========  ==============  ======  =====================================================  ==================
-Offset     Name            Access  Fields                                                 Reset
-=========  ==============  ======  =====================================================  ==================
-``0x000``  ``ID``          RO      ``0x4D444D01``                                         ``0x4D444D01``
-``0x004``  ``LATENCY``     RW      ``RL[3:0]`` 8 to 12, ``WL[11:8]`` 2 to 8                ``0x0000_0408``
-``0x008``  ``TIMING0``     RW      ``tRCD[7:0]``, ``tRP[15:8]``, ``tRAS[23:16]``, ``tWTR[31:24]``  ``0x10_30_C0_C0``
-``0x00C``  ``TIMING1``     RW      ``tFILL[7:0]``, ``tWB[15:8]`` (channel timer loads)     ``0x0000_A0A0``
-``0x010``  ``ROW_BASE``    RW      ``ROW_BASE[11:0]``                                     0
-``0x014``  ``INJ_CTRL``    RW      ``ARM[0]``, ``TWO[1]``                                 0
-``0x018``  ``INJ_POS``     RW      ``POS0[8:0]``, ``POS1[24:16]``                         0
-``0x020``  ``STATUS``      RO      ``FILLING[15:0]``, ``OPEN[31:16]`` by bank              0
-``0x024``  ``VIOL``        W1C     violation bits 10 to 0                                 0
-``0x040``  ``CNT_CORR``    RC      reads reported corrected                               0
-``0x044``  ``CNT_UNCORR``  RC      reads reported uncorrectable                           0
-``0x048``  ``CNT_POISON``  RC      reads reported poisoned                                0
-``0x04C``  ``CNT_WCRC``    RC      writes dropped for a CRC error                         0
-``0x050``  ``CNT_VIOL``    RC      commands with at least one violation                   0
-=========  ==============  ======  =====================================================  ==================
+=========  ==============  ======  ==============================================================  ===============
+Offset     Name            Access  Fields                                                          Reset
+=========  ==============  ======  ==============================================================  ===============
+``0x000``  ``ID``          RO      identification                                                  ``0x4D444D01``
+``0x004``  ``LATENCY``     RW      ``RL[3:0]`` 8 to 12, ``WL[11:8]`` 2 to 8                        ``0x0000_0408``
+``0x008``  ``TIMING0``     RW      ``tRCD[7:0]``, ``tRP[15:8]``, ``tRAS[23:16]``, ``tWTR[31:24]``  ``0x1030_C0C0``
+``0x00C``  ``TIMING1``     RW      ``tFILL[7:0]``, ``tWB[15:8]`` (channel timer loads)             ``0x0000_E1A0``
+``0x010``  ``ROW_BASE``    RW      ``ROW_BASE[11:0]``                                              0
+``0x014``  ``INJ_CTRL``    RW      ``ARM[0]``, ``TWO[1]``                                          0
+``0x018``  ``INJ_POS``     RW      ``POS0[8:0]``, ``POS1[24:16]``                                  0
+``0x020``  ``STATUS``      RO      ``FILLING[15:0]``, ``OPEN[31:16]`` by bank                      0
+``0x024``  ``VIOL``        W1C     violation bits 10 to 0                                          0
+``0x040``  ``CNT_CORR``    RW0     reads reported corrected                                        0
+``0x044``  ``CNT_UNCORR``  RW0     reads reported uncorrectable                                    0
+``0x048``  ``CNT_POISON``  RW0     reads reported poisoned                                         0
+``0x04C``  ``CNT_WCRC``    RW0     writes dropped for a CRC error                                  0
+``0x050``  ``CNT_VIOL``    RW0     commands with at least one violation                            0
+=========  ==============  ======  ==============================================================  ===============
 
 A write of ``RL`` or ``WL`` outside its range completes with ``apb_pslverr`` and changes nothing. The counters count
 host reads only; write-back reads are not counted. Reads flagged ``CLOSED`` or ``FILL`` count in ``CNT_UNCORR``.
@@ -279,24 +282,17 @@ Resets
 Each reset is asserted asynchronously and released synchronously inside its own domain. The minimum lengths below
 are counted in cycles of the clock named, with every clock running.
 
-==============  ============================  ================================================================
-Reset           Minimum length                Effect
-==============  ============================  ================================================================
-``rst_dev_n``   256 ``ck_dev`` cycles          every bank idle; open rows and dirty data are lost; registers,
-                                              counters and flags take reset values; requests not yet on the
-                                              link are dropped; a fill on the link is drained and discarded;
-                                              a write-back on the link is completed with its remaining beats
-                                              marked poisoned; the APB answers ``ck_dev`` registers with
-                                              ``apb_pslverr``
-``rst_bs_n``    64 ``ck_bs`` cycles            must be asserted with the backing store's own reset; the link
-                                              outputs go low; every fill and write-back queued or on the link is
-                                              lost; banks that were filling stay open but answer column commands
-                                              as ``FILL`` until precharged
-``presetn``     8 ``pclk`` cycles              the APB slave and its handshakes are cleared; an access in flight
-                                              is ended; no register write is repeated or lost half-way
-==============  ============================  ================================================================
+===============  =====================  =========================================================================
+Reset            Minimum length         Effect
+===============  =====================  =========================================================================
+``rst_dev_n``    256 ``ck_dev`` cycles  Every bank is idle, open rows and dirty data are lost, and registers, counters and flags take their reset values. Requests not yet on the link are dropped. A fill on the link is drained and discarded, and a write-back on the link is completed with its remaining beats marked poisoned. The APB answers ``ck_dev`` registers with ``apb_pslverr``.
+``rst_bs_n``     64 ``ck_bs`` cycles    Must be asserted with the backing store's own reset. The link outputs go low, and every fill and write-back queued or on the link is lost. Banks that were filling stay open but answer column commands as ``FILL`` until precharged.
+``presetn``      8 ``pclk`` cycles      The APB slave and its handshakes are cleared and an access in flight is ended. No register write is repeated or lost half-way.
+===============  =====================  =========================================================================
 
-While ``rst_bs_n`` is low, ``bl_req_valid``, ``bl_wb_valid`` and ``bl_fill_ready`` are low. While ``rst_dev_n`` is
-low, ``phy_rdata``, ``phy_rcrc`` and ``phy_rsev`` are 0 and commands are ignored. A command in the first cycle after
-a reset ends is executed. After ``rst_dev_n`` of the minimum length, the link is free when the reset ends, so an
+A reset pin is synchronised in its own domain, so the reset acts from the third rising edge of its clock after the
+pin falls and ends at the third rising edge after the pin rises. From the first of those edges until the last,
+``bl_req_valid``, ``bl_wb_valid`` and ``bl_fill_ready`` are low in a ``ck_bs`` reset, and in a ``ck_dev`` reset
+``phy_rdata``, ``phy_rcrc`` and ``phy_rsev`` are 0 and commands are ignored. The first command executed after
+``rst_dev_n`` rises is the one sampled at the third ``ck_dev`` edge at which the pin is high. After ``rst_dev_n`` of the minimum length, the link is free when the reset ends, so an
 ``ACT`` in the first cycle meets ``tRCD``.
