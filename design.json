@@ -21,30 +21,88 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "ck_dev", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "ck_bs", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "ck_dev",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "ck_bs",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_dev_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_dev_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_bs_n", "active": "low", "sync": false},
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "rst_bs_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pickaxe_mdm_tb",
-    "files": ["tb/pickaxe_mdm_tb.sv"],
+    "files": [
+      "tb/pickaxe_mdm_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/ecc_crc_vectors.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ecc",
+      "+test=wcrc",
+      "+test=protocol",
+      "+test=apb",
+      "+test=reset_dev",
+      "+test=reset_bs",
+      "+test=reset_apb",
+      "+test=review",
+      "+test=random +seed=7"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mdm_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "bench_rowhit_bytes_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rowhit_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
