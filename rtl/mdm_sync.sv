@@ -1,0 +1,23 @@
+module mdm_sync #(
+  parameter int WIDTH  = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [STAGES-1:0][WIDTH-1:0] stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[STAGES-2:0], d};
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
