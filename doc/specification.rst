@@ -477,13 +477,12 @@ Parameter                Needed (cycles)   Reset value (cycles)
 ``tRCD``                 174               192
 ``tRP``                  179               192
 ``tFILL``                151               160
-``tWB``                  225               160, too small
+``tWB``                  225               225
 ``tWTR``                 11                16
 =======================  ================  ================================================
 
-The reset value of ``tWB`` is too small, even without link stalls (172), because the credits hold the readout to
-0.44 codewords a cycle. A host that relies on it must leave 65 more cycles after a ``PRE`` of a written bank before
-the next ``ACT``, or program ``tWB`` to at least 225 (``0xE1``).
+The write-back needs more than the fill (172 cycles even without stalls), because the credits hold the readout to
+0.44 codewords a cycle. The reset value of ``tWB`` is therefore 225 (``0xE1``).
 
 Read latency
 ~~~~~~~~~~~~

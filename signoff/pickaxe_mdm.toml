@@ -26,3 +26,8 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+[[extra_bench]]
+top = "pickaxe_mdm_test_mode_tb"
+files = ["tests/test_mode_tb.sv"]
+plusargs = ["+test=shift", "+test=capture_dev", "+test=capture_bs", "+test=macro_hold", "+test=return"]
