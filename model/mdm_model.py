@@ -256,7 +256,7 @@ class Timing:
     tras: int = 0x30
     twtr: int = 0x10
     tfill: int = 0xA0
-    twb: int = 0xA0
+    twb: int = 0xE1
 
 
 # bank and channel

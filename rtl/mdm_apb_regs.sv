@@ -262,7 +262,7 @@ module mdm_apb_regs (
       cfg_tras     <= 8'h30;
       cfg_twtr     <= 8'h10;
       cfg_tfill    <= 8'hA0;
-      cfg_twb      <= 8'hA0;
+      cfg_twb      <= 8'hE1;
       cfg_row_base <= 12'd0;
       inj_pos0     <= 9'd0;
       inj_pos1     <= 9'd0;
