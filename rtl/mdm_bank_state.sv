@@ -27,6 +27,9 @@ module mdm_bank_state
   input  logic [7:0]         cfg_twb,
   input  logic [11:0]        cfg_row_base,
 
+  input  logic               commit_valid,
+  input  logic [3:0]         commit_bank,
+
   output logic               rd_valid,
   output logic               rd_force_ue,
   output logic               wr_valid,
@@ -59,6 +62,9 @@ module mdm_bank_state
 
   localparam int INDEX_W = $clog2(QUEUE_DEPTH);
 
+  // a write accepted at edge n + 1 commits by edge n + WL + 3, at most n + 11
+  localparam logic [3:0] COMMIT_WINDOW = 4'd11;
+
   // violation bits
   localparam int V_ILLEGAL = 0;
   localparam int V_CCD = 1;
@@ -86,6 +92,7 @@ module mdm_bank_state
   logic [BANKS-1:0] trp_busy;
   logic [BANKS-1:0] tras_busy;
   logic [BANKS-1:0] twtr_busy;
+  logic [BANKS-1:0] commit_busy;
   logic [27:0]      bank_address [BANKS];
 
   logic             open_now;
@@ -97,6 +104,9 @@ module mdm_bank_state
   logic             transfer;
   logic             act_exec;
   logic             wb_push;
+  logic             wb_sure;
+  logic             wb_unsure;
+  logic             wb_confirm;
   logic             write_open;
   logic             store;
   logic [10:0]      violation;
@@ -108,7 +118,8 @@ module mdm_bank_state
 
   logic [9:0]       channel_left;
   logic             channel_adding;
-  logic [7:0]       channel_add;
+  logic [8:0]       channel_add;
+  logic [8:0]       channel_load;
   logic [10:0]      channel_sum;
   logic             channel_busy;
 
@@ -130,6 +141,18 @@ module mdm_bank_state
   logic [INDEX_W:0] wb_tail;
   logic [INDEX_W:0] wb_head;
   logic [4:0]       wb_delay;
+  logic             wb_skip_now;
+
+  logic [QUEUE_DEPTH-1:0] transfer_wait;
+  logic [QUEUE_DEPTH-1:0] transfer_skip;
+  logic [QUEUE_DEPTH-1:0] wb_skip;
+  logic [BANKS-1:0]       unsure_pending;
+  logic [BANKS-1:0]       unsure_confirm;
+  logic [BANKS-1:0]       unsure_cancel;
+  logic [INDEX_W-1:0]     unsure_transfer_slot [BANKS];
+  logic [INDEX_W-1:0]     unsure_wb_slot [BANKS];
+  logic                   head_blocked;
+  logic                   head_skip;
 
   logic             rst_last;
 
@@ -138,7 +161,7 @@ module mdm_bank_state
   // state of the addressed bank
   assign open_now = bank_open[dec_bank];
   assign filling_now = bank_filling[dec_bank];
-  assign dirty_now = bank_dirty[dec_bank];
+  assign dirty_now = bank_dirty[dec_bank] | commit_busy[dec_bank];
 
   // checks
   assign column_ok = (dec_read | dec_write) & ~dec_ccd;
@@ -147,6 +170,13 @@ module mdm_bank_state
   assign transfer = act_new | (pre_open & dirty_now);
   assign act_exec = act_new & ~queue_full;
   assign wb_push = pre_open & dirty_now & ~queue_full;
+
+  // A PRE inside the commit window of a write whose CRC is not yet checked queues its write-back as unsure. The entry
+  // holds the request queue until the write commits (confirmed) or the window closes (cancelled), because the row is
+  // dirty only if a write was stored.
+  assign wb_sure = wb_push & bank_dirty[dec_bank];
+  assign wb_unsure = wb_push & ~bank_dirty[dec_bank];
+  assign wb_confirm = |unsure_confirm;
   assign write_open = column_ok & dec_write & open_now;
   assign store = write_open & ~filling_now;
 
@@ -208,6 +238,7 @@ module mdm_bank_state
     logic [8:0]         tras_next;
     logic [8:0]         twtr_next;
     logic               fill_retired;
+    logic [3:0]         commit_count;
 
     assign selected = dec_bank == 4'(b);
     assign fill_retired = fill_done & (retire_bank == 4'(b)) & (fill_slot == fill_retire[INDEX_W-1:0]);
@@ -231,6 +262,8 @@ module mdm_bank_state
         trp_busy[b] <= 1'b0;
         tras_busy[b] <= 1'b0;
         twtr_busy[b] <= 1'b0;
+        commit_count <= '0;
+        commit_busy[b] <= 1'b0;
       end else begin
         trcd_count <= trcd_next[7:0];
         trp_count <= trp_next[7:0];
@@ -244,7 +277,15 @@ module mdm_bank_state
         if (fill_retired)
           bank_filling[b] <= 1'b0;
 
-        if (store & selected)
+        if (store & selected) begin
+          commit_count <= COMMIT_WINDOW;
+          commit_busy[b] <= 1'b1;
+        end else if (commit_busy[b]) begin
+          commit_count <= commit_count - 4'd1;
+          commit_busy[b] <= commit_count != 4'd1;
+        end
+
+        if (commit_valid & (commit_bank == 4'(b)))
           bank_dirty[b] <= 1'b1;
 
         if (pre_open & selected) begin
@@ -256,6 +297,7 @@ module mdm_bank_state
         if (act_exec & selected) begin
           bank_open[b] <= 1'b1;
           bank_filling[b] <= 1'b1;
+          bank_dirty[b] <= 1'b0;
           fill_slot <= fill_tail[INDEX_W-1:0];
         end
       end
@@ -272,11 +314,12 @@ module mdm_bank_state
 
   // channel timer
   // an addition lands one cycle late in channel_left, and the busy flag adds the pending amount so the check stays exact
-  assign channel_sum = {1'b0, channel_left} + {3'b000, channel_add};
+  assign channel_sum = {1'b0, channel_left} + {2'b00, channel_add};
+  assign channel_load = (act_exec ? {1'b0, cfg_tfill} : 9'd0) + ((wb_sure | wb_confirm) ? {1'b0, cfg_twb} : 9'd0);
 
   always_comb begin
     if (channel_adding)
-      channel_busy = (channel_left != 10'd0) | (channel_add != 8'd0);
+      channel_busy = (channel_left != 10'd0) | (channel_add != 9'd0);
     else
       channel_busy = channel_left[9:1] != 9'd0;
   end
@@ -291,8 +334,8 @@ module mdm_bank_state
         channel_left <= channel_sum[10] ? 10'h3ff : channel_sum[9:0];
       else if (channel_left != 10'd0)
         channel_left <= channel_left - 10'd1;
-      channel_adding <= (act_exec & (cfg_tfill != 8'd0)) | (wb_push & (cfg_twb != 8'd0));
-      channel_add <= act_exec ? cfg_tfill - 8'd1 : cfg_twb - 8'd1;
+      channel_adding <= (act_exec & (cfg_tfill != 8'd0)) | ((wb_sure | wb_confirm) & (cfg_twb != 8'd0));
+      channel_add <= channel_load - 9'd1;
     end
   end
 
@@ -303,12 +346,14 @@ module mdm_bank_state
     if (transfer_rst)
       outstanding <= '0;
     else
-      outstanding <= outstanding + (INDEX_W + 1)'(act_exec | wb_push) - (INDEX_W + 1)'(fill_done) - (INDEX_W + 1)'(wb_done);
+      outstanding <= outstanding + (INDEX_W + 1)'(act_exec | wb_push) - (INDEX_W + 1)'(fill_done) - (INDEX_W + 1)'(wb_done | wb_skip_now);
   end
 
   // transfer queue to the request fifo
   assign request_row = act_exec ? {cfg_row_base, dec_bank, dec_row} : {bank_address[dec_bank][27:16], dec_bank, bank_address[dec_bank][15:0]};
-  assign req_valid = transfer_head != transfer_tail;
+  assign head_blocked = transfer_wait[transfer_head[INDEX_W-1:0]];
+  assign head_skip = (transfer_head != transfer_tail) & transfer_skip[transfer_head[INDEX_W-1:0]];
+  assign req_valid = (transfer_head != transfer_tail) & ~head_blocked & ~head_skip;
   assign req_data = {epoch, transfer_ring[transfer_head[INDEX_W-1:0]]};
 
   always_ff @(posedge clk) begin
@@ -318,8 +363,49 @@ module mdm_bank_state
     end else begin
       if (act_exec | wb_push)
         transfer_tail <= transfer_tail + 1'b1;
-      if (req_valid & req_ready)
+      if ((req_valid & req_ready) | head_skip)
         transfer_head <= transfer_head + 1'b1;
+    end
+  end
+
+  // unsure write-backs
+  for (genvar b = 0; b < BANKS; b++) begin : g_unsure
+    assign unsure_confirm[b] = unsure_pending[b] & commit_valid & (commit_bank == 4'(b));
+    assign unsure_cancel[b] = unsure_pending[b] & ~unsure_confirm[b] & ~commit_busy[b];
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer_rst) begin
+      unsure_pending <= '0;
+      transfer_wait <= '0;
+      transfer_skip <= '0;
+      wb_skip <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (unsure_confirm[b] | unsure_cancel[b]) begin
+          unsure_pending[b] <= 1'b0;
+          transfer_wait[unsure_transfer_slot[b]] <= 1'b0;
+        end
+        if (unsure_cancel[b]) begin
+          transfer_skip[unsure_transfer_slot[b]] <= 1'b1;
+          wb_skip[unsure_wb_slot[b]] <= 1'b1;
+        end
+      end
+      if (act_exec | wb_push) begin
+        transfer_wait[transfer_tail[INDEX_W-1:0]] <= wb_unsure;
+        transfer_skip[transfer_tail[INDEX_W-1:0]] <= 1'b0;
+      end
+      if (wb_push)
+        wb_skip[wb_tail[INDEX_W-1:0]] <= 1'b0;
+      if (wb_unsure)
+        unsure_pending[dec_bank] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_unsure) begin
+      unsure_transfer_slot[dec_bank] <= transfer_tail[INDEX_W-1:0];
+      unsure_wb_slot[dec_bank] <= wb_tail[INDEX_W-1:0];
     end
   end
 
@@ -355,7 +441,8 @@ module mdm_bank_state
 
   // write-backs in command order
   // the readout of a new write-back waits 16 cycles after the last dirty PRE so that every accepted write has committed
-  assign wb_pending = wb_head != wb_tail;
+  assign wb_skip_now = (wb_head != wb_tail) & wb_skip[wb_head[INDEX_W-1:0]];
+  assign wb_pending = (wb_head != wb_tail) & ~wb_skip[wb_head[INDEX_W-1:0]];
   assign wb_bank = wb_ring[wb_head[INDEX_W-1:0]];
   assign wb_hold = wb_delay != 5'd0;
 
@@ -367,7 +454,7 @@ module mdm_bank_state
     end else begin
       if (wb_push)
         wb_tail <= wb_tail + 1'b1;
-      if (wb_done)
+      if (wb_done | wb_skip_now)
         wb_head <= wb_head + 1'b1;
       if (wb_push)
         wb_delay <= 5'd16;
