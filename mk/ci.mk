@@ -1,13 +1,11 @@
-# continuous integration and sign-off entry points
+# continuous integration: the sign-off command's function checks, the own tests, and the flow through global placement
 SIGNOFF_CONFIG := signoff/pickaxe_mdm.toml
-PLACED_ODB := build/flow/results/asap7/pickaxe_mdm/base/3_place.odb
 
-.PHONY: ci ci-signoff ci-early
-ci: ci-signoff ci-own ci-flow ci-early
+.PHONY: ci ci-signoff ci-own
+ci: ci-signoff ci-own ci-flow
 	@echo "ci: every check passed"
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
-ci-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
+ci-own: model-test check-vectors test-macros test-occ

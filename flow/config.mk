@@ -1,0 +1,56 @@
+export PLATFORM = asap7
+export DESIGN_NAME = pickaxe_mdm
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+
+# synthesis
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/flow.sdc
+export CORNER = WC
+# LVT comes first, so flops and clock buffers are LVT. The RTL's clock gates
+# and clock multiplexers and the port driver of the sign-off limits are RVT
+# cells, so RVT is read too, and every RVT cell is dont_use (mk/flow.mk).
+export ASAP7_USE_VT = LVT SLVT RVT
+export ABC_AREA = 0
+export ADDER_MAP_FILE :=
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export SYNTH_ARGS = -noabc
+
+# macros
+export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeram_256x128.lef \
+                         $(KIT_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 2.16
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
+export PLACE_DENSITY = 0.62
+export HOLD_SLACK_MARGIN = 10
+
+# runs
+# The stock metrics reports take minutes a stage at this size, and the checks
+# in mk/flow.mk report what the flow is held to.
+export SKIP_REPORT_METRICS = 1
+export NUM_CORES = 8
+export OR_SEED = 7

@@ -1,0 +1,80 @@
+# clocks
+create_clock -name ck_dev -period 889 [get_ports ck_dev]
+set_clock_uncertainty -setup 27 [get_clocks ck_dev]
+set_clock_uncertainty -hold 8 [get_clocks ck_dev]
+
+create_clock -name ck_bs -period 1000 [get_ports ck_bs]
+set_clock_uncertainty -setup 30 [get_clocks ck_bs]
+set_clock_uncertainty -hold 8 [get_clocks ck_bs]
+
+# the pclk domain captures on scan_clk
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# test_mode high moves the pclk domain onto scan_clk and arms the burst controllers
+set_case_analysis 1 [get_ports test_mode]
+# scan_en low lets each controller pass its burst of the fast clock and selects the D pin of every scan flop
+set_case_analysis 0 [get_ports scan_en]
+
+source flow/constraints/common.sdc
+
+# ck_dev: phy interface and reset
+set outside [at_mean_arrival ck_dev]
+set phy_inputs [get_ports {phy_cmd[*] phy_wdata[*] phy_wcrc[*]}]
+set phy_outputs [get_ports {phy_rdata[*] phy_rcrc[*] phy_rsev[*]}]
+set_input_delay {*}$outside -max 355 $phy_inputs
+set_input_delay {*}$outside -min 0 $phy_inputs
+set_output_delay {*}$outside -max 355 $phy_outputs
+set_output_delay {*}$outside -min 0 $phy_outputs
+set_input_delay {*}$outside -max 355 [get_ports rst_dev_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_dev_n]
+
+# ck_bs: backing link and reset
+set outside [at_mean_arrival ck_bs]
+set link_inputs [get_ports {bl_req_ready bl_wb_ready bl_fill_valid bl_fill_data[*] bl_fill_sev[*]}]
+set link_outputs [get_ports {bl_req_valid bl_req_write bl_req_row[*] bl_wb_valid bl_wb_data[*] bl_wb_sev[*] bl_fill_ready}]
+set_input_delay {*}$outside -max 500 $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+set_output_delay {*}$outside -max 500 $link_outputs
+set_output_delay {*}$outside -min 0 $link_outputs
+set_input_delay {*}$outside -max 500 [get_ports rst_bs_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_bs_n]
+
+# scan_clk: apb, reset and scan
+set outside [at_mean_arrival scan_clk]
+set tester_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*] presetn scan_in[*]}]
+set tester_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
+set_input_delay {*}$outside -max 5000 $tester_inputs
+set_input_delay {*}$outside -min 0 $tester_inputs
+set_output_delay {*}$outside -max 5000 $tester_outputs
+set_output_delay {*}$outside -min 0 $tester_outputs
+
+# burst select
+# test_occ_sel is set before scan_en falls and enters each clock controller
+# through a synchroniser on its raw fast clock, so it is bounded as an
+# asynchronous input and hold is not checked.
+set_max_delay 889 -from [get_ports test_occ_sel]
+set_false_path -hold -from [get_ports test_occ_sel]
+
+# crossings
+# ck_dev and ck_bs are asynchronous and capture in separate bursts. Every path
+# between them ends in a synchroniser or reads a Gray pointer or held FIFO
+# word, so only its delay is bounded, to one ck_dev period, and hold is not checked.
+set_max_delay -ignore_clock_latency 889 -from [get_clocks ck_dev] -to [get_clocks ck_bs]
+set_max_delay -ignore_clock_latency 889 -from [get_clocks ck_bs] -to [get_clocks ck_dev]
+set_false_path -hold -from [get_clocks ck_dev] -to [get_clocks ck_bs]
+set_false_path -hold -from [get_clocks ck_bs] -to [get_clocks ck_dev]
+
+# The fill fifo carries one beat per ck_bs cycle only while the pointer round
+# trip stays within seven ck_bs cycles, so each of its two pointer crossings is
+# held to 0.2 ns from the launching clock pin to the first synchroniser flop.
+set_max_delay -ignore_clock_latency 200 -from [get_pins u_fill_fifo.wr_code*/CLK] -to [get_pins u_fill_fifo.u_wr_code_sync.stage*/D]
+set_max_delay -ignore_clock_latency 200 -from [get_pins u_fill_fifo.rd_code*/CLK] -to [get_pins u_fill_fifo.u_rd_code_sync.stage*/D]
+
+# scan_clk stands in for pclk here, so the apb handshakes keep their
+# functional bound of one ck_dev period without a hold check.
+set_max_delay -ignore_clock_latency 889 -from [get_clocks scan_clk] -to [get_clocks ck_dev]
+set_max_delay -ignore_clock_latency 889 -from [get_clocks ck_dev] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks ck_dev]
+set_false_path -hold -from [get_clocks ck_dev] -to [get_clocks scan_clk]

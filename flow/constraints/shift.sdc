@@ -1,0 +1,38 @@
+# clocks
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# The free-running ck_dev and ck_bs still clock each controller's own burst
+# logic while scan_clk shifts the chains.
+create_clock -name ck_dev -period 889 [get_ports ck_dev]
+set_clock_uncertainty -setup 27 [get_clocks ck_dev]
+set_clock_uncertainty -hold 8 [get_clocks ck_dev]
+
+create_clock -name ck_bs -period 1000 [get_ports ck_bs]
+set_clock_uncertainty -setup 30 [get_clocks ck_bs]
+set_clock_uncertainty -hold 8 [get_clocks ck_bs]
+
+# test_mode high moves the pclk domain onto scan_clk
+set_case_analysis 1 [get_ports test_mode]
+# scan_en high selects the scan_clk leg of each clock controller and the SI pin of every scan flop
+set_case_analysis 1 [get_ports scan_en]
+
+source flow/constraints/common.sdc
+
+# scan_clk: every other port is timed against the tester
+set outside [at_mean_arrival scan_clk]
+set tester_inputs [get_ports -filter "direction == input" {phy_* bl_* apb_* scan_in[*] presetn}]
+set tester_outputs [all_outputs]
+set_input_delay {*}$outside -max 5000 $tester_inputs
+set_input_delay {*}$outside -min 0 $tester_inputs
+set_output_delay {*}$outside -max 5000 $tester_outputs
+set_output_delay {*}$outside -min 0 $tester_outputs
+
+# controller inputs
+# rst_dev_n and rst_bs_n reach the reset synchronisers of their domain, which
+# shifts on scan_clk, and of its clock controller, which runs on the raw fast
+# clock. test_occ_sel reaches only the controllers' synchronisers. All three
+# are bounded as asynchronous inputs, and hold is not checked.
+set_max_delay 889 -from [get_ports {rst_dev_n rst_bs_n test_occ_sel}]
+set_false_path -hold -from [get_ports {rst_dev_n rst_bs_n test_occ_sel}]

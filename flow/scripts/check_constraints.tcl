@@ -1,0 +1,71 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CHECK_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set failures {}
+
+# names that match nothing
+utl::teeStringBegin
+read_sdc $::env(CHECK_SDC)
+set sdc_log [utl::teeStringEnd]
+foreach warning [regexp -all -inline {\[WARNING STA-\d+\][^\n]*} $sdc_log] {
+  lappend failures $warning
+}
+
+# unconstrained endpoints, inputs and outputs
+# An endpoint bounded only by set_max_delay is constrained, and so is an input
+# that has one. An input that reaches only a blocked multiplexer leg or nothing
+# at all, such as scan_in before the chains are stitched, is not held to a delay.
+proc unconstrained_from {port} {
+  foreach end [find_timing_paths -from [get_ports $port] -unconstrained -group_path_count 100] {
+    set pin [$end pin]
+    if {![$end is_unconstrained]} {
+      continue
+    }
+    if {[$pin is_top_level_port] ||
+        [regexp {^(SDFH|ICG|fake)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay
+set setup_log [utl::teeStringEnd]
+set message ""
+foreach line [split $setup_log "\n"] {
+  if {[regexp {^Warning: (.*)$} $line -> message]} {
+    set items($message) {}
+  } elseif {$message ne "" && [regexp {^  (\S+)$} $line -> item]} {
+    lappend items($message) $item
+  }
+}
+
+foreach message [array names items] {
+  set offending {}
+  foreach item $items($message) {
+    if {[string match "*missing set_input_delay*" $message]} {
+      set open [unconstrained_from $item]
+    } elseif {[string match "*unconstrained endpoints*" $message]} {
+      set open [expr {![llength [find_timing_paths -to [get_pins $item]]]}]
+    } else {
+      set open 1
+    }
+    if {$open} {
+      lappend offending $item
+    }
+  }
+  if {[llength $offending] || ![llength $items($message)]} {
+    lappend failures "$message [lrange $offending 0 4]"
+  }
+}
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  utl::error FLW 130 "$::env(CHECK_SDC): [llength $failures] constraint checks failed"
+}
+utl::info FLW 131 "$::env(CHECK_SDC): constraint checks passed"

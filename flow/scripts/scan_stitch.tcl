@@ -1,0 +1,126 @@
+# Chains are built per clock domain, so that no chain crosses one, from the
+# scan flops behind each domain's clock controller or test clock multiplexer.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count [llength [lsearch -all [lmap term [$block getBTerms] {$term getName}] {scan_in*}]]
+
+# The driver at the root of a clock net, through buffers and inverters.
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        set net [$pin getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# scan flops by domain
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {[regexp {^(u_occ_dev|u_occ_bs)\.u_shift_mux|^u_pclk_mux} $root]} {
+    dict lappend domains $root $inst
+  }
+}
+
+# chains per domain
+# Each domain gets chains in proportion to its flops, at least one, and the
+# largest domain takes the rounding.
+set total 0
+set sizes {}
+dict for {root flops} $domains {
+  incr total [llength $flops]
+  lappend sizes [list $root [llength $flops]]
+}
+set counts [dict create]
+set given 0
+foreach entry [lsort -integer -index 1 $sizes] {
+  lassign $entry root size
+  set count [expr {max(1, int(round(double($size) * $chain_count / $total)))}]
+  dict set counts $root $count
+  incr given $count
+}
+dict incr counts $root [expr {$chain_count - $given}]
+
+set and_master [$db findMaster AND2x2_ASAP7_75t_L]
+set test_mode [[$block findBTerm test_mode] getNet]
+set band [expr {10 * [$block getDbUnitsPerMicron]}]
+set width [[$block getDieArea] dx]
+set chain 0
+dict for {root count} $counts {
+
+  # The die is walked in bands of 10 um, west to east and back, so that
+  # neighbours in a chain are neighbours on the die.
+  set keyed {}
+  foreach inst [dict get $domains $root] {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    if {$row % 2} {
+      set x [expr {$width - $x}]
+    }
+    lappend keyed [list [expr {$row * $width + $x}] $inst]
+  }
+  set flops [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+
+  for {set part 0} {$part < $count} {incr part} {
+    set first [expr {$part * [llength $flops] / $count}]
+    set last [expr {($part + 1) * [llength $flops] / $count - 1}]
+    set members [lrange $flops $first $last]
+
+    # A chain must not end on the first stage of a synchroniser, whose
+    # capture in shift would be timed across domains.
+    if {[regexp {\.(stage|first)\M} [[lindex $members end] getName]]} {
+      set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    }
+
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in_$chain"]
+      $input connect $previous
+    }
+    foreach flop $members {
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+
+    # scan_out holds 0 outside the test modes, so its tie cell gives way to a
+    # gate on test_mode
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach pin [$out_net getITerms] {
+      odb::dbInst_destroy [$pin getInst]
+    }
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm Y] connect $out_net
+    $gate setLocation {*}[[lindex $members end] getLocation]
+    $gate setPlacementStatus PLACED
+
+    utl::info FLW 140 "chain $chain: [llength $members] flops on $root"
+    incr chain
+  }
+}
+
+global_connect

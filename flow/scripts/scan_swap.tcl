@@ -1,0 +1,45 @@
+# Every DFFHQN flop behind a clock controller or test clock multiplexer becomes
+# its SDFH twin of the same drive and threshold, by odb, because scan_replace
+# does not work on this kit. Both cells have QN only, so D, CLK and QN carry
+# over unchanged. SE goes to scan_en. Until the chains are stitched after
+# global placement, SI takes the flop's own QN, which loads QN as a chain will
+# and needs no tie cell. The controllers' own flops run on the raw fast clock
+# pins, cannot shift on scan_clk and stay plain.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  utl::error FLW 100 "scan_en has no net to drive the scan enables"
+}
+
+set swapped 0
+foreach flop [$block getInsts] {
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$flop getMaster] getName] -> drive threshold]} {
+    continue
+  }
+  if {[llength [[[$flop findITerm CLK] getNet] getBTerms]]} {
+    continue
+  }
+  set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold]
+
+  set name [$flop getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$flop findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $flop
+
+  set scan_flop [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  [$scan_flop findITerm SI] connect [dict get $nets QN]
+  incr swapped
+}
+
+utl::info FLW 101 "swapped $swapped flops to scan flops"

@@ -1,0 +1,33 @@
+FLOW_WORK := $(ROOT)/$(BUILD)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/pickaxe_mdm/base
+FLOW_MODES := func shift capture
+
+# The platform sets DONT_USE_CELLS itself, so the whole list goes on the command
+# line. DFFHQx4 has no scan twin, and RVT cells are read only where the RTL or
+# the port driver names them.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_R
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan place ci-flow
+
+synth:
+	$(FLOW_MAKE) synth
+
+floorplan: synth
+	$(FLOW_MAKE) floorplan
+
+place: floorplan
+	$(FLOW_MAKE) place
+
+ci-flow: floorplan
+	$(FLOW_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
+	for mode in $(FLOW_MODES); do \
+		$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_$$mode \
+			CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_SDC=flow/constraints/$$mode.sdc || exit 1; \
+	done
+	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout \
+		CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/pickaxe_mdm.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb

@@ -1,0 +1,254 @@
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--odb", required=True, help="placed database")
+parser.add_argument("--floorplan", help="floorplan database, default 2_floorplan.odb beside the placed one")
+parser.add_argument("--config", default="flow/config.mk")
+args = parser.parse_args()
+
+settings = {}
+with open(args.config) as config:
+    for line in config:
+        match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+
+failures = []
+
+
+def check(condition, message):
+    print(("PASS " if condition else "FAIL ") + message)
+    if not condition:
+        failures.append(message)
+
+
+def load(path):
+    if not os.path.exists(path):
+        sys.exit(f"FAIL {path} does not exist")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db.getChip().getBlock()
+
+
+block = load(args.odb)
+floorplan = load(args.floorplan or os.path.join(os.path.dirname(args.odb), "2_floorplan.odb"))
+dbu = block.getDbUnitsPerMicron()
+
+
+def um(value):
+    return value / dbu
+
+
+def area(box):
+    return um(box.xMax() - box.xMin()) * um(box.yMax() - box.yMin())
+
+
+# utilisation at floorplan
+# Cells with taps and macros over the core, within two points of the target.
+target = float(settings["CORE_UTILIZATION"]) / 100
+core = floorplan.getCoreArea()
+used = sum(area(inst.getBBox()) for inst in floorplan.getInsts())
+utilisation = used / area(core)
+check(abs(utilisation - target) <= 0.02,
+      f"utilisation at floorplan {utilisation:.1%}, target {target:.0%} within 2 points")
+
+# aspect
+core = block.getCoreArea()
+width = um(core.xMax() - core.xMin())
+height = um(core.yMax() - core.yMin())
+aspect = 1 / float(settings["CORE_ASPECT_RATIO"])
+check(abs(width / height - aspect) <= 0.01 * aspect,
+      f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} against {aspect:.3f}")
+check(width > height, "long side of the core is south")
+
+# macros
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+data = sorted((m for m in macros if m.getMaster().getName() == "fakeram_256x128"),
+              key=lambda m: m.getBBox().xMin())
+check_macros = sorted((m for m in macros if m.getMaster().getName() == "fakeregfile_128x64"),
+                      key=lambda m: m.getBBox().xMin())
+check(len(data) == 8 and len(check_macros) == 2,
+      f"{len(data)} data macros and {len(check_macros)} check macros, 8 and 2 expected")
+
+# Pairs in the north band, west to east: A mirrored, then B unmirrored, so that
+# both pin edges face the channel.
+for index, macro in enumerate(data):
+    name = macro.getName()
+    expected = "MY" if index % 2 == 0 else "R0"
+    check(macro.getOrient() == expected, f"{name} is {macro.getOrient()}, {expected} expected")
+    match = re.search(r"g_channel\\\[(\d)\\\]\.u_data_([ab])", name)
+    check(match is not None and int(match.group(1)) == index // 2
+          and match.group(2) == ("a" if index % 2 == 0 else "b"),
+          f"{name} is pair {index // 2} macro {'A' if index % 2 == 0 else 'B'} from the west")
+    check(um(core.yMax() - macro.getBBox().yMax()) < 0.05, f"{name} is flush with the north edge")
+for a, b in zip(data[0::2], data[1::2]):
+    channel = um(b.getBBox().xMin() - a.getBBox().xMax())
+    check(channel >= 16.0, f"channel of pair {a.getName()} is {channel:.2f} um, at least 16")
+
+if len(check_macros) == 2:
+    west, east = check_macros
+    check(west.getOrient() == "MY" and east.getOrient() == "R0",
+          f"check macros are {west.getOrient()} and {east.getOrient()}, MY and R0 facing each other")
+    centre = um(core.xMin() + core.xMax()) / 2
+    middle = um(west.getBBox().xMax() + east.getBBox().xMin()) / 2
+    check(abs(middle - centre) < 1.0, f"check macro channel at {middle:.2f} um, core centre {centre:.2f}")
+    band = min(um(m.getBBox().yMin()) for m in data)
+    check(um(west.getBBox().yMax()) < band and um(east.getBBox().yMax()) < band,
+          "check macros lie below the data band")
+
+# halos
+halo_x = float(settings["MACRO_ROWS_HALO_X"])
+halo_y = float(settings["MACRO_ROWS_HALO_Y"])
+keepouts = []
+for macro in macros:
+    box = macro.getBBox()
+    keepouts.append((macro.getName(), um(box.xMin()) - halo_x, um(box.yMin()) - halo_y,
+                     um(box.xMax()) + halo_x, um(box.yMax()) + halo_y))
+
+
+def intrudes(box, keepout):
+    _, left, bottom, right, top = keepout
+    return um(box.xMin()) < right and um(box.xMax()) > left and um(box.yMin()) < top and um(box.yMax()) > bottom
+
+
+rows = [row for row in block.getRows() if any(intrudes(row.getBBox(), k) for k in keepouts)]
+check(not rows, f"no row within {halo_x} um of a macro ({len(rows)} found)")
+# Cells are held to the halos only once they are legalised on the rows.
+standard = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
+site = block.getRows()[0].getSite().getWidth()
+row_height = block.getRows()[0].getSite().getHeight()
+legal = all((inst.getLocation()[0] - core.xMin()) % site == 0
+            and (inst.getLocation()[1] - core.yMin()) % row_height == 0 for inst in standard)
+if legal:
+    cells = [inst.getName() for inst in standard if any(intrudes(inst.getBBox(), k) for k in keepouts)]
+    check(not cells, f"no cell within the macro halos ({len(cells)} found{': ' + cells[0] if cells else ''})")
+else:
+    print("SKIP cells in the macro halos: the cells are not legalised yet")
+
+# pin sides and layers
+die = block.getDieArea()
+south_prefixes = ("phy_", "bl_", "ck_dev", "ck_bs")
+west_prefixes = ("apb_", "scan_", "test_", "pclk", "presetn", "rst_")
+for term in block.getBTerms():
+    if term.getSigType() in ("POWER", "GROUND"):
+        continue
+    name = term.getName()
+    pins = term.getBPins()
+    if not pins:
+        check(False, f"port {name} is placed")
+        continue
+    shape = pins[0].getBoxes()[0]
+    if shape.yMin() == die.yMin():
+        side, layers = "south", ("M5", "M7")
+    elif shape.xMin() == die.xMin():
+        side, layers = "west", ("M4", "M6")
+    else:
+        side, layers = "north or east", ()
+    wanted = "south" if name.startswith(south_prefixes) else "west" if name.startswith(west_prefixes) else None
+    layer = shape.getTechLayer().getName()
+    if side != wanted or layer not in layers:
+        check(False, f"port {name} is on the {side} edge on {layer}, {wanted} on {' or '.join(layers) or 'M4 to M7'} expected")
+south = sum(1 for t in block.getBTerms() if t.getBPins() and t.getBPins()[0].getBoxes()[0].yMin() == die.yMin())
+west = sum(1 for t in block.getBTerms() if t.getBPins() and t.getBPins()[0].getBoxes()[0].xMin() == die.xMin())
+check(not [f for f in failures if f.startswith("port ")], f"{south} ports south and {west} west, on their layers")
+
+# routing layers
+check(settings.get("MAX_ROUTING_LAYER") == "M7", f"signals routed up to {settings.get('MAX_ROUTING_LAYER')}, M7 expected")
+tech = block.getDataBase().getTech()
+top = tech.findLayer("M7").getRoutingLevel()
+high = set()
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        continue
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        layer = decoder.getLayer()
+        if layer is not None and layer.getRoutingLevel() > top:
+            high.add(net.getName())
+check(not high, f"no signal wire above M7 ({len(high)} nets found)")
+
+# Nets are traced back through repair buffers, and clock nets through clock
+# buffers and inverters, to the driver that matters.
+def driver(net):
+    pins = [pin for pin in net.getITerms() if pin.isOutputSignal()]
+    return pins[0] if pins else None
+
+
+def source(net):
+    while net is not None:
+        pin = driver(net)
+        if pin is None or not re.match(r"(BUF|HB)", pin.getInst().getMaster().getName()):
+            return net
+        net = [p for p in pin.getInst().getITerms() if p.isInputSignal()][0].getNet()
+    return net
+
+
+def clock_root(net):
+    while net is not None:
+        pin = driver(net)
+        if pin is None:
+            return net.getBTerms()[0].getName() if net.getBTerms() else ""
+        inst = pin.getInst()
+        if not re.match(r"(BUF|HB|INV|CKINV)", inst.getMaster().getName()):
+            return inst.getName()
+        net = [p for p in inst.getITerms() if p.isInputSignal()][0].getNet()
+    return ""
+
+
+# scan flops
+# Only the clock controllers' own flops, on the raw fast clock pins, stay plain.
+flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+plain = [inst for inst in block.getInsts() if re.match(r"DFF|DHL|DLL", inst.getMaster().getName())]
+raw = [inst for inst in plain if inst.getMaster().getName().startswith("DFF")
+       and clock_root(inst.findITerm("CLK").getNet()) in ("ck_dev", "ck_bs")]
+check(flops and len(plain) == len(raw),
+      f"{len(flops)} scan flops, {len(raw)} plain flops on the raw fast clocks, "
+      f"{len(plain) - len(raw)} other plain flops or latches")
+
+# chains
+# A flop whose SI still takes its own QN is not stitched yet.
+by_output = {flop.findITerm("QN").getNet().getName(): flop for flop in flops}
+following = {}
+heads = {}
+for flop in flops:
+    origin = source(flop.findITerm("SI").getNet())
+    if origin == flop.findITerm("QN").getNet():
+        continue
+    if origin.getName() in by_output:
+        following[by_output[origin.getName()].getName()] = flop
+    elif origin.getBTerms() and origin.getBTerms()[0].getName().startswith("scan_in"):
+        heads[origin.getBTerms()[0].getName()] = flop
+
+ports = sorted(t.getName() for t in block.getBTerms() if t.getName().startswith("scan_in"))
+if not heads and not following:
+    print(f"SKIP chains: none of the {len(flops)} scan flops is stitched yet")
+else:
+    check(sorted(heads) == ports, f"{len(heads)} chains start at the {len(ports)} scan_in ports")
+    chained = 0
+    for port, flop in sorted(heads.items()):
+        members = [flop]
+        while members[-1].getName() in following and len(members) <= len(flops):
+            members.append(following[members[-1].getName()])
+        chained += len(members)
+        roots = {clock_root(m.findITerm("CLK").getNet()) for m in members}
+        check(len(roots) == 1, f"{port}: {len(members)} flops on {len(roots)} clock domains")
+        last = members[-1]
+        check(not re.search(r"\.(stage|first)\b", last.getName()),
+              f"{port}: the chain ends on {last.getName()}, not on a synchroniser's first stage")
+        loads = [p.getInst() for p in last.findITerm("QN").getNet().getITerms() if p.isInputSignal()]
+        outputs = [t.getName() for inst in loads for o in inst.getITerms() if o.isOutputSignal() and o.getNet()
+                   for t in o.getNet().getBTerms()]
+        check(port.replace("scan_in", "scan_out") in outputs, f"{port}: the chain ends at its scan_out")
+    check(chained == len(flops), f"{chained} of the {len(flops)} scan flops are in chains")
+
+print(f"{len(failures)} failed")
+sys.exit(1 if failures else 0)
