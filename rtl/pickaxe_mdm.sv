@@ -310,6 +310,8 @@ module pickaxe_mdm
     .cfg_tfill      (cfg_tfill),
     .cfg_twb        (cfg_twb),
     .cfg_row_base   (cfg_row_base),
+    .commit_valid   (commit_valid),
+    .commit_bank    (commit_bank),
     .rd_valid       (rd_valid),
     .rd_force_ue    (rd_force_ue),
     .wr_valid       (wr_valid),
