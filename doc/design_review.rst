@@ -83,7 +83,7 @@ Plan review
      - serious
      - Every transfer carries an epoch and stale entries are dropped, owed fill beats are drained, a started
        write-back is completed with poisoned beats, and either reset clears both sides of every handshake.
-     - ``test=reset_dev``, ``test=reset_bs``, ``test=reset_all`` and ``test=apb``, each reset at every beat of a fill
+     - ``test=reset_dev``, ``test=reset_bs``, ``test=reset_apb`` and ``test=apb``, each reset at every beat of a fill
        and of a write-back and during an APB access, followed by an access in the first cycle after the reset
    * - 10
      - The pin buffer, multiplexer and gate take about 73 ps in LVT, and an LVT tree of this size about 300 ps,
@@ -104,7 +104,7 @@ Plan review
        1,000 flops of latency queue.
      - minor
      - ``RL`` is limited to 8 to 12.
-     - ``test=rl8`` and ``test=workload``, at ``RL`` 8 and 12
+     - ``test=latency`` and ``test=workload``, at ``RL`` 8 and 12
 
 Review of the scheduler and resets
 ----------------------------------

@@ -673,17 +673,19 @@ Floorplan
 
 The die is a rectangle of 1.5:1 with the long side south. The core is sized for 54% utilisation counted as standard
 cells with taps plus macros over the core area. The floorplan script reads the synthesised cell and macro areas and
-adds 0.5% of the core for tap cells. The eight data macros take 11,236 um2 and the two check macros 562 um2, and the
-standard cells are estimated at 6,700 um2 until the first synthesis. The core then needs 18,500 / 0.535 = 34,580 um2,
-which rounds up to whole rows and sites as 228.0 x 152.0 um. The die adds a margin of 2.16 um on each side.
+adds 0.5% of the core for tap cells. The eight data macros take 11,236 um2 and the two check macros 562 um2. The plan
+estimated the standard cells at 6,700 um2, but the first synthesis gave about 11,400 um2 (76,000 cells, of which
+15,700 are flip-flops), so the core is 255 x 170 um and the die 259.5 x 174.4 um with a margin of 2.16 um on each
+side.
 
 =====================  ======================================================================================
 Region                 Contents
 =====================  ======================================================================================
 North band, 84 um      the data macros as four pairs, pairs 0 to 3 from west to east, flush with the north,
                        west and east core edges, with macro A of each pair mirrored (MY) and macro B not (R0)
-                       so that both pin edges face a 16 um channel between them
-Pair channels          each pair's address, enable, write-data and output registers, next to the macro pins
+                       so that both pin edges face the channel between them
+Pair channels          each pair's address, enable, write-data, fill-queue and output registers, next to the
+                       macro pins
 Centre                 the two check macros 14 um below the band, on either side of a 16 um channel on the
                        centre line, check macro 0 mirrored, with full rows above them for the codeword register
 South band, west       command decode, bank state, write path and read output stages, next to the PHY pins
@@ -692,15 +694,17 @@ South band, east       fill engine, the three FIFOs and the link registers, next
 West edge, south part  APB registers and test controls
 =====================  ======================================================================================
 
-Each pair with its channel is 16.72 + 16 + 16.72 = 49.44 um wide, so the four pairs take 197.8 um of the 228 um and
-leave three gaps of 10.1 um between pairs. The band is flush with the core edges because rows beside it would be too
-short for a tap. Macros are placed by a script that finds them by cell and instance name.
+Neighbouring pairs stand back to back (macro B of one pair against macro A of the next), so the width left by the
+eight macros, 255 - 8 x 16.72 = 121 um, goes to the four pair channels, about 30 um each. A channel holds 1,024
+fill-queue flops and the pair's other registers, which would fill a 16 um channel to about 80%. The band is flush
+with the core edges because rows beside it would be too short for a tap. Macros are placed by a script that finds
+them by cell and instance name.
 
 All wide interfaces are on the south edge. From west to east the pins are ``phy_cmd``, the PHY data pins with the
 write and read bit of each lane side by side (``phy_wdata[0]``, ``phy_rdata[0]``, ``phy_wdata[1]`` and so on),
 ``phy_wcrc`` and ``phy_rcrc`` paired the same way, ``phy_rsev``, ``ck_dev``, then the link request, write-back and
 fill channels in that order, and ``ck_bs`` at the east end. The south edge carries 314 + 555 + 2 = 871 pins over
-228 um, one pin per 0.26 um, alternating between M5 and M7. The resets, ``pclk``, the APB, the test controls,
+255 um, one pin per 0.29 um, alternating between M5 and M7. The resets, ``pclk``, the APB, the test controls,
 ``scan_clk`` and the scan ports are on the west edge below the macro band, on M4 and M6. Signals route on M1 to M7,
 and M8 and M9 carry the power grid and the block's supply pins. The static IR budget adds 3.0 mW for each data macro
 and 1.2 mW for each check macro to the workload's power.
