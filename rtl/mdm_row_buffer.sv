@@ -339,10 +339,12 @@ module mdm_row_buffer
       if (host_commit[p])
         held_address[p] <= {commit_bank, commit_col[5:2]};
 
-      // the write data loads even when a read takes the slot, ready for the held write
+      // The write data loads even when a read takes the slot, ready for the held write. The head fill codeword
+      // loads whether or not it wins the slot, which keeps the grant off this 256-bit select; a write enable
+      // always comes with data loaded at the same edge.
       if (host_commit[p])
         data_write[p] <= commit_data;
-      else if (fill_grant[p])
+      else if (slot_valid[p][0] & ~held[p])
         data_write[p] <= slot_data[p][0];
     end
 
