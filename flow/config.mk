@@ -48,6 +48,22 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
 
+# clock tree
+# Clock buffers are SLVT and flops stay LVT, the first threshold read. The
+# tree's own repair is skipped, because port budgets follow the built tree and
+# the constraints must be read again before setup and hold are repaired.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/clock_tree_repair.tcl
+export CLOCK_TREE_SDC = $(PROJECT_DIR)/flow/constraints/flow.sdc
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/clock_layers.tcl
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/final_report.tcl
+
 # runs
 # The stock metrics reports take minutes a stage at this size, and the checks
 # in mk/flow.mk report what the flow is held to.

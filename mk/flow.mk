@@ -10,7 +10,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place ci-flow
+.PHONY: synth floorplan place cts route final ci-flow report-place
 
 synth:
 	$(FLOW_MAKE) synth
@@ -20,6 +20,15 @@ floorplan: synth
 
 place: floorplan
 	$(FLOW_MAKE) place
+
+cts: place
+	$(FLOW_MAKE) cts
+
+route: cts
+	$(FLOW_MAKE) route
+
+final: route
+	$(FLOW_MAKE) final
 
 ci-flow: floorplan
 	$(FLOW_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -31,3 +40,8 @@ ci-flow: floorplan
 		CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/pickaxe_mdm.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# timing, cells and outline of the placed design at both corners
+report-place: place
+	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_place \
+		CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=flow/constraints/func.sdc

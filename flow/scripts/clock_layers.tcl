@@ -1,0 +1,1 @@
+set_routing_layers -clock M5-M7
