@@ -22,7 +22,7 @@ units = {
     "u_fill_engine": (240, 228, 66),
     "u_fill_fifo": (86, 180, 233),
     "u_wb_fifo": (86, 180, 233),
-    "u_req_fifo": (86, 180, 233),
+    "u_request_fifo": (86, 180, 233),
     "u_apb_regs": (120, 120, 120),
 }
 other = (170, 170, 170)
