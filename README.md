@@ -19,7 +19,7 @@ unit.
 ## Status
 
 The design is not signed off. The RTL, the testbench, the models and the flow through detailed placement are in
-place, and the flow has not yet been taken through the clock tree, routing and GDS. The RTL is not frozen.
+place. A trial clock tree and global route (run `cts-1`) has been made, but no run has reached detailed routing or GDS. The RTL is not frozen.
 
 | Work | State |
 |---|---|
@@ -51,8 +51,8 @@ typical-only timing views, derated by 10%, and are estimates.
 | Utilisation at floorplan | 54% | 53.5% after the core is rounded to whole rows and sites | `place-3` |
 | SLVT share | at most 35% of cells | 8.2% after placement | `place-3` |
 | Setup and hold in every mode at SS and FF with OCV | met | not measured yet (no routed layout) | |
-| Skew within `ck_dev` and `ck_bs` | at most 80 ps | not measured yet (no clock tree) | |
-| Insertion delay, pin to flop | at most 350 ps | not measured yet | |
+| Skew within `ck_dev` and `ck_bs` | at most 80 ps | 33.5 and 47.3 ps at SS after a trial tree, estimate | `cts-1` |
+| Insertion delay, pin to flop | at most 350 ps | 467 ps (`ck_dev`) and 356 ps (`ck_bs`) means at SS after a trial tree, missed | `cts-1` |
 | Static IR drop per rail | at most 3% | not measured yet | |
 | Scan chains per domain, two pulses per capture | no chain crosses a domain | clock controller simulation passes (`make test-occ`), chains not stitched | |
 
