@@ -143,3 +143,13 @@ Three further cases were worked through the macro scheduler and the reset rules 
      - The minimum length of ``rst_dev_n`` covers the longest drain with the ``T_LINK`` bounds on request
        acceptance, first fill beat and write-back ready, so the link is free when the reset ends.
      - ``test=reset_dev``
+   * - 16
+     - A ``PRE`` arrives within 11 cycles of a write to its bank, before the write's CRC is checked. The channel
+       timer took ``tWB`` only when the tentative write-back was confirmed, up to 11 cycles later, so an ``ACT``
+       in that gap found the timer short and was not flagged ``CHANNEL``, although the fill could then miss
+       ``tRCD``.
+     - minor
+     - The channel timer takes ``tWB`` at every ``PRE`` that queues a write-back, tentative ones included, which
+       matches the host's rule of spacing every written bank. After a cancelled write-back the timer runs
+       ``tWB`` longer than the link needs.
+     - not covered: no bench run issues an ``ACT`` inside ``tWB`` after a tentative write-back

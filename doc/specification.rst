@@ -76,6 +76,12 @@ then the 64 beats on ``bl_wb_*``. A codeword that decodes as corrected is sent w
 as poisoned or uncorrectable is sent raw with that status, and the backing store keeps the severity of each column
 (Pickaxe-MDM interface, section Status codes).
 
+A write's CRC is checked at edge n+WL+3 (section Write pipeline), so for 11 cycles after a write command to an open
+bank the bank state cannot yet tell whether the row is dirty. A ``PRE`` in that window queues its write-back as
+tentative. The entry holds
+the transfer and write-back queues until the write is stored, which confirms it, or its CRC fails and no other
+write to the row is pending, which cancels it. A cancelled entry is skipped and sends nothing on the link.
+
 Commands and timers
 -------------------
 
@@ -111,7 +117,7 @@ Channel timer
 Because the link carries one transfer at a time, a fill can also be late when earlier fills and write-backs still hold
 the link. A single channel timer tracks this. It is a 10-bit down-counter that decrements every cycle, stops at zero
 and saturates at 1,023. An executed ``ACT`` adds ``TIMING1.tFILL`` to it, and a ``PRE`` that queues a write-back adds
-``TIMING1.tWB``. An ``ACT`` decoded while the timer is not zero is flagged ``CHANNEL`` and still executed. The timer
+``TIMING1.tWB``, tentative write-backs included, so that the timer matches the host's count of written banks. An ``ACT`` decoded while the timer is not zero is flagged ``CHANNEL`` and still executed. The timer
 therefore bounds the time until every queued transfer has left the link, and an ``ACT`` at a timer of zero finds the
 link free and meets ``tRCD`` (section Fill and write-back timing).
 
@@ -630,9 +636,12 @@ bank-state outputs carry no test multiplexer. The one gate after a register is t
 macro's enables inside its wrapper, which keeps the macro contents during shift and is not on the read data path.
 
 Scan chains are built per domain and do not cross a clock domain. ASAP7 flops are swapped for SDFH scan flops on
-the database after synthesis, and the chains are stitched after global placement. The top has ``SCAN_CHAINS`` = 16
-chain ports. Chains are balanced to about 600 flops, and the ports are divided among the domains in proportion to
-their flop counts at first synthesis, with at least one chain for each domain. The RTL drives ``scan_out`` with 0,
+the database after synthesis, and the chains are stitched after global placement. The top has ``SCAN_CHAINS`` = 28
+chain ports. The ports are divided among the domains in proportion to their scan flop counts, with at least one chain
+for each domain, and the chains of a domain are equal within one flop. The 15,826 scan flops of the frozen netlist give
+23 chains of 588 or 589 on ``ck_dev`` (13,538 flops), 4 of 549 on ``ck_bs`` (2,196) and one of 92 on ``pclk``. Each domain's
+flops are chained in bands of 10 um across the core, west to east and back, so that neighbours in a chain are near
+each other, and no chain ends on a synchroniser flop. The RTL drives ``scan_out`` with 0,
 and the stitching connects each chain's last flop to its ``scan_out`` through an AND with ``test_mode``, so that
 ``scan_out`` stays 0 in functional mode.
 
@@ -664,9 +673,18 @@ The time left covers the clock-to-output delay or setup of the port register and
 and link port has a register next to its pin and no logic between the two. Inputs have a minimum delay of zero, so
 their hold needs only the register's offset from the mean plus 8 ps.
 
-The macro clock pins are joined to the tree about 40 ps ahead of their channel registers. That meets the macros'
-50 ps hold with few delay cells, and costs 40 ps on the macro output path, which then has 889 - 40 - 218 - 27 =
-604 ps to reach the pair output register.
+The macro clock pins are taken off the clock net before the tree is built, because the tree builder would give them
+a tree of their own, balanced apart from the registers that drive them. After the tree, each macro gets a clock
+buffer at its clock pins, fed from the register tree above the leaf net that clocks most of its channel registers,
+at the level that brings the pins in closest to 40 ps ahead of those registers at the slow corner. The lead covers
+most of the macros' 50 ps input hold, takes 40 ps from the short paths into the macro, and gives the macro output
+path 889 + 40 - 218 - 27 = 684 ps to reach the pair output register.
+
+Each controller's burst gate and multiplexer are fixed next to the clock pin as SLVT cells, with the controller's
+own flops beside them. The tree builder would otherwise move the multiplexer to the centre of its sinks and leave
+the gate to drive that wire. Trees are built only on the nets after the three clock multiplexers. The pin net
+reaches the gate and the controller flops within a few micrometres and gets no tree, because a tree there is
+balanced against the whole domain and clocks the controller flops about 400 ps after the gate that they enable.
 
 Floorplan
 ---------

@@ -42,11 +42,17 @@ export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
 # placement
+# The chains are stitched by location once the cells have a first place.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
+# Timing repair works on the worst fifth of the failing endpoints by total
+# slack. At 80,000 cells a full pass after global routing did not finish in
+# the cts-1 run.
+export TNS_END_PERCENT = 20
 
 # clock tree
 # Clock buffers are SLVT and flops stay LVT, the first threshold read. The

@@ -104,9 +104,7 @@ module mdm_bank_state
   logic             transfer;
   logic             act_exec;
   logic             wb_push;
-  logic             wb_sure;
   logic             wb_unsure;
-  logic             wb_confirm;
   logic             write_open;
   logic             store;
   logic [10:0]      violation;
@@ -171,12 +169,10 @@ module mdm_bank_state
   assign act_exec = act_new & ~queue_full;
   assign wb_push = pre_open & dirty_now & ~queue_full;
 
-  // A PRE inside the commit window of a write whose CRC is not yet checked queues its write-back as unsure. The entry
-  // holds the request queue until the write commits (confirmed) or the window closes (cancelled), because the row is
-  // dirty only if a write was stored.
-  assign wb_sure = wb_push & bank_dirty[dec_bank];
+  // a PRE inside the commit window of a write not yet checked queues its write-back as unsure, holding the request
+  // queue until the write commits or the window closes, because only a stored write makes the row dirty
+  // the channel timer takes tWB at the PRE either way, which leaves a margin after a cancelled one
   assign wb_unsure = wb_push & ~bank_dirty[dec_bank];
-  assign wb_confirm = |unsure_confirm;
   assign write_open = column_ok & dec_write & open_now;
   assign store = write_open & ~filling_now;
 
@@ -315,7 +311,7 @@ module mdm_bank_state
   // channel timer
   // an addition lands one cycle late in channel_left, and the busy flag adds the pending amount so the check stays exact
   assign channel_sum = {1'b0, channel_left} + {2'b00, channel_add};
-  assign channel_load = (act_exec ? {1'b0, cfg_tfill} : 9'd0) + ((wb_sure | wb_confirm) ? {1'b0, cfg_twb} : 9'd0);
+  assign channel_load = act_exec ? {1'b0, cfg_tfill} : {1'b0, cfg_twb};
 
   always_comb begin
     if (channel_adding)
@@ -334,7 +330,7 @@ module mdm_bank_state
         channel_left <= channel_sum[10] ? 10'h3ff : channel_sum[9:0];
       else if (channel_left != 10'd0)
         channel_left <= channel_left - 10'd1;
-      channel_adding <= (act_exec & (cfg_tfill != 8'd0)) | ((wb_sure | wb_confirm) & (cfg_twb != 8'd0));
+      channel_adding <= (act_exec & (cfg_tfill != 8'd0)) | (wb_push & (cfg_twb != 8'd0));
       channel_add <= channel_load - 9'd1;
     end
   end

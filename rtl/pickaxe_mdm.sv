@@ -2,7 +2,7 @@ module pickaxe_mdm
   import mdm_pkg::*;
 #(
   parameter int FIFO_DEPTH = 7,
-  parameter int SCAN_CHAINS = 16
+  parameter int SCAN_CHAINS = 28
 )
 (
   input  logic ck_dev,

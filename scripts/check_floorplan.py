@@ -234,6 +234,7 @@ if not heads and not following:
 else:
     check(sorted(heads) == ports, f"{len(heads)} chains start at the {len(ports)} scan_in ports")
     chained = 0
+    lengths = []
     for port, flop in sorted(heads.items()):
         members = [flop]
         while members[-1].getName() in following and len(members) <= len(flops):
@@ -244,11 +245,18 @@ else:
         last = members[-1]
         check(not re.search(r"\.(stage|first)\b", last.getName()),
               f"{port}: the chain ends on {last.getName()}, not on a synchroniser's first stage")
-        loads = [p.getInst() for p in last.findITerm("QN").getNet().getITerms() if p.isInputSignal()]
-        outputs = [t.getName() for inst in loads for o in inst.getITerms() if o.isOutputSignal() and o.getNet()
-                   for t in o.getNet().getBTerms()]
+        # through the test_mode gate and any port buffers
+        outputs = []
+        nets = [last.findITerm("QN").getNet()]
+        for _ in range(4):
+            loads = [p.getInst() for net in nets for p in net.getITerms() if p.isInputSignal()]
+            nets = [o.getNet() for inst in loads if not inst.getMaster().getName().startswith("SDFH")
+                    for o in inst.getITerms() if o.isOutputSignal() and o.getNet()]
+            outputs += [t.getName() for net in nets for t in net.getBTerms()]
         check(port.replace("scan_in", "scan_out") in outputs, f"{port}: the chain ends at its scan_out")
+        lengths.append(len(members))
     check(chained == len(flops), f"{chained} of the {len(flops)} scan flops are in chains")
+    check(max(lengths) <= 660, f"longest chain {max(lengths)} flops, at most 660 for about 600")
 
 print(f"{len(failures)} failed")
 sys.exit(1 if failures else 0)

@@ -31,3 +31,40 @@ model = ["models/fakeregfile_128x64.sv"]
 top = "pickaxe_mdm_test_mode_tb"
 files = ["tests/test_mode_tb.sv"]
 plusargs = ["+test=shift", "+test=capture_dev", "+test=capture_bs", "+test=macro_hold", "+test=return"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement, with scan_out gated by test_mode"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "APB4 protection attributes are accepted and not used, because every register may be reached by any access type"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ack_toggle", "u_apb_regs.request_toggle", "u_fill_fifo.rd_code", "u_fill_fifo.wr_code", "u_request_fifo.rd_code", "u_request_fifo.wr_code", "u_wb_fifo.rd_code", "u_wb_fifo.wr_code"]
+reason = "APB request and acknowledge toggles, and the Gray-coded pointers of the three asynchronous FIFOs, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_regs.u_to_pclk.q[1]", "u_bs_reset.rst_out", "u_dev_reset.rst_out", "u_p_reset.rst_out"]
+reason = "a domain's reset clears the other side of its FIFOs and of the APB handshake through that side's reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_occ_sel"]
+to = ["u_occ_bs.u_test_sync.stage", "u_occ_dev.u_test_sync.stage"]
+reason = "the capture domain select is a tester pin, synchronised into each clock controller"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fill_fifo.storage", "u_request_fifo.storage", "u_wb_fifo.storage"]
+reason = "FIFO words are read only after the write pointer that covers them has passed the reader's synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_addr", "u_apb_regs.request_strb", "u_apb_regs.request_wdata", "u_apb_regs.request_write", "u_apb_regs.response"]
+reason = "APB request and response words are held while their toggle crosses, and are taken only on the synchronised toggle"

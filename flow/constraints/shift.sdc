@@ -36,3 +36,41 @@ set_output_delay {*}$outside -min 0 $tester_outputs
 # are bounded as asynchronous inputs, and hold is not checked.
 set_max_delay 889 -from [get_ports {rst_dev_n rst_bs_n test_occ_sel}]
 set_false_path -hold -from [get_ports {rst_dev_n rst_bs_n test_occ_sel}]
+
+# shift domains
+# The registers clocked through one clock controller or test clock
+# multiplexer, found through the buffers and inverters of its tree.
+proc shift_domain {root} {
+  set registers {}
+  set pins [get_pins $root]
+  while {[llength $pins]} {
+    set next {}
+    foreach pin $pins {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set ref [get_property $cell ref_name]
+        if {[regexp {^(BUF|HB|INV|CKINV)} $ref]} {
+          lappend next [get_pins -of_objects $cell -filter "direction == output"]
+        } elseif {[regexp {^(SDFH|DFF)} $ref]} {
+          lappend registers $cell
+        }
+      }
+    }
+    set pins $next
+  }
+  return $registers
+}
+
+# Scan_en holds every SE pin at 1 in shift, so a D pin captures nothing and
+# the only paths that shift data are into SI, none of which crosses between
+# domains. Paths from one domain's registers into another's D pins are
+# therefore functional crossings (pclk meets only ck_dev), which stay bounded by the scan_clk period
+# and are not checked for hold. check_constraints.tcl proves that every
+# register in these domains is a scan flop with SE on scan_en.
+set dev_registers [shift_domain u_occ_dev.u_shift_mux.u_mux/Y]
+set bs_registers [shift_domain u_occ_bs.u_shift_mux.u_mux/Y]
+set p_registers [shift_domain u_pclk_mux.u_mux/Y]
+set_false_path -hold -from $dev_registers -to $bs_registers
+set_false_path -hold -from $bs_registers -to $dev_registers
+set_false_path -hold -from $dev_registers -to $p_registers
+set_false_path -hold -from $p_registers -to $dev_registers

@@ -62,6 +62,39 @@ foreach message [array names items] {
   }
 }
 
+# shift crossings
+# The shift constraints leave hold unchecked between the domains' registers
+# because SE is held at 1. That holds only if every one of them is a scan flop
+# whose SE comes from scan_en through buffers alone.
+if {[file tail $::env(CHECK_SDC)] eq "shift.sdc"} {
+  set block [ord::get_db_block]
+  set checked 0
+  foreach root {u_occ_dev.u_shift_mux.u_mux/Y u_occ_bs.u_shift_mux.u_mux/Y u_pclk_mux.u_mux/Y} {
+    foreach cell [shift_domain $root] {
+      set inst [sta::sta_to_db_inst $cell]
+      set enable [$inst findITerm SE]
+      if {$enable eq "NULL"} {
+        lappend failures "[$inst getName] is not a scan flop but is in the shift domain of $root"
+        continue
+      }
+      set net [$enable getNet]
+      while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          set net NULL
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne "scan_en"} {
+        lappend failures "[$inst getName]/SE does not come from scan_en"
+      }
+      incr checked
+    }
+  }
+  utl::info FLW 132 "$checked shift-domain registers have SE on scan_en"
+}
+
 foreach failure $failures {
   puts "FAIL $failure"
 }

@@ -6,15 +6,21 @@ set db [ord::get_db]
 set chain_count [llength [lsearch -all [lmap term [$block getBTerms] {$term getName}] {scan_in*}]]
 
 # The driver at the root of a clock net, through buffers and inverters.
+# Roots are kept per net, because a clock net has thousands of pins.
 proc clock_root {net} {
+  global clock_roots
+  set first [$net getName]
+  if {[info exists clock_roots($first)]} {
+    return $clock_roots($first)
+  }
+  set clock_roots($first) [find_clock_root $net]
+  return $clock_roots($first)
+}
+
+proc find_clock_root {net} {
   while {$net ne "NULL"} {
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver $pin
-      }
-    }
-    if {$driver eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
       return [[lindex [$net getBTerms] 0] getName]
     }
     set inst [$driver getInst]
@@ -87,9 +93,18 @@ dict for {root count} $counts {
     set members [lrange $flops $first $last]
 
     # A chain must not end on the first stage of a synchroniser, whose
-    # capture in shift would be timed across domains.
-    if {[regexp {\.(stage|first)\M} [[lindex $members end] getName]]} {
-      set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    # capture in shift would be timed across domains. Synchroniser flops are
+    # not told apart by stage, so the last flop that is none of them goes last.
+    set tail [llength $members]
+    while {$tail > 0 && [regexp {\.(stage\[|first\M)} [[lindex $members [expr {$tail - 1}]] getName]]} {
+      incr tail -1
+    }
+    if {$tail == 0} {
+      utl::error FLW 141 "chain $chain holds only synchroniser flops"
+    }
+    if {$tail < [llength $members]} {
+      set last [lindex $members [expr {$tail - 1}]]
+      set members [concat [lreplace $members [expr {$tail - 1}] [expr {$tail - 1}]] [list $last]]
     }
 
     set input [$block findBTerm "scan_in\[$chain\]"]
