@@ -4,7 +4,6 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -20,23 +19,46 @@ proc load_of {net pattern} {
 
 # clock controllers
 # Each fast clock pin feeds its controller's burst gate, and the gate feeds
-# the shift mux that drives the whole domain. Both cells move to the pin and
-# take their SLVT twins, so the tree starts at the controller and the 75 ps
-# budget for pin and controller holds.
-foreach port {ck_dev ck_bs} {
+# the shift mux that drives the whole domain. Placement pulls the mux towards
+# its sinks and repair then buffers the long wire from the gate, so those
+# buffers are removed and both cells move to the pin with their SLVT twins.
+# The controller's own flops and reset synchroniser run on the raw pin and
+# go beside them, which keeps the tree on the pin net to one level.
+set root_nets {}
+foreach {port domain} {ck_dev dev ck_bs bs} {
   set term [$block findBTerm $port]
   set gate [load_of [$term getNet] ICG*]
   if {$gate eq "NULL"} {
     utl::error FLW 150 "$port reaches no burst gate"
+  }
+
+  set wire_buffers {}
+  set net [[$gate findITerm GCLK] getNet]
+  while {[set buffer [load_of $net BUF*]] ne "NULL"} {
+    lappend wire_buffers [$buffer getName]
+    set net [[$buffer findITerm Y] getNet]
+  }
+  if {[llength $wire_buffers]} {
+    remove_buffers {*}$wire_buffers
+    utl::info FLW 154 "removed [llength $wire_buffers] buffers after the $port burst gate"
   }
   set mux [load_of [[$gate findITerm GCLK] getNet] AO22*]
   if {$mux eq "NULL"} {
     utl::error FLW 151 "the burst gate of $port drives no shift mux"
   }
 
+  # The tree builder moves a clock mux to the centre of its sinks unless it
+  # is fixed, and the gate would then drive that distance alone.
   set pin_box [$term getBBox]
+  set site [[lindex [$block getRows] 0] getSite]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / [$site getWidth] * [$site getWidth]}]
   set y [expr {[$core yMin] + 2 * $row_height}]
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      set orient [$row getOrient]
+    }
+  }
   foreach inst [list $gate $mux] {
     set master [[$inst getMaster] getName]
     set twin [$db findMaster [regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL]]
@@ -44,9 +66,57 @@ foreach port {ck_dev ck_bs} {
       utl::error FLW 152 "$master has no SLVT twin"
     }
     $inst swapMaster $twin
+    $inst setOrient $orient
     $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
     set x [expr {$x + [[$inst getMaster] getWidth]}]
     utl::info FLW 153 "[$inst getName] is [$twin getName] at the $port pin"
   }
+  lappend root_nets [[[$mux findITerm Y] getNet] getName]
+
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {[$core yMin] + 3 * $row_height}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match "u_occ_${domain}*" [$inst getName]] || ![regexp {^S?DFF?H} [[$inst getMaster] getName]]} {
+      continue
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+    incr moved
+  }
+  utl::info FLW 155 "$moved controller flops moved to the $port pin"
 }
+
+# macro clock pins
+# The tree builder would give the macros a tree of their own, balanced apart
+# from the registers that drive them. Their clock pins are taken off the clock
+# nets here and joined to the register tree after it is built.
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getName] ni {clk wclk rclk}} {
+      continue
+    }
+    lappend ::macro_clock_pins [list [$inst getName] [[$pin getMTerm] getName] [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+utl::info FLW 156 "[llength $::macro_clock_pins] macro clock pins held back from the tree"
+
+# tree roots
+# Only the nets after the clock muxes get a tree. The pin nets reach the burst
+# gate and the controller flops beside it, and a tree there would be balanced
+# against the whole domain with delay buffers, which clocks the controller
+# flops some 400 ps after the gate they drive.
+set pclk_mux [$block findInst u_pclk_mux.u_mux]
+if {$pclk_mux eq "NULL"} {
+  utl::error FLW 157 "u_pclk_mux.u_mux is not in the design"
+}
+lappend root_nets [[[$pclk_mux findITerm Y] getNet] getName]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets $root_nets]
+utl::info FLW 158 "clock trees on [join $root_nets {, }]"

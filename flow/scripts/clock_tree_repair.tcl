@@ -1,8 +1,157 @@
+set block [ord::get_db_block]
+
+# The driver of a net and the input net of that driver, or NULL at a port.
+proc driver_of {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+proc input_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      return [$pin getNet]
+    }
+  }
+  return NULL
+}
+
+# The registers that drive a macro's inputs, through up to two gates or
+# buffers, such as the AND of scan_en into the enables.
+proc channel_registers {inst} {
+  set registers {}
+  set nets {}
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} {
+      lappend nets [$pin getNet]
+    }
+  }
+  for {set level 0} {$level < 3 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      if {[$driver findITerm CLK] ne "NULL" && [string match *DF* [[$driver getMaster] getName]]} {
+        dict set registers [$driver getName] $driver
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  return [dict values $registers]
+}
+
+# macro clock pins
+# Each macro gets a clock buffer of its own at its clock pins, fed from the
+# register tree ahead of the leaf net that clocks most of its channel
+# registers. The feed is the leaf or one of the four nets above it, whichever
+# brings the pins in closest to 40 ps before the registers' mean arrival at
+# the slow corner. That covers most of the macros' 50 ps input hold at the
+# fast corner and gives the read data the same time back. The buffer keeps
+# the pins' 25 fF and their wire off the tree, and the buffer and its wire
+# alone take about 65 ps, so the feed is three or four levels up.
+proc slow_arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals ck_dev slow]} {
+    utl::error FLW 163 "[get_full_name $pin] has no ck_dev arrival at the slow corner"
+  }
+  return [dict get $arrivals ck_dev slow]
+}
+
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only now, so the constraints are read again with the tree in place.
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
+
+set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set candidates {}
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name
+  if {[dict exists $candidates $inst_name]} {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  set registers [channel_registers $inst]
+  set leaves {}
+  foreach register $registers {
+    dict incr leaves [[[$register findITerm CLK] getNet] getName]
+  }
+  if {![dict size $leaves]} {
+    utl::error FLW 160 "$inst_name has no channel registers"
+  }
+  set net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+  set path [list $net]
+  while {[llength $path] < 5 && [set driver [driver_of $net]] ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    set net [input_net $driver]
+    lappend path $net
+  }
+
+  set name "clkbuf_macro_[llength [dict keys $candidates]]"
+  set buffer [odb::dbInst_create $block $clock_buffer $name]
+  set macro_net [odb::dbNet_create $block "${name}_net"]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  foreach other $::macro_clock_pins {
+    if {[lindex $other 0] eq $inst_name} {
+      [$inst findITerm [lindex $other 1]] connect $macro_net
+      set pin_box [[$inst findITerm [lindex $other 1]] getBBox]
+      set macro_pin [lindex $other 1]
+    }
+  }
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  dict set candidates $inst_name [list $buffer $registers $path $macro_pin]
+}
+
+set best {}
+for {set level 0} {$level < 5} {incr level} {
+  dict for {inst_name candidate} $candidates {
+    lassign $candidate buffer registers path
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $path [expr {min($level, [llength $path] - 1)}]]
+  }
+  estimate_parasitics -placement
+  report_worst_slack -max
+  dict for {inst_name candidate} $candidates {
+    lassign $candidate buffer registers path macro_pin
+    if {$level >= [llength $path]} {
+      continue
+    }
+    set macro_at [slow_arrival [get_pins $inst_name/$macro_pin]]
+    set register_at {}
+    foreach register $registers {
+      lappend register_at [slow_arrival [get_pins [$register getName]/CLK]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$register_at] / [llength $register_at]}]
+    set lead [expr {($mean - $macro_at) * 1e12}]
+    utl::info FLW 162 [format "%s on %s leads its %d channel registers by %.1f ps" \
+      $inst_name [[lindex $path $level] getName] [llength $register_at] $lead]
+    if {![dict exists $best $inst_name] || abs($lead - 40) < abs([lindex [dict get $best $inst_name] 1] - 40)} {
+      dict set best $inst_name [list $level $lead]
+    }
+  }
+}
+
+dict for {inst_name choice} $best {
+  lassign $choice level lead
+  lassign [dict get $candidates $inst_name] buffer registers path macro_pin
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [lindex $path $level]
+  utl::info FLW 161 [format "%s is clocked from %s, %.1f ps ahead of its channel registers" \
+    $inst_name [[lindex $path $level] getName] $lead]
+}
 estimate_parasitics -placement
 
 # setup and hold at both corners
