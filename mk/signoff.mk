@@ -1,0 +1,31 @@
+# sign-off: the layout from a clean build, the sign-off command in every mode
+# and corner, then the project's own checks of what the command does not measure
+SIGNOFF_OUT := $(BUILD)/signoff/pickaxe_mdm
+OWN_CHECKS := report-clocks report-cells scan-shift reset-x check-final
+
+.PHONY: signoff signoff-run own-checks check-final
+
+# Every part runs even when an earlier one fails, so that one run gives every
+# figure. The recipe fails at the end if any part failed.
+signoff: final
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)
+
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# floorplan, pin and chain targets on the final database
+check-final:
+	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb \
+		--floorplan $(FLOW_RESULTS)/2_floorplan.odb
