@@ -48,10 +48,12 @@ foreach {port domain} {ck_dev dev ck_bs bs} {
   }
 
   # The tree builder moves a clock mux to the centre of its sinks unless it
-  # is fixed, and the gate would then drive that distance alone.
+  # is fixed, and the gate would then drive that distance alone. The gate,
+  # mux and root buffer take under 5 um and stay inside the core.
   set pin_box [$term getBBox]
   set site [[lindex [$block getRows] 0] getSite]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set x [expr {min($x, [$core xMax] - 5 * [$block getDbUnitsPerMicron])}]
   set x [expr {[$core xMin] + ($x - [$core xMin]) / [$site getWidth] * [$site getWidth]}]
   set y [expr {[$core yMin] + 2 * $row_height}]
   foreach row [$block getRows] {
@@ -72,7 +74,22 @@ foreach {port domain} {ck_dev dev ck_bs bs} {
     set x [expr {$x + [[$inst getMaster] getWidth]}]
     utl::info FLW 153 "[$inst getName] is [$twin getName] at the $port pin"
   }
-  lappend root_nets [[[$mux findITerm Y] getNet] getName]
+
+  # The multiplexer has no strong drive, and the wire from the pin to the
+  # centre of the domain is about 110 um, so a root buffer beside it drives
+  # that wire and the tree starts at the buffer.
+  set domain_net [[$mux findITerm Y] getNet]
+  set root_net [odb::dbNet_create $block "${port}_root"]
+  $root_net setSigType CLOCK
+  [$mux findITerm Y] disconnect
+  [$mux findITerm Y] connect $root_net
+  set root_buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] "${port}_root_buffer"]
+  [$root_buffer findITerm A] connect $root_net
+  [$root_buffer findITerm Y] connect $domain_net
+  $root_buffer setOrient $orient
+  $root_buffer setLocation $x $y
+  $root_buffer setPlacementStatus FIRM
+  lappend root_nets [$domain_net getName]
 
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {[$core yMin] + 3 * $row_height}]
