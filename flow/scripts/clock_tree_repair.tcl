@@ -154,6 +154,89 @@ dict for {inst_name choice} $best {
 }
 estimate_parasitics -placement
 
+# registers on trunk nets
+# The tree builder leaves a few registers on a net that also drives clock
+# buffers, some 20 ps ahead of the leaves. Each moves onto the leaf net of
+# the nearest buffer that the trunk drives.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers {}
+  set registers {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set master [[[$pin getInst] getMaster] getName]
+    if {[string match BUF* $master] && [string match clkbuf_* [[$pin getInst] getName]]} {
+      lappend buffers [$pin getInst]
+    } elseif {[string match SDFH* $master]} {
+      lappend registers $pin
+    }
+  }
+  if {![llength $buffers] || ![llength $registers]} {
+    continue
+  }
+  foreach pin $registers {
+    lassign [[$pin getInst] getLocation] x y
+    set nearest ""
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$nearest eq "" || $distance < $best_distance} {
+        set nearest $buffer
+        set best_distance $distance
+      }
+    }
+    $pin disconnect
+    $pin connect [[$nearest findITerm Y] getNet]
+    incr moved
+  }
+}
+utl::info FLW 164 "$moved registers moved from trunk nets to leaf nets"
+estimate_parasitics -placement
+
+# late branches
+# Registers that the tree reaches later than 340 ps at the slow corner lie
+# in the corners farthest from the pins. Every tree buffer on their way takes
+# the next drive strength once, which shortens the long upper wires there.
+set stronger {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+report_worst_slack -max
+set late_buffers {}
+set late 0
+dict for {clock pins} [::clock_arrival::latencies] {
+  if {$clock ni {ck_dev ck_bs}} {
+    continue
+  }
+  dict for {pin corners} $pins {
+    if {![dict exists $corners slow] || [dict get $corners slow] < 340e-12} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    incr late
+    set net [[$inst findITerm CLK] getNet]
+    while {[set driver [driver_of $net]] ne "NULL" && [string match clkbuf_* [$driver getName]]} {
+      dict set late_buffers [$driver getName] $driver
+      set net [input_net $driver]
+    }
+  }
+}
+set upsized 0
+dict for {name buffer} $late_buffers {
+  set master [[$buffer getMaster] getName]
+  if {[dict exists $stronger $master]} {
+    $buffer swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+    incr upsized
+  }
+}
+utl::info FLW 165 "$late registers later than 340 ps, $upsized tree buffers on their way made stronger"
+estimate_parasitics -placement
+
 # setup and hold at both corners
 repair_timing_helper
 
