@@ -2,10 +2,14 @@ include = "signoff/pickaxe_mdm.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's work folder, which make signoff builds; -D flow=... judges another run
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/pickaxe_mdm/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pickaxe_mdm/base/6_final.odb"
-gds = "build/flow/results/asap7/pickaxe_mdm/base/6_final.gds"
+synth = "$flow/results/asap7/pickaxe_mdm/base/1_2_yosys.v"
+odb = "$flow/results/asap7/pickaxe_mdm/base/6_final.odb"
+gds = "$flow/results/asap7/pickaxe_mdm/base/6_final.gds"
 
 [[mode]]
 name = "func"
