@@ -29,3 +29,19 @@ own-checks:
 check-final:
 	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb \
 		--floorplan $(FLOW_RESULTS)/2_floorplan.odb
+
+# hand-off views
+# Each timing model is written in a session of its own, because with both
+# corners loaded the fast model takes the slow clock-to-output delays.
+HAND_OFF := $(BUILD)/hand-off
+.PHONY: hand-off
+hand-off: final
+	mkdir -p $(HAND_OFF)
+	for corner in slow fast; do \
+		$(FLOW_MAKE) do-generate_abstract CORNERS=$$corner || exit 1; \
+		cp $(FLOW_RESULTS)/pickaxe_mdm_$$corner.lib $(HAND_OFF)/ || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/pickaxe_mdm.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
+		$(FLOW_RESULTS)/6_final.spef $(HAND_OFF)/
+	cp flow/constraints/common.sdc flow/constraints/func.sdc flow/constraints/shift.sdc \
+		flow/constraints/capture.sdc $(HAND_OFF)/

@@ -34,6 +34,12 @@ set_output_delay {*}$outside -min 0 $phy_outputs
 set_input_delay {*}$outside -max 355 [get_ports rst_dev_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_dev_n]
 
+# scan_in reaches only the SI pin at the head of each chain, which captures
+# nothing while scan_en is held low. It keeps the default port budget on
+# ck_dev, and the chains on ck_bs and pclk fall under the crossing bounds.
+set_input_delay {*}$outside -max 355 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+
 # ck_bs: backing link and reset
 set outside [at_mean_arrival ck_bs]
 set link_inputs [get_ports {bl_req_ready bl_wb_ready bl_fill_valid bl_fill_data[*] bl_fill_sev[*]}]
