@@ -13,11 +13,22 @@ place-1  RTL before commit 0a1459f  placement  -14.0 ps    -9.7 ps    -494 ps   
 place-2  commit 5b1fc70             placement  -50.5 ps    -38.2 ps   -9,709 ps  -13.5 ps  n/a       n/a  75,902  11,461 um2
 place-3  commit fb4e02d             placement  +18.8 ps    -5.9 ps    -81 ps     -14.5 ps  n/a       n/a  75,690  11,461 um2
 cts-1    commit 5b1fc70             CTS        +1.2 ps     -0.8 ps    -10 ps     +8.3 ps   0         n/a  88,109
+place-4  commit b98e975             placement  +1.8 ps     +1.8 ps    0 ps       -13.0 ps  n/a       n/a  76,176  11,628 um2
+cts-2    commit fb4e02d, own hooks  CTS        -13.1 ps    -13.1 ps              +9.8 ps   n/a       n/a  84,137
+cts-3    commit 4938a6b             CTS        -0.9 ps     -0.9 ps               +9.4 ps   0         n/a
+cts-4    commit 2759a2f             CTS        +2.5 ps     +2.5 ps               +9.4 ps   n/a       n/a
+cts-5    commit 87709ce             CTS        +2.5 ps     +2.5 ps               +8.8 ps   n/a       n/a  81,849  12,502 um2
+route-1  commit 4938a6b             route      -11.5 ps    -11.5 ps   -46 ps     -38.7 ps  0         n/a
 =======  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
-Overflow is from a trial global route of the placed database. The cts-1 figures are the worst over the func and
-capture modes after the tree (shift-mode hold is discussed in its record). No run has been routed in detail yet, so there is no
-DRC count. The 5% targets after placement are -44 ps on ``ck_dev`` and -50 ps on ``ck_bs``.
+Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
+repair that follows the tree, over both clocks and both corners, with placement parasitics; where one figure stands
+for both clocks, the flow reported only the worst. Runs ``cts-2``, ``cts-4`` and ``cts-5`` ran the clock tree step
+alone on a copy of a placed database. ``route-1`` carried ``cts-3`` through global routing (no overflow after 23
+extra iterations, 28.2% of the tracks, 28 minutes) and the repair after it, which left setup at -11.5 ps on 9
+endpoints and hold at -38.7 ps on a scan path (u_row_buffer.cw_data[24] SI), with global-route parasitics; its detailed routing was stopped in the second iteration (39,120 violations
+after the first), to give the machine's memory to the routing of ``cts-5``, whose clock tree meets every target. The
+5% targets after placement are -44 ps on ``ck_dev`` and -50 ps on ``ck_bs``.
 
 Records
 -------
@@ -28,4 +39,5 @@ Record                        Decision
 trial-netlist.rst             planned size corrected, FIFO depth kept at 7, pair channels widened
 write-data-select.rst         fill grant taken off the pair write-data select
 clock-tree-trial.rst          controller placement and macro clock pins to be fixed before routing
+clock-tree-controller.rst     controllers fixed at the pins, trees after the muxes, macro buffers, late branches
 ============================  ===================================================================

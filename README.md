@@ -18,19 +18,24 @@ unit.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the models and the flow through detailed placement are in
-place. A trial clock tree and global route (run `cts-1`) has been made, but no run has reached detailed routing or GDS. The RTL is not frozen.
+The design is not signed off. The RTL is frozen at commit b98e975: later RTL changes need a reason from a report, a
+review or a failing test. Its outline and pin order, the first hand-off views, are in doc/outline.rst and
+doc/pin_order.rst. The scan chains are stitched, the clock trees meet their targets in every mode and corner after
+clock tree synthesis (run `cts-5`), and the own sign-off checks are in place. No run has yet completed detailed
+routing, so there is no GDS and `make signoff` has not been run to its end.
 
 | Work | State |
 |---|---|
 | Specification, interface, design review, reference model, Murphi models | done |
-| RTL of every unit, macro wrappers and own macro models | done |
+| RTL of every unit, macro wrappers and own macro models | done, frozen at commit b98e975 |
 | Self-checking testbench (11 runs) and test-mode bench (5 runs), coverage and mutants | done, in CI |
 | Constraints for `func`, `shift` and `capture`, flow through placement on the designed floorplan | done, in CI |
-| Scan stitching per domain, scan shift simulation | open: flops are scan flops, chains not stitched |
-| Clock tree, routing, GDS, `make signoff` in every mode and corner | open |
-| Own scripts for skew, insertion, SLVT share at sign-off, clock slew, four-state reset check | open |
-| RTL freeze, outline and pin order published | open |
+| Scan chains stitched per domain (28 chains of 92 to 589 flops), chain checks | done, in CI |
+| Clock tree with fixed controllers, root buffers and macro clock buffers | done (run `cts-5`) |
+| Global and detailed routing, antenna repair, fill, GDS | open: detailed routing not completed |
+| `make signoff` in every mode and corner | open: written, not run to its end |
+| Own scripts for skew, insertion, SLVT share, utilisation, scan shift and four-state reset | done, results below |
+| Outline and pin order published | done (doc/outline.rst, doc/pin_order.rst) |
 
 Open items with their figures are listed in signoff/pending.
 
@@ -41,26 +46,41 @@ typical-only timing views, derated by 10%, and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Row-hit throughput | at least 16 bytes a `ck_dev` cycle (18 GB/s) | 16.0 | `test=workload`, signoff `bench` at commit 1ab94c1 |
-| Read latency, command to first beat at the pins | at most 12 cycles | 12 at `RL` = 12, 8 at `RL` = 8 | `test=workload` and `test=latency`, same run |
-| Row fill | at most 64 `ck_bs` cycles | 64 | `test=workload`, same run |
-| Line and branch coverage | at least 90% | 99.6% and 97.9% | signoff `coverage` at commit fb4e02d |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff `mutants` at commit fb4e02d |
-| Placed cells | about 48,000 planned | 75,690 | `place-3` |
-| Setup at SS after placement | within 5% of each period | ck_dev +18.8 ps, ck_bs -5.9 ps | `place-3` |
-| Utilisation at floorplan | 54% | 53.5% after the core is rounded to whole rows and sites | `place-3` |
-| SLVT share | at most 35% of cells | 8.2% after placement | `place-3` |
-| Setup and hold in every mode at SS and FF with OCV | met | not measured yet (no routed layout) | |
-| Skew within `ck_dev` and `ck_bs` | at most 80 ps | 33.5 and 47.3 ps at SS after a trial tree, estimate | `cts-1` |
-| Insertion delay, pin to flop | at most 350 ps | 467 ps (`ck_dev`) and 356 ps (`ck_bs`) means at SS after a trial tree, missed | `cts-1` |
+| Row-hit throughput | at least 16 bytes a `ck_dev` cycle (18 GB/s) | 16.0 | signoff `bench` at commit 6f48fcc |
+| Read latency, command to first beat at the pins | at most 12 cycles | 12 at `RL` = 12, 8 at `RL` = 8 | same run |
+| Row fill | at most 64 `ck_bs` cycles | 64 | same run |
+| Line and branch coverage | at least 90% | 99.6% and 97.9% | signoff `coverage`, same run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff `mutants`, same run |
+| Placed cells | about 48,000 planned | 76,176 | `place-4` |
+| Setup at SS after placement | within 5% of each period | +1.8 ps, no failing endpoint | `place-4` |
+| Utilisation at floorplan | 54% | 54.0% (cells, taps and macros over the core) | `place-4`, `make report-cells` |
+| SLVT share | at most 35% of cells | 10.0% placed, 13.2% of 81,849 cells after the tree | `place-4`, `cts-5` |
+| Skew within `ck_dev` and `ck_bs` | at most 80 ps | 49.1 and 20.3 ps at SS, 47.2 and 14.3 ps at FF | `cts-5`, `make report-clocks` |
+| Insertion delay, pin to flop | at most 350 ps | `ck_dev` 313 ps mean, 343 ps at most; `ck_bs` 262 and 271 ps (SS) | `cts-5`, same |
+| Setup and hold in every mode at SS and FF with OCV | met | not measured on a routed layout | |
 | Static IR drop per rail | at most 3% | not measured yet | |
-| Scan chains per domain, two pulses per capture | no chain crosses a domain | clock controller simulation passes (`make test-occ`), chains not stitched | |
+| No chain crosses a domain | met | 23 chains on `ck_dev`, 4 on `ck_bs`, 1 on `pclk` | `place-4`, scripts/check_floorplan.py |
+| Two full pulses per capture, no runt | met | clock controller simulation passes | `make test-occ` |
 
 `FIFO_DEPTH` is 7, the smallest depth that sustains one fill beat per `ck_bs` cycle (Pickaxe-MDM specification,
-section FIFO depth). At that depth the design synthesises to about 77,000 cells against the 44,000 estimated in the
-plan, mainly because the per-pair fill queues, the pair channel registers and the FIFO storage hold 15,800 flops.
-The planned size is therefore corrected to about 80,000 placed cells. The locked limits give `cells = 96000`, which
-is not the plan's 48,000 either, and the size check passes under both.
+section FIFO depth). At that depth the design synthesises to 77,028 cells against the 44,000 estimated in the plan,
+mainly because the per-pair fill queues, the pair channel registers and the FIFO storage hold 15,848 flops. The
+planned size is therefore corrected to about 80,000 placed cells. The locked limits give `cells = 96000`, which is
+not the plan's 48,000 either, and the size check passes under both.
+
+## Own checks
+
+`signoff` does not measure these, so the project's own scripts do. `make signoff` runs each of them after the
+sign-off command, and each was seen to fail on a bad input.
+
+| Check | Command | Result | Input |
+|---|---|---|---|
+| Insertion and skew at SS, TT and FF in func, shift and capture | `make report-clocks` | PASS (shift lines reported, not held) | `cts-5`, placement parasitics |
+| SLVT share and utilisation | `make report-cells` | PASS, 13.2% SLVT, 55.6% utilisation after the tree | `cts-5` |
+| Scan shift through every chain | `make scan-shift` | PASS on a 16-chain trial netlist; the 28-chain netlist has no final netlist yet | build/stitch trial |
+| Four-state reset, no unknown control output | `make reset-x` | PASS, 0 unknown values in 3,782 checks | RTL at commit 6f48fcc |
+| Floorplan, pins, chains | `make check-final`, and in CI on the placed design | PASS on `place-4` | |
+| Clock slew on the tree | not needed | the SDC sets no clock-path slew limit | |
 
 ## Documents
 
@@ -69,6 +89,7 @@ is not the plan's 48,000 either, and the size check passes under both.
 | doc/specification.rst | function, timers, address map, code, CRC, resets, clocking, floorplan, and the derivation of the main sizes and margins |
 | doc/interface.rst | ports, commands, codes, registers, resets, and outcomes where requests meet |
 | doc/design_review.rst | cases found in the plan, their fixes and the tests that cover them |
+| doc/outline.rst, doc/pin_order.rst | die, core and macro positions, and every port in order along its edge (generated by scripts/hand_off_views.py) |
 | runs/runs.rst | the table of runs and the records of the runs that decided something |
 
 ## Tools
@@ -85,9 +106,14 @@ which is the project's sign-off. Only SIGNOFF PASS is signed off.
 bench, coverage and mutants, the reference model's self-tests and the vector check, the macro-model and
 clock-controller tests, and the flow through global placement, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply, then holds the placed design to the
-floorplan and scan targets (scripts/check_floorplan.py) and runs `signoff run --early` on it. A CI run took 40
-minutes on this machine, over the 20 minutes aimed at, because synthesis and global placement of 76,000 cells take
-30 of them.
+floorplan and scan targets (scripts/check_floorplan.py: macros, halos, pin sides and layers, routing layers, 28
+chains each in one domain and none ending on a synchroniser, at most 660 flops a chain) and runs `signoff run
+--early` on it. The shift-mode constraint check also proves that every register of the shift
+domains is a scan flop with its SE pin on `scan_en`, on which the shift-mode crossing exceptions rest. A CI run
+takes about 40 minutes on this machine, over the 20 minutes aimed at, because synthesis and global placement of
+76,000 cells take 30 of them.
 
-Outside CI: `make formal` proves the FIFO pointers and flags at depths 4, 6 and 7 (about 30 minutes), `make model`
-runs the Murphi models (about 2 minutes), and `make report-place` builds and reports the placed design.
+Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
+FF, then every own check; `make hand-off` writes the LEF, Liberty, GDS, netlist, SPEF and SDCs; `make formal`
+proves the FIFO pointers and flags at depths 4, 6 and 7 (about 30 minutes); `make model` runs the Murphi models
+(about 2 minutes); `make report-place` builds and reports the placed design.
