@@ -652,8 +652,8 @@ The insertion delay is at most 350 ps from the clock pin to any flop, through th
 within each fast domain is at most 80 ps. The budget gives 75 ps to the pin buffer and the controller (gate and
 multiplexer) and 275 ps to the tree. In LVT the controller alone takes about 73 ps, so the controller cells and the
 clock buffers are SLVT while the flops stay LVT, which keeps the SLVT share under 35% of cells. The ``ck_dev`` tree
-reaches about 250 um from its pin to the farthest macro clock pin. Insertion and skew are measured at the slow corner
-right after clock tree synthesis, in every mode.
+reaches about 250 um from its pin to the farthest macro clock pin. Insertion and skew are measured by
+``make report-clocks`` at every corner and in every mode.
 
 The skew target follows from the logic depth. Of the 889 ps cycle, 27 ps go to uncertainty, 80 ps to skew and about
 80 ps to clock-to-output and setup, which leaves about 700 ps, or 10 to 12 gate levels, between flops.
@@ -685,6 +685,11 @@ own flops beside them. The tree builder would otherwise move the multiplexer to 
 the gate to drive that wire. Trees are built only on the nets after the three clock multiplexers. The pin net
 reaches the gate and the controller flops within a few micrometres and gets no tree, because a tree there is
 balanced against the whole domain and clocks the controller flops about 400 ps after the gate that they enable.
+A BUFx16f root buffer beside each multiplexer drives the 110 um wire from the pin to the centre of the domain.
+After the tree, registers that the tree builder left on a net that also drives clock buffers move onto the nearest
+leaf net, and every tree buffer on the way to a register later than 340 ps at the slow corner takes the next drive
+strength once. In run ``cts-5`` this gave 313 ps mean and 343 ps most insertion on ``ck_dev`` and 49 ps skew at the
+slow corner, and 262 ps, 271 ps and 20 ps on ``ck_bs``.
 
 Floorplan
 ---------

@@ -130,7 +130,7 @@ def trace_chains(text, chains):
         elif re.match(r"(BUF|HB|INV|CKINV)", cell):
             kind = "invert" if "INV" in cell else "buffer"
             loads.setdefault(pins.get("A", ""), []).append((kind, name, pins.get("Y", "")))
-        elif cell.startswith("AND2") and pins.get("Y", "").startswith("scan_out["):
+        elif cell.startswith("AND2") and (name.startswith("scan_out_gate") or pins.get("Y", "").startswith("scan_out[")):
             loads.setdefault(pins.get("A", ""), []).append(("gate", name, pins["Y"]))
             loads.setdefault(pins.get("B", ""), []).append(("gate", name, pins["Y"]))
 
@@ -159,6 +159,12 @@ def trace_chains(text, chains):
             kind, name, output, inversions = found[0]
             parity ^= inversions & 1
             if kind == "gate":
+                # the flow may buffer the port after the gate
+                while not output.startswith("scan_out["):
+                    after = [entry for entry in loads.get(output, []) if entry[0] == "buffer"]
+                    if len(after) != 1:
+                        break
+                    output = after[0][2]
                 if output != f"scan_out[{chain}]":
                     problem = f"ends at {output}"
                 break

@@ -48,6 +48,13 @@ names = ["apb_pprot"]
 reason = "APB4 protection attributes are accepted and not used, because every register may be reached by any access type"
 
 [[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["capture"]
+reason = "each chain's last flop reaches its scan_out port, which the tester reads only in shift, after the capture pulses, when scan_clk clocks every chain"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.ack_toggle", "u_apb_regs.request_toggle", "u_fill_fifo.rd_code", "u_fill_fifo.wr_code", "u_request_fifo.rd_code", "u_request_fifo.wr_code", "u_wb_fifo.rd_code", "u_wb_fifo.wr_code"]
 reason = "APB request and acknowledge toggles, and the Gray-coded pointers of the three asynchronous FIFOs, each into a two-flop synchroniser"

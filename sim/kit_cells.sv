@@ -17,6 +17,26 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
+// the clock tree step swaps the controllers' gates to their SLVT twin
+module ICGx1_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+
 module AO22x2_ASAP7_75t_R (
   input  logic A1,
   input  logic A2,

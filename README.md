@@ -77,7 +77,7 @@ sign-off command, and each was seen to fail on a bad input.
 |---|---|---|---|
 | Insertion and skew at SS, TT and FF in func, shift and capture | `make report-clocks` | PASS (shift lines reported, not held) | `cts-5`, placement parasitics |
 | SLVT share and utilisation | `make report-cells` | PASS, 13.2% SLVT, 55.6% utilisation after the tree | `cts-5` |
-| Scan shift through every chain | `make scan-shift` | PASS on a 16-chain trial netlist; the 28-chain netlist has no final netlist yet | build/stitch trial |
+| Scan shift through every chain | `make scan-shift` | PASS, 28 chains of 92 to 589 flops, 15,826 flops in chains | netlist of `cts-5` (no final netlist yet) |
 | Four-state reset, no unknown control output | `make reset-x` | PASS, 0 unknown values in 3,782 checks | RTL at commit 6f48fcc |
 | Floorplan, pins, chains | `make check-final`, and in CI on the placed design | PASS on `place-4` | |
 | Clock slew on the tree | not needed | the SDC sets no clock-path slew limit | |
