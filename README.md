@@ -81,6 +81,7 @@ sign-off command, and each was seen to fail on a bad input.
 | Four-state reset, no unknown control output | `make reset-x` | PASS, 0 unknown values in 3,782 checks | RTL at commit 6f48fcc |
 | Floorplan, pins, chains | `make check-final`, and in CI on the placed design | PASS on `place-4` | |
 | Clock slew on the tree | not needed | the SDC sets no clock-path slew limit | |
+| Read latency at the pins | not needed | `signoff` holds `bench_read_latency_cycles` to 12 as a goal, on the RTL and the netlist | |
 
 ## Documents
 
