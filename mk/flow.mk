@@ -10,7 +10,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final ci-flow report-place
+.PHONY: synth floorplan place cts route final ci-flow report-place layout-picture
 
 synth:
 	$(FLOW_MAKE) synth
@@ -45,3 +45,8 @@ ci-flow: floorplan
 report-place: place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_place \
 		CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=flow/constraints/func.sdc
+
+# picture of the final layout, with the M8 and M9 supply straps hidden
+layout-picture:
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $(FLOW_RESULTS)/6_final.gds \
+		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --png $(BUILD)/routed.png
