@@ -152,4 +152,4 @@ Three further cases were worked through the macro scheduler and the reset rules 
      - The channel timer takes ``tWB`` at every ``PRE`` that queues a write-back, tentative ones included, which
        matches the host's rule of spacing every written bank. After a cancelled write-back the timer runs
        ``tWB`` longer than the link needs.
-     - not covered: no bench run issues an ``ACT`` inside ``tWB`` after a tentative write-back
+     - ``test=protocol``, with a confirmed and a cancelled tentative write-back

@@ -46,11 +46,11 @@ typical-only timing views, derated by 10%, and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Row-hit throughput | at least 16 bytes a `ck_dev` cycle (18 GB/s) | 16.0 | signoff `bench` at commit 6f48fcc |
+| Row-hit throughput | at least 16 bytes a `ck_dev` cycle (18 GB/s) | 16.0 | signoff `bench` with the bench of the commit that adds the channel timer checks |
 | Read latency, command to first beat at the pins | at most 12 cycles | 12 at `RL` = 12, 8 at `RL` = 8 | same run |
 | Row fill | at most 64 `ck_bs` cycles | 64 | same run |
-| Line and branch coverage | at least 90% | 99.6% and 97.9% | signoff `coverage`, same run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff `mutants`, same run |
+| Line and branch coverage | at least 90% | 100.0% and 98.2% | signoff `coverage`, same run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff `mutants`, same run |
 | Placed cells | about 48,000 planned | 76,176 | `place-4` |
 | Setup at SS after placement | within 5% of each period | +1.8 ps, no failing endpoint | `place-4` |
 | Utilisation at floorplan | 54% | 54.0% (cells, taps and macros over the core) | `place-4`, `make report-cells` |
