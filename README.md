@@ -21,8 +21,10 @@ unit.
 The design is not signed off. The RTL is frozen at commit b98e975: later RTL changes need a reason from a report, a
 review or a failing test. Its outline and pin order, the first hand-off views, are in doc/outline.rst and
 doc/pin_order.rst. The scan chains are stitched, the clock trees meet their targets in every mode and corner after
-clock tree synthesis (run `cts-5`), and the own sign-off checks are in place. No run has yet completed detailed
-routing, so there is no GDS and `make signoff` has not been run to its end.
+clock tree synthesis (run `cts-5`), and the own sign-off checks are in place. Global routing of that tree ends
+without overflow and with setup met (run `route-2`), but no run has yet completed detailed routing: after three
+iterations 5,771 violations remain, mostly M2 end-of-line keep-out (runs/route-trial.rst). There is therefore no GDS,
+and `make signoff` has not been run to its end.
 
 | Work | State |
 |---|---|
@@ -32,7 +34,7 @@ routing, so there is no GDS and `make signoff` has not been run to its end.
 | Constraints for `func`, `shift` and `capture`, flow through placement on the designed floorplan | done, in CI |
 | Scan chains stitched per domain (28 chains of 92 to 589 flops), chain checks | done, in CI |
 | Clock tree with fixed controllers, root buffers and macro clock buffers | done (run `cts-5`) |
-| Global and detailed routing, antenna repair, fill, GDS | open: detailed routing not completed |
+| Global and detailed routing, antenna repair, fill, GDS | open: global routing done (`route-2`), detailed routing not completed |
 | `make signoff` in every mode and corner | open: written, not run to its end |
 | Own scripts for skew, insertion, SLVT share, utilisation, scan shift and four-state reset | done, results below |
 | Outline and pin order published | done (doc/outline.rst, doc/pin_order.rst) |
@@ -57,7 +59,7 @@ typical-only timing views, derated by 10%, and are estimates.
 | SLVT share | at most 35% of cells | 10.0% placed, 13.2% of 81,849 cells after the tree | `place-4`, `cts-5` |
 | Skew within `ck_dev` and `ck_bs` | at most 80 ps | 49.1 and 20.3 ps at SS, 47.2 and 14.3 ps at FF | `cts-5`, `make report-clocks` |
 | Insertion delay, pin to flop | at most 350 ps | `ck_dev` 313 ps mean, 343 ps at most; `ck_bs` 262 and 271 ps (SS) | `cts-5`, same |
-| Setup and hold in every mode at SS and FF with OCV | met | not measured on a routed layout | |
+| Setup and hold in every mode at SS and FF with OCV | met | after global routing: setup +0.4 ps, hold -26.9 ps on a scan path (flow's figures, `flow.sdc`, global-route parasitics); not measured by `signoff` on a routed layout | `route-2` |
 | Static IR drop per rail | at most 3% | not measured yet | |
 | No chain crosses a domain | met | 23 chains on `ck_dev`, 4 on `ck_bs`, 1 on `pclk` | `place-4`, scripts/check_floorplan.py |
 | Two full pulses per capture, no runt | met | clock controller simulation passes | `make test-occ` |
