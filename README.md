@@ -7,14 +7,14 @@ a severity code. Rows are filled from, and written back to, the chip's backing D
 (1.0 GHz). A 32-bit APB4 port on `pclk` holds configuration, error injection and counters. The block is implemented
 flat in ASAP7 and timed at the slow corner (SS, 0.63 V, 100 C).
 
-![Placed pickaxe_mdm: data macro pairs along the north edge, check macros in the centre, logic coloured by unit](runs/placed.png)
+![pickaxe_mdm after global routing: data macro pairs along the north edge, check macros in the centre, logic coloured by unit](runs/placed.png)
 
-The picture is the placed database of run `place-3` (runs/runs.rst), drawn by scripts/layout_picture.py. The eight
-data macros stand in four pairs along the north edge, with each pair's registers in the channel between its two
-macros (dark blue). The check macros sit in the centre above the read path (green). The bank state (orange) and
-write path (pink) lie west next to the PHY pins, and the FIFOs (light blue) and fill engine (yellow) lie south and
-east next to the link pins. Grey cells are combinational cells, which flat synthesis names by number rather than by
-unit.
+The picture is the globally routed database of run `route-2` (runs/runs.rst), drawn by scripts/layout_picture.py
+with one colour a unit; wires are not drawn. The eight data macros stand in four pairs along the north edge, with
+each pair's registers in the channel between its two macros (dark blue). The check macros sit in the centre above the
+read path (green). The bank state (orange) and write path (pink) lie west next to the PHY pins, and the FIFOs (light
+blue) and fill engine (yellow) lie south and east next to the link pins. Grey cells are combinational cells, which
+flat synthesis names by number rather than by unit. `make layout-picture` draws the GDS once there is one.
 
 ## Status
 
