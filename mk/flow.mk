@@ -46,7 +46,7 @@ report-place: place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_place \
 		CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=flow/constraints/func.sdc
 
-# picture of the final layout, with the M8 and M9 supply straps hidden
+# picture of the final layout: the routing view that the flow's final report
+# draws, made smaller for the repository
 layout-picture:
-	$(PYTHON_EXE) scripts/gds_picture.py --gds $(FLOW_RESULTS)/6_final.gds \
-		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --png $(BUILD)/routed.png
+	convert $(FLOW_WORK)/reports/asap7/pickaxe_mdm/base/final_routing.webp.png -resize 1000x -colors 64 $(BUILD)/routed.png

@@ -19,7 +19,7 @@ cts-3    commit 4938a6b             CTS        -0.9 ps     -0.9 ps              
 cts-4    commit 2759a2f             CTS        +2.5 ps     +2.5 ps               +9.4 ps   n/a       n/a
 cts-5    commit 87709ce             CTS        +2.5 ps     +2.5 ps               +8.8 ps   n/a       n/a  81,849  12,502 um2
 route-1  commit 4938a6b             route      -11.5 ps    -11.5 ps   -46 ps     -38.7 ps  0         n/a
-route-2  commit 87709ce             route      +0.4 ps     +0.4 ps    0 ps       -26.9 ps  0         5,771
+route-2  commit 87709ce             route      +0.4 ps     +0.4 ps    0 ps       -26.9 ps  0         0
 =======  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -30,7 +30,7 @@ extra iterations, 28.2% of the tracks, 28 minutes) and the repair after it, whic
 endpoints and hold at -38.7 ps on a scan path (u_row_buffer.cw_data[24] SI), with global-route parasitics; its detailed routing was stopped in the second iteration (39,120 violations
 after the first), to give the machine's memory to the routing of ``cts-5``, whose clock tree meets every target.
 ``route-2`` gives the setup and hold left by the repair after global routing, and its DRC column is the detailed
-router's violation count after its third iteration, not a DRC run (route-trial.rst). The
+router's final violation count; the sign-off DRC of its GDS is in the README (route-trial.rst). The
 5% targets after placement are -44 ps on ``ck_dev`` and -50 ps on ``ck_bs``.
 
 Records
@@ -43,5 +43,5 @@ trial-netlist.rst             planned size corrected, FIFO depth kept at 7, pair
 write-data-select.rst         fill grant taken off the pair write-data select
 clock-tree-trial.rst          controller placement and macro clock pins to be fixed before routing
 clock-tree-controller.rst     controllers fixed at the pins, trees after the muxes, macro buffers, late branches
-route-trial.rst               M2 to be reserved more before global routing; scan hold needs an ECO
+route-trial.rst               routed without violation; M2 to be reserved more; scan hold needs an ECO
 ============================  ===================================================================

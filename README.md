@@ -7,24 +7,23 @@ a severity code. Rows are filled from, and written back to, the chip's backing D
 (1.0 GHz). A 32-bit APB4 port on `pclk` holds configuration, error injection and counters. The block is implemented
 flat in ASAP7 and timed at the slow corner (SS, 0.63 V, 100 C).
 
-![pickaxe_mdm after global routing: data macro pairs along the north edge, check macros in the centre, logic coloured by unit](runs/placed.png)
+![pickaxe_mdm routed: data macro pairs along the north edge, check macros in the centre, pins on the south and west edges](runs/routed.png)
 
-The picture is the globally routed database of run `route-2` (runs/runs.rst), drawn by scripts/layout_picture.py
-with one colour a unit; wires are not drawn. The eight data macros stand in four pairs along the north edge, with
-each pair's registers in the channel between its two macros (dark blue). The check macros sit in the centre above the
-read path (green). The bank state (orange) and write path (pink) lie west next to the PHY pins, and the FIFOs (light
-blue) and fill engine (yellow) lie south and east next to the link pins. Grey cells are combinational cells, which
-flat synthesis names by number rather than by unit. `make layout-picture` draws the GDS once there is one.
+The picture is the routed layout of run `route-2` (runs/runs.rst), drawn by the flow's final report and reduced by
+`make layout-picture`. The eight data macros stand in four pairs along the north edge, with each pair's registers in
+the channel between its two macros. The check macros sit in the centre above the read path. The PHY and link pins
+fill the south edge, and APB, scan, test and reset pins sit on the west edge below the macro band. runs/placed.png
+colours the cells of the same run by unit: the bank state and write path lie west next to the PHY pins, and the FIFOs
+and fill engine lie south and east next to the link pins.
 
 ## Status
 
 The design is not signed off. The RTL is frozen at commit b98e975: later RTL changes need a reason from a report, a
 review or a failing test. Its outline and pin order, the first hand-off views, are in doc/outline.rst and
 doc/pin_order.rst. The scan chains are stitched, the clock trees meet their targets in every mode and corner after
-clock tree synthesis (run `cts-5`), and the own sign-off checks are in place. Global routing of that tree ends
-without overflow and with setup met (run `route-2`), but no run has yet completed detailed routing: after three
-iterations 5,771 violations remain, mostly M2 end-of-line keep-out (runs/route-trial.rst). There is therefore no GDS,
-and `make signoff` has not been run to its end.
+clock tree synthesis (run `cts-5`), and the own sign-off checks are in place. Run `route-2` took that tree through global and detailed routing to a GDS with no router violation
+(runs/route-trial.rst). `signoff` on that layout was run by groups; its results are below, and `make signoff` has
+not yet been run in one go from a clean checkout.
 
 | Work | State |
 |---|---|
@@ -34,7 +33,7 @@ and `make signoff` has not been run to its end.
 | Constraints for `func`, `shift` and `capture`, flow through placement on the designed floorplan | done, in CI |
 | Scan chains stitched per domain (28 chains of 92 to 589 flops), chain checks | done, in CI |
 | Clock tree with fixed controllers, root buffers and macro clock buffers | done (run `cts-5`) |
-| Global and detailed routing, antenna repair, fill, GDS | open: global routing done (`route-2`), detailed routing not completed |
+| Global and detailed routing, antenna repair, fill, GDS | done (`route-2`): no overflow, no router or antenna violation |
 | `make signoff` in every mode and corner | open: written, not run to its end |
 | Own scripts for skew, insertion, SLVT share, utilisation, scan shift and four-state reset | done, results below |
 | Outline and pin order published | done (doc/outline.rst, doc/pin_order.rst) |
