@@ -30,7 +30,8 @@ extra iterations, 28.2% of the tracks, 28 minutes) and the repair after it, whic
 endpoints and hold at -38.7 ps on a scan path (u_row_buffer.cw_data[24] SI), with global-route parasitics; its detailed routing was stopped in the second iteration (39,120 violations
 after the first), to give the machine's memory to the routing of ``cts-5``, whose clock tree meets every target.
 ``route-2`` gives the setup and hold left by the repair after global routing, and its DRC column is the detailed
-router's final violation count; the sign-off DRC of its GDS is in the README (route-trial.rst). The
+router's final violation count. With extracted parasitics, signoff found -57 ps of functional setup and the hold and
+electrical misses in signoff-route2.rst. The
 5% targets after placement are -44 ps on ``ck_dev`` and -50 ps on ``ck_bs``.
 
 Records
@@ -44,4 +45,5 @@ write-data-select.rst         fill grant taken off the pair write-data select
 clock-tree-trial.rst          controller placement and macro clock pins to be fixed before routing
 clock-tree-controller.rst     controllers fixed at the pins, trees after the muxes, macro buffers, late branches
 route-trial.rst               routed without violation; M2 to be reserved more; scan hold needs an ECO
+signoff-route2.rst            scan_clk trunk, port buffers, scan port constraints and late leaves to fix
 ============================  ===================================================================

@@ -248,7 +248,7 @@ else:
         # through the test_mode gate and any port buffers
         outputs = []
         nets = [last.findITerm("QN").getNet()]
-        for _ in range(4):
+        for _ in range(8):
             loads = [p.getInst() for net in nets for p in net.getITerms() if p.isInputSignal()]
             nets = [o.getNet() for inst in loads if not inst.getMaster().getName().startswith("SDFH")
                     for o in inst.getITerms() if o.isOutputSignal() and o.getNet()]

@@ -22,8 +22,11 @@ The design is not signed off. The RTL is frozen at commit b98e975: later RTL cha
 review or a failing test. Its outline and pin order, the first hand-off views, are in doc/outline.rst and
 doc/pin_order.rst. The scan chains are stitched, the clock trees meet their targets in every mode and corner after
 clock tree synthesis (run `cts-5`), and the own sign-off checks are in place. Run `route-2` took that tree through global and detailed routing to a GDS with no router violation
-(runs/route-trial.rst). `signoff` on that layout was run by groups; its results are below, and `make signoff` has
-not yet been run in one go from a clean checkout.
+(runs/route-trial.rst). `signoff` on that layout, run by groups, passes placement, grid, macros, power, IR drop,
+equivalence, crossings, the testbench on the final netlist and LVS, and fails slack (-57 ps functional setup, hold at
+scan ports, capture-mode scan port paths) and electrical (the unbuffered `scan_clk` net, four ports without a buffer);
+after routing the `ck_dev` tree misses its insertion and skew targets on a few leaves (runs/signoff-route2.rst). No
+`make signoff` has yet been run in one go from a clean checkout.
 
 | Work | State |
 |---|---|
@@ -34,7 +37,7 @@ not yet been run in one go from a clean checkout.
 | Scan chains stitched per domain (28 chains of 92 to 589 flops), chain checks | done, in CI |
 | Clock tree with fixed controllers, root buffers and macro clock buffers | done (run `cts-5`) |
 | Global and detailed routing, antenna repair, fill, GDS | done (`route-2`): no overflow, no router or antenna violation |
-| `make signoff` in every mode and corner | open: written, not run to its end |
+| `make signoff` in every mode and corner | open: written; its checks were run by groups on `route-2`, with misses listed in signoff/pending |
 | Own scripts for skew, insertion, SLVT share, utilisation, scan shift and four-state reset | done, results below |
 | Outline and pin order published | done (doc/outline.rst, doc/pin_order.rst) |
 
@@ -55,11 +58,11 @@ typical-only timing views, derated by 10%, and are estimates.
 | Placed cells | about 48,000 planned | 76,176 | `place-4` |
 | Setup at SS after placement | within 5% of each period | +1.8 ps, no failing endpoint | `place-4` |
 | Utilisation at floorplan | 54% | 54.0% (cells, taps and macros over the core) | `place-4`, `make report-cells` |
-| SLVT share | at most 35% of cells | 10.0% placed, 13.2% of 81,849 cells after the tree | `place-4`, `cts-5` |
-| Skew within `ck_dev` and `ck_bs` | at most 80 ps | 49.1 and 20.3 ps at SS, 47.2 and 14.3 ps at FF | `cts-5`, `make report-clocks` |
-| Insertion delay, pin to flop | at most 350 ps | `ck_dev` 313 ps mean, 343 ps at most; `ck_bs` 262 and 271 ps (SS) | `cts-5`, same |
-| Setup and hold in every mode at SS and FF with OCV | met | after global routing: setup +0.4 ps, hold -26.9 ps on a scan path (flow's figures, `flow.sdc`, global-route parasitics); not measured by `signoff` on a routed layout | `route-2` |
-| Static IR drop per rail | at most 3% | not measured yet | |
+| SLVT share | at most 35% of cells | 13.3% of 83,405 cells in the routed layout (10.0% placed) | `route-2`, `make report-cells` |
+| Skew within `ck_dev` and `ck_bs` | at most 80 ps | routed: `ck_dev` 106.3 ps at SS and 85.0 ps at FF, missed; `ck_bs` 32.5 and 26.4 ps (49.1 and 20.3 ps at SS after the tree, `cts-5`) | `route-2`, `make report-clocks` with the extracted SPEF |
+| Insertion delay, pin to flop | at most 350 ps | routed: `ck_dev` 312 ps mean, 389 ps at most at SS, missed on a few leaves; `ck_bs` 235 and 259 ps | `route-2`, same |
+| Setup and hold in every mode at SS and FF with OCV | met | missed: functional setup -57 ps (505 endpoints), hold -45 ps (func) and -73 ps (shift) at scan ports, capture-mode scan port paths -4.5 ns (see runs/signoff-route2.rst) | `route-2`, signoff `slack` |
+| Static IR drop per rail | at most 3% | 2.13% on VDD and 2.02% on VSS, estimate (typical SRAM power) | `route-2`, signoff `ir` |
 | No chain crosses a domain | met | 23 chains on `ck_dev`, 4 on `ck_bs`, 1 on `pclk` | `place-4`, scripts/check_floorplan.py |
 | Two full pulses per capture, no runt | met | clock controller simulation passes | `make test-occ` |
 
@@ -76,11 +79,11 @@ sign-off command, and each was seen to fail on a bad input.
 
 | Check | Command | Result | Input |
 |---|---|---|---|
-| Insertion and skew at SS, TT and FF in func, shift and capture | `make report-clocks` | PASS (shift lines reported, not held) | `cts-5`, placement parasitics |
-| SLVT share and utilisation | `make report-cells` | PASS, 13.2% SLVT, 55.6% utilisation after the tree | `cts-5` |
-| Scan shift through every chain | `make scan-shift` | PASS, 28 chains of 92 to 589 flops, 15,826 flops in chains | netlist of `cts-5` (no final netlist yet) |
+| Insertion and skew at SS, TT and FF in func, shift and capture | `make report-clocks` | FAIL: `ck_dev` 389 ps and 106 ps at SS; `ck_bs` passes; PASS at the tree step (`cts-5`) | `route-2` with its SPEF |
+| SLVT share and utilisation | `make report-cells` | PASS, 13.3% SLVT, 56.1% utilisation (cells, taps and macros over the core) | `route-2` |
+| Scan shift through every chain | `make scan-shift` | PASS on the `cts-5` netlist, 28 chains of 92 to 589 flops, 15,826 flops | netlist of `cts-5` |
 | Four-state reset, no unknown control output | `make reset-x` | PASS, 0 unknown values in 3,782 checks | RTL at commit 6f48fcc |
-| Floorplan, pins, chains | `make check-final`, and in CI on the placed design | PASS on `place-4` | |
+| Floorplan, pins, chains | `make check-final`, and in CI on the placed design | PASS | `route-2`, and `place-4` in CI |
 | Clock slew on the tree | not needed | the SDC sets no clock-path slew limit | |
 | Read latency at the pins | not needed | `signoff` holds `bench_read_latency_cycles` to 12 as a goal, on the RTL and the netlist | |
 
