@@ -7,7 +7,7 @@ with the configuration of commit 0c493ad and later. The function checks (bench, 
 the same commits. This is not one ``make signoff`` from a clean checkout.
 
 Passed: placement, grid, macros, power, IR drop, parasitics, corners, size, structure, equivalence with the
-synthesised netlist, crossings, the testbench on the final netlist (gatesim, 22 runs) and LVS. The kit has no antenna
+synthesised netlist, crossings, the testbench on the final netlist (gatesim, 22 runs), routing and LVS. The kit has no antenna
 rules (N/A).
 
 Timing
@@ -54,4 +54,5 @@ Own checks on the same layout
 ``make report-clocks`` with the extracted SPEF: ``ck_bs`` meets both limits at every corner (259 ps most, 32.5 ps skew
 at SS). ``ck_dev`` has 312 ps mean insertion but 389 ps at most and 106 ps skew at SS (85 ps at FF), because six
 registers on ``clknet_leaf_824_clk_dev`` and some on leaves 1194 and 1198, around (133 to 149, 58 to 74) um, came in
-40 to 75 ps later than at the tree step. ``make check-final`` passes (chains, pins, macros, layers).
+40 to 75 ps later than at the tree step. ``make check-final`` passes (chains, pins, macros, layers), and ``make
+scan-shift`` passes on the final netlist (28 chains, 15,826 flops).

@@ -23,7 +23,7 @@ review or a failing test. Its outline and pin order, the first hand-off views, a
 doc/pin_order.rst. The scan chains are stitched, the clock trees meet their targets in every mode and corner after
 clock tree synthesis (run `cts-5`), and the own sign-off checks are in place. Run `route-2` took that tree through global and detailed routing to a GDS with no router violation
 (runs/route-trial.rst). `signoff` on that layout, run by groups, passes placement, grid, macros, power, IR drop,
-equivalence, crossings, the testbench on the final netlist and LVS, and fails slack (-57 ps functional setup, hold at
+equivalence, crossings, the testbench on the final netlist, routing and LVS, and fails slack (-57 ps functional setup, hold at
 scan ports, capture-mode scan port paths) and electrical (the unbuffered `scan_clk` net, four ports without a buffer);
 after routing the `ck_dev` tree misses its insertion and skew targets on a few leaves (runs/signoff-route2.rst). No
 `make signoff` has yet been run in one go from a clean checkout.
@@ -81,7 +81,7 @@ sign-off command, and each was seen to fail on a bad input.
 |---|---|---|---|
 | Insertion and skew at SS, TT and FF in func, shift and capture | `make report-clocks` | FAIL: `ck_dev` 389 ps and 106 ps at SS; `ck_bs` passes; PASS at the tree step (`cts-5`) | `route-2` with its SPEF |
 | SLVT share and utilisation | `make report-cells` | PASS, 13.3% SLVT, 56.1% utilisation (cells, taps and macros over the core) | `route-2` |
-| Scan shift through every chain | `make scan-shift` | PASS on the `cts-5` netlist, 28 chains of 92 to 589 flops, 15,826 flops | netlist of `cts-5` |
+| Scan shift through every chain | `make scan-shift` | PASS, 28 chains of 92 to 589 flops, 15,826 flops | final netlist of `route-2` |
 | Four-state reset, no unknown control output | `make reset-x` | PASS, 0 unknown values in 3,782 checks | RTL at commit 6f48fcc |
 | Floorplan, pins, chains | `make check-final`, and in CI on the placed design | PASS | `route-2`, and `place-4` in CI |
 | Clock slew on the tree | not needed | the SDC sets no clock-path slew limit | |
