@@ -51,6 +51,23 @@ the clock tree script wanted, but sign-off wants a buffer at every switching por
 analysis, which ``buffer_ports`` skips. The fixes are a buffered ``scan_clk`` trunk to the two multiplexers, a port
 buffer on each clock pin placed with the controller, and ``insert_buffer`` on ``test_occ_sel``.
 
+Clocks and constraints
+----------------------
+
+::
+
+    fail tree/func: ck_bs, ck_dev: drives 11 registers with no tree between
+    fail port_skew/func/SS/ck_dev: 0.29308 ns (at most 0.04445), u_occ_dev_reset.first$_DFF_P_/CLK at 0.01886, mean 0.3119
+    fail read/shift: flow/constraints/shift.sdc:49 from flow/constraints/shift.sdc:70 ...: object 'NULL' not found
+
+The clock tree script keeps the pin nets free of a tree, so that the controller flops are clocked with the burst
+gate, but sign-off wants a tree (at least a buffer) between a clock port and registers. The controllers' reset
+synchronisers take ``rst_dev_n`` and ``rst_bs_n`` on the raw clock, about 300 ps ahead of the mean, and the
+functional constraints give those pins a port budget, so they count as port registers. A pin buffer and constraints
+that treat the two reset pins as asynchronous inputs (bounded, no budget) are the fixes. The shift constraints' walk
+of each domain met a pin without a net on the routed netlist; it now skips such pins, and the project's constraint
+check passes on the routed database. Exceptions and constrained passed.
+
 Own checks on the same layout
 -----------------------------
 

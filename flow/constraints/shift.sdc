@@ -45,8 +45,16 @@ proc shift_domain {root} {
   set pins [get_pins $root]
   while {[llength $pins]} {
     set next {}
-    foreach pin $pins {
-      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    foreach pin [join $pins] {
+      # an output left without a net after routing repair reads as NULL
+      if {$pin eq "NULL"} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || $net eq "NULL"} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $load]
         set ref [get_property $cell ref_name]
         if {[regexp {^(BUF|HB|INV|CKINV)} $ref]} {

@@ -24,7 +24,9 @@ doc/pin_order.rst. The scan chains are stitched, the clock trees meet their targ
 clock tree synthesis (run `cts-5`), and the own sign-off checks are in place. Run `route-2` took that tree through global and detailed routing to a GDS with no router violation
 (runs/route-trial.rst). `signoff` on that layout, run by groups, passes placement, grid, macros, power, IR drop,
 equivalence, crossings, the testbench on the final netlist, routing, DRC and LVS, and fails slack (-57 ps functional setup, hold at
-scan ports, capture-mode scan port paths) and electrical (the unbuffered `scan_clk` net, four ports without a buffer);
+scan ports, capture-mode scan port paths), electrical (the unbuffered `scan_clk` net, four ports without a buffer),
+clocks (the controller flops on the bare clock pins, whose reset synchronisers count as port registers) and sdc (a
+walk in the shift constraints that met an unconnected pin, since fixed);
 after routing the `ck_dev` tree misses its insertion and skew targets on a few leaves (runs/signoff-route2.rst). No
 `make signoff` has yet been run in one go from a clean checkout.
 
