@@ -21,13 +21,12 @@ and fill engine lie south and east next to the link pins.
 The design is not signed off. The RTL is frozen at commit b98e975: later RTL changes need a reason from a report, a
 review or a failing test. Its outline and pin order, the first hand-off views, are in doc/outline.rst and
 doc/pin_order.rst. The scan chains are stitched, the clock trees meet their targets in every mode and corner after
-clock tree synthesis (run `cts-5`), and the own sign-off checks are in place. Run `route-2` took that tree through global and detailed routing to a GDS with no router violation
-(runs/route-trial.rst). `signoff` on that layout, run by groups, passes placement, grid, macros, power, IR drop,
-equivalence, crossings, the testbench on the final netlist, routing, DRC and LVS, and fails slack (-57 ps functional setup, hold at
-scan ports, capture-mode scan port paths), electrical (the unbuffered `scan_clk` net, four ports without a buffer),
+clock tree synthesis (run `cts-5`), and the own sign-off checks are in place. Run `route-2` took that tree through
+global and detailed routing to a GDS with no router violation (runs/route-trial.rst). `signoff` on that layout, run by groups, passes placement, grid, macros, power, IR drop,
+equivalence, crossings, the testbench on the final netlist, routing, DRC and LVS, and fails slack (-57 ps functional
+setup, hold at scan ports, capture-mode scan port paths), electrical (the unbuffered `scan_clk` net, four ports without a buffer),
 clocks (the controller flops on the bare clock pins, whose reset synchronisers count as port registers) and sdc (a
-walk in the shift constraints that met an unconnected pin, since fixed);
-after routing the `ck_dev` tree misses its insertion and skew targets on a few leaves (runs/signoff-route2.rst). No
+walk in the shift constraints that met an unconnected pin, since fixed). After routing the `ck_dev` tree misses its insertion and skew targets on a few leaves (runs/signoff-route2.rst). No
 `make signoff` has yet been run in one go from a clean checkout.
 
 | Work | State |
@@ -47,7 +46,9 @@ Open items with their figures are listed in signoff/pending.
 
 ## Targets
 
-Figures name the run that made them. Runs are listed in runs/runs.rst. Figures from layout rest on the SRAMs'
+Figures name the run that made them. Runs are listed in runs/runs.rst. The layout figures come from run `route-2`:
+RTL of commit b98e975, flow scripts of commit 87709ce, judged with the sign-off configuration of commit 0c493ad and
+the shift constraints before commit b07d91f. Figures from layout rest on the SRAMs'
 typical-only timing views, derated by 10%, and are estimates.
 
 | Target | Required | Measured | Run |
