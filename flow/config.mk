@@ -49,6 +49,9 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
+# Setup slack read about 60 ps worse after extraction than with global-route
+# parasitics in route-2, so the repairs keep a margin.
+export SETUP_SLACK_MARGIN = 40
 # Timing repair works on the worst fifth of the failing endpoints by total
 # slack. At 80,000 cells a full pass after global routing did not finish in
 # the cts-1 run.

@@ -19,7 +19,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 source flow/constraints/common.sdc
 
-# ck_dev: phy interface and reset
+# ck_dev: phy interface
 set outside [at_mean_arrival ck_dev]
 set phy_inputs [get_ports {phy_cmd[*] phy_wdata[*] phy_wcrc[*]}]
 set phy_outputs [get_ports {phy_rdata[*] phy_rcrc[*] phy_rsev[*]}]
@@ -27,10 +27,8 @@ set_input_delay {*}$outside -max 355 $phy_inputs
 set_input_delay {*}$outside -min 0 $phy_inputs
 set_output_delay {*}$outside -max 355 $phy_outputs
 set_output_delay {*}$outside -min 0 $phy_outputs
-set_input_delay {*}$outside -max 355 [get_ports rst_dev_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_dev_n]
 
-# ck_bs: backing link and reset
+# ck_bs: backing link
 set outside [at_mean_arrival ck_bs]
 set link_inputs [get_ports {bl_req_ready bl_wb_ready bl_fill_valid bl_fill_data[*] bl_fill_sev[*]}]
 set link_outputs [get_ports {bl_req_valid bl_req_write bl_req_row[*] bl_wb_valid bl_wb_data[*] bl_wb_sev[*] bl_fill_ready}]
@@ -38,8 +36,14 @@ set_input_delay {*}$outside -max 500 $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max 500 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
-set_input_delay {*}$outside -max 500 [get_ports rst_bs_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_bs_n]
+
+# reset pins
+# rst_dev_n and rst_bs_n are asynchronous to every clock. Each reaches the
+# first flop of two-flop synchronisers only: the one of its domain and the one
+# of its clock controller, ahead of the tree. Their delay is bounded
+# to one ck_dev period, and hold is not checked.
+set_max_delay -ignore_clock_latency 889 -from [get_ports {rst_dev_n rst_bs_n}]
+set_false_path -hold -from [get_ports {rst_dev_n rst_bs_n}]
 
 # scan_clk: apb, reset and scan
 set outside [at_mean_arrival scan_clk]

@@ -23,7 +23,7 @@ set_case_analysis 0 [get_ports scan_clk]
 
 source flow/constraints/common.sdc
 
-# ck_dev: phy interface and reset
+# ck_dev: phy interface
 set outside [at_mean_arrival ck_dev]
 set phy_inputs [get_ports {phy_cmd[*] phy_wdata[*] phy_wcrc[*]}]
 set phy_outputs [get_ports {phy_rdata[*] phy_rcrc[*] phy_rsev[*]}]
@@ -31,8 +31,6 @@ set_input_delay {*}$outside -max 355 $phy_inputs
 set_input_delay {*}$outside -min 0 $phy_inputs
 set_output_delay {*}$outside -max 355 $phy_outputs
 set_output_delay {*}$outside -min 0 $phy_outputs
-set_input_delay {*}$outside -max 355 [get_ports rst_dev_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_dev_n]
 
 # scan_in reaches only the SI pin at the head of each chain, which captures
 # nothing while scan_en is held low. It keeps the default port budget on
@@ -40,7 +38,7 @@ set_input_delay {*}$outside -min 0 [get_ports rst_dev_n]
 set_input_delay {*}$outside -max 355 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 
-# ck_bs: backing link and reset
+# ck_bs: backing link
 set outside [at_mean_arrival ck_bs]
 set link_inputs [get_ports {bl_req_ready bl_wb_ready bl_fill_valid bl_fill_data[*] bl_fill_sev[*]}]
 set link_outputs [get_ports {bl_req_valid bl_req_write bl_req_row[*] bl_wb_valid bl_wb_data[*] bl_wb_sev[*] bl_fill_ready}]
@@ -48,8 +46,6 @@ set_input_delay {*}$outside -max 500 $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max 500 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
-set_input_delay {*}$outside -max 500 [get_ports rst_bs_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_bs_n]
 
 # pclk: apb and reset
 set outside [at_mean_arrival pclk]
@@ -59,6 +55,14 @@ set_input_delay {*}$outside -max 5000 $apb_inputs
 set_input_delay {*}$outside -min 0 $apb_inputs
 set_output_delay {*}$outside -max 5000 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
+
+# reset pins
+# rst_dev_n and rst_bs_n are asynchronous to every clock. Each reaches the
+# first flop of two-flop synchronisers only: the one of its domain and the one
+# of its clock controller, ahead of the tree. Their delay is bounded
+# to one ck_dev period, and hold is not checked.
+set_max_delay -ignore_clock_latency 889 -from [get_ports {rst_dev_n rst_bs_n}]
+set_false_path -hold -from [get_ports {rst_dev_n rst_bs_n}]
 
 # crossings
 # ck_dev and ck_bs are asynchronous. Every path between them ends in a

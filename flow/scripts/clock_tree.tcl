@@ -17,13 +17,59 @@ proc load_of {net pattern} {
   return NULL
 }
 
+# A buffer of the given master between a net and some of its loads, which
+# move to a new net that the buffer drives. The buffer is placed at (x, y) on
+# the site grid and legalised with the tree.
+proc buffer_loads {net loads master name x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    utl::error FLW 170 "$master is not in the kit"
+  }
+  set buffer [odb::dbInst_create $block $cell $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  $out setSigType [$net getSigType]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $out
+  }
+  set x [expr {max([$core xMin], min(int($x), [$core xMax] - [$cell getWidth]))}]
+  set y [expr {max([$core yMin], min(int($y), [$core yMax] - [$cell getHeight]))}]
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / [$site getWidth] * [$site getWidth]}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / [$site getHeight] * [$site getHeight]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $out
+}
+
+# The input pins of a net.
+proc loads_of {net} {
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+# The centre of a port's pin.
+proc pin_centre {port} {
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # clock controllers
 # Each fast clock pin feeds its controller's burst gate, and the gate feeds
 # the shift mux that drives the whole domain. Placement pulls the mux towards
 # its sinks and repair then buffers the long wire from the gate, so those
 # buffers are removed and both cells move to the pin with their SLVT twins.
-# The controller's own flops and reset synchroniser run on the raw pin and
-# go beside them, which keeps the tree on the pin net to one level.
+# The controller's own flops and reset synchroniser run on the pin's port
+# buffer and go beside it, which keeps the tree on the pin net to one level.
 set root_nets {}
 foreach {port domain} {ck_dev dev ck_bs bs} {
   set term [$block findBTerm $port]
@@ -31,6 +77,12 @@ foreach {port domain} {ck_dev dev ck_bs bs} {
   if {$gate eq "NULL"} {
     utl::error FLW 150 "$port reaches no burst gate"
   }
+
+  # Sign-off wants a buffer between every switching port and the logic, and
+  # a tree between a clock pin and registers. A port buffer at the pin drives
+  # the burst gate and the controller flops, which stay beside it.
+  set pin_net [$term getNet]
+  set pin_loads [loads_of $pin_net]
 
   set wire_buffers {}
   set net [[$gate findITerm GCLK] getNet]
@@ -61,6 +113,15 @@ foreach {port domain} {ck_dev dev ck_bs bs} {
       set orient [$row getOrient]
     }
   }
+  set port_buffer_cell [$db findMaster BUFx6f_ASAP7_75t_SL]
+  set port_x [expr {$x - [$port_buffer_cell getWidth]}]
+  buffer_loads $pin_net $pin_loads BUFx6f_ASAP7_75t_SL "${port}_port_buffer" $port_x $y
+  set port_buffer [$block findInst "${port}_port_buffer"]
+  $port_buffer setOrient $orient
+  $port_buffer setLocation $port_x $y
+  $port_buffer setPlacementStatus FIRM
+  utl::info FLW 171 "$port drives [llength $pin_loads] pins through ${port}_port_buffer"
+
   foreach inst [list $gate $mux] {
     set master [[$inst getMaster] getName]
     set twin [$db findMaster [regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL]]
@@ -105,6 +166,53 @@ foreach {port domain} {ck_dev dev ck_bs bs} {
   }
   utl::info FLW 155 "$moved controller flops moved to the $port pin"
 }
+
+# scan_clk
+# The test clock runs from the west edge to the pclk multiplexer near it and
+# to the shift multiplexers of both controllers at the south edge, about 300
+# um in all. It is held low in the functional mode that the flow times, so
+# the repair leaves it alone: a chain of buffers no more than 60 um apart
+# carries it, with a port buffer at the pin and a buffer at each multiplexer.
+set scan_stops {}
+foreach mux_name {u_pclk_mux.u_mux u_occ_dev.u_shift_mux.u_mux u_occ_bs.u_shift_mux.u_mux} {
+  set mux [$block findInst $mux_name]
+  if {$mux eq "NULL"} {
+    utl::error FLW 172 "$mux_name is not in the design"
+  }
+  set pin [$mux findITerm B1]
+  if {[$pin getNet] eq "NULL" || [[$pin getNet] getName] ne "scan_clk"} {
+    utl::error FLW 173 "$mux_name/B1 is not on scan_clk"
+  }
+  lassign [$mux getLocation] mx my
+  lappend scan_stops [list $mx [expr {$my + $row_height}] $pin]
+}
+set net [[$block findBTerm scan_clk] getNet]
+lassign [pin_centre scan_clk] px py
+set stage 0
+set net [buffer_loads $net {} BUFx6f_ASAP7_75t_SL scan_clk_buffer_$stage $px $py]
+foreach stop $scan_stops {
+  lassign $stop sx sy pin
+  set span [expr {abs($sx - $px) + abs($sy - $py)}]
+  set steps [expr {int(ceil($span / (60.0 * [$block getDbUnitsPerMicron])))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$px + ($sx - $px) * $step / $steps}]
+    set y [expr {$py + ($sy - $py) * $step / $steps}]
+    set loads {}
+    if {$step == $steps} {
+      set loads [list $pin]
+    }
+    incr stage
+    set net [buffer_loads $net $loads BUFx6f_ASAP7_75t_SL scan_clk_buffer_$stage $x $y]
+  }
+  lassign [list $sx $sy] px py
+}
+utl::info FLW 174 "scan_clk reaches its three multiplexers through [expr {$stage + 1}] buffers"
+
+# test_occ_sel is held by case analysis in every mode, so the flow's port
+# buffering skips it; it gets a buffer at its pin like the other inputs.
+set net [[$block findBTerm test_occ_sel] getNet]
+lassign [pin_centre test_occ_sel] px py
+buffer_loads $net [loads_of $net] BUFx4_ASAP7_75t_L test_occ_sel_port_buffer $px $py
 
 # macro clock pins
 # The tree builder would give the macros a tree of their own, balanced apart
