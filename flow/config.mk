@@ -17,6 +17,8 @@ export ABC_AREA = 0
 export ADDER_MAP_FILE :=
 export ABC_CLOCK_PERIOD_IN_PS = 889
 export SYNTH_ARGS = -noabc
+# Arrays become flip-flops word by word before synthesis (see the script).
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_memories.tcl
 
 # macros
 export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeram_256x128.lef \
