@@ -46,4 +46,5 @@ clock-tree-trial.rst          controller placement and macro clock pins to be fi
 clock-tree-controller.rst     controllers fixed at the pins, trees after the muxes, macro buffers, late branches
 route-trial.rst               routed without violation; M2 to be reserved more; scan hold needs an ECO
 signoff-route2.rst            scan_clk trunk, port buffers, scan port constraints and late leaves to fix
+rtl-comparison.rst            arrays mapped word by word before synthesis, so registers keep their RTL names
 ============================  ===================================================================
