@@ -65,6 +65,12 @@ from = ["u_apb_regs.u_to_pclk.q[1]", "u_bs_reset.rst_out", "u_dev_reset.rst_out"
 reason = "a domain's reset clears the other side of its FIFOs and of the APB handshake through that side's reset synchroniser"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_dev_n", "rst_bs_n"]
+to = ["u_dev_reset.first", "u_occ_dev_reset.first", "u_bs_reset.first", "u_occ_bs_reset.first"]
+reason = "the reset pins are asynchronous inputs: each reaches only two-flop synchronisers, its domain's and its clock controller's, which give the synchronous reset two clock edges later"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["test_occ_sel"]
 to = ["u_occ_bs.u_test_sync.stage", "u_occ_dev.u_test_sync.stage"]
