@@ -5,22 +5,23 @@ Each row is one run of the flow on the full design. Slacks are at the slow corne
 views, which are typical only), ideal clocks and placement parasitics, so they are estimates. Hold is at the fast
 corner before the clock tree, where the SRAMs' 50 ps hold is not yet repaired. Cells exclude taps and macros.
 
-=======  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
-Run      Source                     Stage      ck_dev WNS  ck_bs WNS  TNS        Hold WNS  Overflow  DRC  Cells   Cell area
-=======  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
-synth-1  RTL before commit 0a1459f  synthesis                                                             77,389  10,159 um2
-place-1  RTL before commit 0a1459f  placement  -14.0 ps    -9.7 ps    -494 ps    -14.5 ps  0         n/a  74,539  11,401 um2
-place-2  commit 5b1fc70             placement  -50.5 ps    -38.2 ps   -9,709 ps  -13.5 ps  n/a       n/a  75,902  11,461 um2
-place-3  commit fb4e02d             placement  +18.8 ps    -5.9 ps    -81 ps     -14.5 ps  n/a       n/a  75,690  11,461 um2
-cts-1    commit 5b1fc70             CTS        +1.2 ps     -0.8 ps    -10 ps     +8.3 ps   0         n/a  88,109
-place-4  commit b98e975             placement  +1.8 ps     +1.8 ps    0 ps       -13.0 ps  n/a       n/a  76,176  11,628 um2
-cts-2    commit fb4e02d, own hooks  CTS        -13.1 ps    -13.1 ps              +9.8 ps   n/a       n/a  84,137
-cts-3    commit 4938a6b             CTS        -0.9 ps     -0.9 ps               +9.4 ps   0         n/a
-cts-4    commit 2759a2f             CTS        +2.5 ps     +2.5 ps               +9.4 ps   n/a       n/a
-cts-5    commit 87709ce             CTS        +2.5 ps     +2.5 ps               +8.8 ps   n/a       n/a  81,849  12,502 um2
-route-1  commit 4938a6b             route      -11.5 ps    -11.5 ps   -46 ps     -38.7 ps  0         n/a
-route-2  commit 87709ce             route      +0.4 ps     +0.4 ps    0 ps       -26.9 ps  0         0
-=======  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
+=========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
+Run        Source                     Stage      ck_dev WNS  ck_bs WNS  TNS        Hold WNS  Overflow  DRC  Cells   Cell area
+=========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
+synth-1    RTL before commit 0a1459f  synthesis                                                             77,389  10,159 um2
+place-1    RTL before commit 0a1459f  placement  -14.0 ps    -9.7 ps    -494 ps    -14.5 ps  0         n/a  74,539  11,401 um2
+place-2    commit 5b1fc70             placement  -50.5 ps    -38.2 ps   -9,709 ps  -13.5 ps  n/a       n/a  75,902  11,461 um2
+place-3    commit fb4e02d             placement  +18.8 ps    -5.9 ps    -81 ps     -14.5 ps  n/a       n/a  75,690  11,461 um2
+cts-1      commit 5b1fc70             CTS        +1.2 ps     -0.8 ps    -10 ps     +8.3 ps   0         n/a  88,109
+place-4    commit b98e975             placement  +1.8 ps     +1.8 ps    0 ps       -13.0 ps  n/a       n/a  76,176  11,628 um2
+cts-2      commit fb4e02d, own hooks  CTS        -13.1 ps    -13.1 ps              +9.8 ps   n/a       n/a  84,137
+cts-3      commit 4938a6b             CTS        -0.9 ps     -0.9 ps               +9.4 ps   0         n/a
+cts-4      commit 2759a2f             CTS        +2.5 ps     +2.5 ps               +9.4 ps   n/a       n/a
+cts-5      commit 87709ce             CTS        +2.5 ps     +2.5 ps               +8.8 ps   n/a       n/a  81,849  12,502 um2
+route-1    commit 4938a6b             route      -11.5 ps    -11.5 ps   -46 ps     -38.7 ps  0         n/a
+route-2    commit 87709ce             route      +0.4 ps     +0.4 ps    0 ps       -26.9 ps  0         0
+signoff-1  commit 3c04453             route      -36.5 ps    -36.5 ps              -23.9 ps  0         0    84,235
+=========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
 repair that follows the tree, over both clocks and both corners, with placement parasitics; where one figure stands
@@ -31,7 +32,9 @@ endpoints and hold at -38.7 ps on a scan path (u_row_buffer.cw_data[24] SI), wit
 after the first), to give the machine's memory to the routing of ``cts-5``, whose clock tree meets every target.
 ``route-2`` gives the setup and hold left by the repair after global routing, and its DRC column is the detailed
 router's final violation count. With extracted parasitics, signoff found -57 ps of functional setup and the hold and
-electrical misses in signoff-route2.rst. The
+electrical misses in signoff-route2.rst. ``signoff-1``, the first ``make signoff`` from a clean
+checkout, gives the same figures as ``route-2``; with extracted parasitics signoff found -62 ps of functional setup
+(runs/signoff-1.rst). The
 5% targets after placement are -44 ps on ``ck_dev`` and -50 ps on ``ck_bs``.
 
 Records
@@ -46,5 +49,6 @@ clock-tree-trial.rst          controller placement and macro clock pins to be fi
 clock-tree-controller.rst     controllers fixed at the pins, trees after the muxes, macro buffers, late branches
 route-trial.rst               routed without violation; M2 to be reserved more; scan hold needs an ECO
 signoff-route2.rst            scan_clk trunk, port buffers, scan port constraints and late leaves to fix
+signoff-1.rst                 first make signoff from a clean checkout: clocks and sdc closed, crossings entry added
 rtl-comparison.rst            arrays mapped word by word before synthesis, so registers keep their RTL names
 ============================  ===================================================================
