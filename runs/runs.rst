@@ -21,6 +21,7 @@ cts-5      commit 87709ce             CTS        +2.5 ps     +2.5 ps            
 route-1    commit 4938a6b             route      -11.5 ps    -11.5 ps   -46 ps     -38.7 ps  0         n/a
 route-2    commit 87709ce             route      +0.4 ps     +0.4 ps    0 ps       -26.9 ps  0         0
 signoff-1  commit 3c04453             route      -36.5 ps    -36.5 ps              -23.9 ps  0         0    84,235
+grt-1      signoff-2 tree, 0.15 >M3   route      -5.5 ps     -5.5 ps               +10.0 ps  0         n/a
 =========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -34,7 +35,8 @@ after the first), to give the machine's memory to the routing of ``cts-5``, whos
 router's final violation count. With extracted parasitics, signoff found -57 ps of functional setup and the hold and
 electrical misses in signoff-route2.rst. ``signoff-1``, the first ``make signoff`` from a clean
 checkout, gives the same figures as ``route-2``; with extracted parasitics signoff found -62 ps of functional setup
-(runs/signoff-1.rst). The
+(runs/signoff-1.rst). ``grt-1`` repeated only the global routing of ``signoff-2``'s clock-tree database, with
+less derating above M3 (runs/grt-1.rst). The
 5% targets after placement are -44 ps on ``ck_dev`` and -50 ps on ``ck_bs``.
 
 Records
@@ -51,4 +53,5 @@ route-trial.rst               routed without violation; M2 to be reserved more; 
 signoff-route2.rst            scan_clk trunk, port buffers, scan port constraints and late leaves to fix
 signoff-1.rst                 first make signoff from a clean checkout: clocks and sdc closed, crossings entry added
 rtl-comparison.rst            arrays mapped word by word before synthesis, so registers keep their RTL names
+grt-1.rst                     global routing derated by 0.15 above M3: 16 extra iterations in place of 89
 ============================  ===================================================================
