@@ -63,7 +63,7 @@ export TNS_END_PERCENT = 20
 # Clock buffers are SLVT and flops stay LVT, the first threshold read. The
 # tree's own repair is skipped, because port budgets follow the built tree and
 # the constraints must be read again before setup and hold are repaired.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/clock_tree_repair.tcl

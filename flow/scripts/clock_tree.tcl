@@ -243,5 +243,11 @@ if {$pclk_mux eq "NULL"} {
   utl::error FLW 157 "u_pclk_mux.u_mux is not in the design"
 }
 lappend root_nets [[[$pclk_mux findITerm Y] getNet] getName]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets $root_nets]
+# Leaf clusters are sized by the sink buffer's load limit. With the builder's
+# own choice (BUFx8) ck_dev's 13,530 sinks made 1,487 clusters of about nine
+# and an H-tree eight buffers deep, and half the registers came later than
+# 340 ps. BUFx16f leaves of up to 30 sinks within 60 um made 452 clusters, a
+# third of the clock buffers, and 20 ps less mean insertion (run cts-7).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets $root_nets \
+  -sink_clustering_buffer BUFx16f_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 60]
 utl::info FLW 158 "clock trees on [join $root_nets {, }]"
