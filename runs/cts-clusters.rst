@@ -2,7 +2,8 @@ Larger leaf clusters in the clock tree (cts-6, cts-7, grt-2)
 =============================================================
 
 In ``signoff-1`` the ``ck_dev`` tree missed its targets after routing: 417 ps of insertion at most and 129 ps of
-skew at SS. The tree step of ``signoff-2`` (commit 44a3278) shows why the tree is deep. The builder clusters the
+skew at SS. In ``signoff-2`` (commit 44a3278) it met them, but by 9.6 ps: 340.4 ps at most and 48.4 ps of skew at SS
+(runs/signoff-2.rst). The tree step of ``signoff-2`` shows why the tree is deep. The builder clusters the
 leaves by the load limit of its sink buffer, which it chose as BUFx8: the 13,530 ``ck_dev`` sinks made 1,487
 clusters of about nine, under an H-tree of seven levels, and 6,569 registers came later than 340 ps at SS, so the
 late-branch pass of flow/scripts/clock_tree_repair.tcl made 832 tree buffers stronger.
@@ -47,6 +48,7 @@ Hold left by the repair                     +10.0 ps, 501         +10.0 ps, 627
 
 Decision: the tree is built with BUFx16f leaves of up to 30 sinks within 60 um from this record on. It cuts the
 clock buffers to a third and the mean ``ck_dev`` insertion by about 20 ps, and routes as well. Neither run was
-carried through detailed routing and extraction, which raised the latest ``ck_dev`` arrival to 417 ps in
-``signoff-1``, so the insertion and skew targets after routing are still to be shown; the next ``make signoff`` is
-the first with this tree.
+carried through detailed routing and extraction. In ``signoff-2`` the latest ``ck_dev`` arrival was 343.1 ps after the
+tree step (placement parasitics) and 340.4 ps after routing (extracted); in ``signoff-1`` it reached 417 ps after
+routing. The insertion and skew after routing are therefore still to be shown for this tree; the next ``make
+signoff`` is the first with it.

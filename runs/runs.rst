@@ -21,10 +21,12 @@ cts-5      commit 87709ce             CTS        +2.5 ps     +2.5 ps            
 route-1    commit 4938a6b             route      -11.5 ps    -11.5 ps   -46 ps     -38.7 ps  0         n/a
 route-2    commit 87709ce             route      +0.4 ps     +0.4 ps    0 ps       -26.9 ps  0         0
 signoff-1  commit 3c04453             route      -36.5 ps    -36.5 ps              -23.9 ps  0         0    84,235
+signoff-2  commit 44a3278             route      -16.9 ps    -16.9 ps              +1.7 ps   0         0    84,881
 grt-1      signoff-2 tree, 0.15 >M3   route      -5.5 ps     -5.5 ps               +10.0 ps  0         n/a
 cts-6      signoff-2, 24-sink leaves  CTS        +32.4 ps    +32.4 ps              +6.8 ps   n/a       n/a
 cts-7      signoff-2, 30-sink leaves  CTS        +32.6 ps    +32.6 ps              +8.4 ps   n/a       n/a
 grt-2      cts-7 tree, 0.15 >M3       route      +2.3 ps     +2.3 ps               +10.0 ps  0         n/a
+eco-1      signoff-2 routed           ECO        +0.5 ps     +0.5 ps               +5.0 ps   n/a       n/a
 =========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -38,9 +40,12 @@ after the first), to give the machine's memory to the routing of ``cts-5``, whos
 router's final violation count. With extracted parasitics, signoff found -57 ps of functional setup and the hold and
 electrical misses in signoff-route2.rst. ``signoff-1``, the first ``make signoff`` from a clean
 checkout, gives the same figures as ``route-2``; with extracted parasitics signoff found -62 ps of functional setup
-(runs/signoff-1.rst). ``grt-1`` repeated only the global routing of ``signoff-2``'s clock-tree database, with
+(runs/signoff-1.rst). ``signoff-2``, the second, needed 89 extra global-route iterations; with extracted
+parasitics signoff found -58 ps of functional setup on 254 endpoints (runs/signoff-2.rst). ``grt-1`` repeated only the global routing of ``signoff-2``'s clock-tree database, with
 less derating above M3 (runs/grt-1.rst); ``cts-6`` and ``cts-7`` repeated only the clock tree step of ``signoff-2``
-with larger leaf clusters, and ``grt-2`` routed the tree of ``cts-7`` globally (runs/cts-clusters.rst). The
+with larger leaf clusters, and ``grt-2`` routed the tree of ``cts-7`` globally (runs/cts-clusters.rst). ``eco-1`` gives the flow's own
+slacks after the ECO repairs on ``signoff-2``'s routed database, before the changed nets were routed
+(runs/eco-trial.rst). The
 5% targets after placement are -44 ps on ``ck_dev`` and -50 ps on ``ck_bs``.
 
 Records
@@ -57,6 +62,8 @@ route-trial.rst               routed without violation; M2 to be reserved more; 
 signoff-route2.rst            scan_clk trunk, port buffers, scan port constraints and late leaves to fix
 signoff-1.rst                 first make signoff from a clean checkout: clocks and sdc closed, crossings entry added
 rtl-comparison.rst            arrays mapped word by word before synthesis, so registers keep their RTL names
+signoff-2.rst                 second make signoff from a clean checkout: SIGNOFF OPEN, every miss listed
 grt-1.rst                     global routing derated by 0.15 above M3: 16 extra iterations in place of 89
 cts-clusters.rst              BUFx16f leaves of up to 30 sinks: a third of the clock buffers, 20 ps less insertion
+eco-trial.rst                 ECO repairs on extracted parasitics written; routing them did not finish
 ============================  ===================================================================

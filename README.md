@@ -9,7 +9,7 @@ flat in ASAP7 and timed at the slow corner (SS, 0.63 V, 100 C).
 
 ![pickaxe_mdm routed: data macro pairs along the north edge, check macros in the centre, pins on the south and west edges](runs/routed.png)
 
-The picture is the routed layout of run `signoff-1` (runs/runs.rst), drawn by the flow's final report and reduced by
+The picture is the routed layout of run `signoff-2` (runs/runs.rst), drawn by the flow's final report and reduced by
 `make layout-picture`. The eight data macros stand in four pairs along the north edge, with each pair's registers in
 the channel between its two macros. The check macros sit in the centre above the read path. The PHY and link pins
 fill the south edge, and APB, scan, test and reset pins sit on the west edge below the macro band. runs/placed.png
@@ -20,22 +20,22 @@ and fill engine lie south and east next to the link pins.
 
 The design is not signed off. The RTL is frozen at commit b98e975: later RTL changes need a reason from a report, a
 review or a failing test. Its outline and pin order, the first hand-off views, are in doc/outline.rst and
-doc/pin_order.rst. `make signoff` has run once in one go from a clean checkout (run `signoff-1`, commit 3c04453,
-runs/signoff-1.rst): it built the layout to GDS with no overflow, no router violation and no antenna violation, ran
-`signoff` in `func`, `shift` and `capture` at SS, TT and FF, and ran every own check. `signoff` passed 21 checks,
-among them placement, grid, macros, power, IR drop, equivalence, the testbench on the final netlist, routing, DRC,
-LVS, coverage and mutants. It failed crossings (an entry missing for the reset pins, added in commit 02f6f6c),
-clocks and sdc (each passed every item, and failed only because its pending row had nothing left to cover; the rows
-are removed) and record (runs/signoff.csv did not exist yet). It left open rtl, slack and electrical, which are
-listed in signoff/pending with their figures: functional setup misses by 62 ps on paths from the bank state across
-the die to the pair channels, hold misses on scan paths and scan ports in every mode, capture-mode scan port paths
-that the locked limits time against a 0.889 ns cap, and 346 pins over the slew limit. The rtl comparison failed
-because synthesis renamed array registers; commit 127bfaa fixes that at synthesis, and the comparison passes on its
-synthesised netlist (runs/rtl-comparison.rst), but no layout of that commit has been judged yet. The same build, judged again
-with the configuration of commit 02f6f6c and the pending list, gives SIGNOFF OPEN: 25 checks pass and every miss
-is listed; that run wrote runs/signoff.csv. The `ck_dev` tree misses its insertion and skew targets on a few late
-leaves after routing. No ECO stage on the routed database is
-written yet.
+doc/pin_order.rst. `make signoff` has run twice in one go from a clean checkout. The second run, `signoff-2` (commit
+44a3278, runs/signoff-2.rst), built the layout to GDS with no overflow, no router violation and no antenna violation,
+ran `signoff` in `func`, `shift` and `capture` at SS, TT and FF, and ran every own check. `signoff` gave SIGNOFF OPEN:
+25 checks passed, among them placement, grid, macros, power, IR drop, equivalence, the rtl comparison, crossings,
+clocks, sdc, the testbench on the final netlist, routing, DRC, LVS, coverage and mutants, and every item that failed
+is listed in signoff/pending with its figure. Open are slack (functional setup -58 ps at SS on 254 endpoints in the
+row buffer; hold misses of 2 to 8 ps on scan paths and fill-FIFO inputs, and of up to 81 ps from `scan_in` in capture;
+-126 ps output hold at `scan_out[0]` in shift; capture-mode scan port paths that the locked limits time against a
+0.889 ns cap), electrical (639 pins over the slew limit at SS, worst on one scan-enable net) and record (the figures
+moved from `signoff-1`'s, and runs/signoff.csv is written again from `signoff-2`). Every own check passed, among them
+insertion and skew of the clock trees (`make report-clocks`). No ECO stage on the routed database is in `make signoff`
+yet; `make eco` is a first trial (runs/eco-trial.rst).
+
+Commits after 44a3278 change the flow from the clock tree on (runs/cts-clusters.rst: larger leaf clusters;
+runs/grt-1.rst: less derating above M3 in global routing) and add `make eco`. The first two were judged at the clock
+tree and global routing steps only; no `make signoff` has run with them yet.
 
 | Work | State |
 |---|---|
@@ -44,42 +44,42 @@ written yet.
 | Self-checking testbench (11 runs) and test-mode bench (5 runs), coverage and mutants | done, in CI |
 | Constraints for `func`, `shift` and `capture`, flow through placement on the designed floorplan | done, in CI |
 | Scan chains stitched per domain (28 chains of 92 to 589 flops), chain checks | done, in CI |
-| Clock tree with fixed controllers, pin buffers, a buffered `scan_clk` trunk and macro clock buffers | done (`signoff-1`) |
-| Global and detailed routing, antenna repair, fill, GDS | done (`signoff-1`): no overflow, no router or antenna violation |
-| `make signoff` in every mode and corner from a clean checkout | run once (`signoff-1`); misses listed in signoff/pending |
+| Clock tree with fixed controllers, pin buffers, a buffered `scan_clk` trunk and macro clock buffers | done (`signoff-2`); insertion and skew of `ck_dev` missed |
+| Global and detailed routing, antenna repair, fill, GDS | done (`signoff-2`): no overflow, no router or antenna violation |
+| `make signoff` in every mode and corner from a clean checkout | done (`signoff-2`): SIGNOFF OPEN, every miss listed in signoff/pending |
 | Own scripts for skew, insertion, SLVT share, utilisation, scan shift and four-state reset | done, results below |
 | Outline and pin order published | done (doc/outline.rst, doc/pin_order.rst) |
-| ECO stage on the routed database for the last setup, hold and slew misses | open |
+| ECO stage on the routed database for the last setup, hold and slew misses | open: `make eco` written and tried (`eco-1`, runs/eco-trial.rst); its routing has not finished, and it is not in `make signoff` |
 
 Open items with their figures are listed in signoff/pending.
 
 ## Targets
 
 Figures name the run that made them. Runs are listed in runs/runs.rst. The layout figures come from run
-`signoff-1`: one `make signoff` from a clean checkout of commit 3c04453 (RTL of commit b98e975). Figures from layout
+`signoff-2`: one `make signoff` from a clean checkout of commit 44a3278 (RTL of commit b98e975). Figures from layout
 rest on the SRAMs' typical-only timing views, derated by 10%, and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Row-hit throughput | at least 16 bytes a `ck_dev` cycle (18 GB/s) | 16.0 | `signoff-1`, signoff `bench` |
+| Row-hit throughput | at least 16 bytes a `ck_dev` cycle (18 GB/s) | 16.0 | `signoff-2`, signoff `bench` |
 | Read latency, command to first beat at the pins | at most 12 cycles | 12 at `RL` = 12, 8 at `RL` = 8 | same run |
 | Row fill | at most 64 `ck_bs` cycles | 64 | same run |
-| Line and branch coverage | at least 90% | 100.0% and 98.2% | `signoff-1`, signoff `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 90.0% of all, 85.0% of control | `signoff-1`, signoff `mutants` |
-| Placed cells | about 48,000 planned | 76,176 | `signoff-1` (placement) |
+| Line and branch coverage | at least 90% | 100.0% and 98.2% | `signoff-2`, signoff `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 90.0% of all, 85.0% of control | `signoff-2`, signoff `mutants` |
+| Placed cells | about 48,000 planned | 76,691 (without taps) | `signoff-2`, `make report-cells` |
 | Setup at SS after placement | within 5% of each period | +1.8 ps, no failing endpoint | `place-4` |
-| Utilisation at floorplan | 54% | 54.0% (cells, taps and macros over the core) | `signoff-1`, `make report-cells` |
-| SLVT share | at most 35% of cells | 13.8% of 84,235 cells in the routed layout (10.0% placed) | `signoff-1`, `make report-cells` |
-| Skew within `ck_dev` and `ck_bs` | at most 80 ps | routed: `ck_dev` 129.2 ps at SS, 113.8 at TT and 105.0 at FF, missed; `ck_bs` 19.1, 15.0 and 13.3 ps | `signoff-1`, `make report-clocks` with the extracted SPEF |
-| Insertion delay, pin to flop | at most 350 ps | routed: `ck_dev` 311 ps mean, 417 ps at most at SS, missed on a few leaves; `ck_bs` 239 and 251 ps | same |
-| Setup and hold in every mode at SS, TT and FF with OCV | met | missed: functional setup -62 ps (1,138 endpoints); hold -36 ps at FF on scan paths; -137 ps output hold at `scan_out[0]` in shift; capture-mode scan port paths -4.9 ns (runs/signoff-1.rst) | `signoff-1`, signoff `slack` |
-| Static IR drop per rail | at most 3% | 2.13%, estimate (typical SRAM power) | `signoff-1`, signoff `ir` |
-| No chain crosses a domain | met | each of 28 chains on one clock domain (23 on `ck_dev`, 4 on `ck_bs`, 1 on `pclk` in `place-4`) | `signoff-1`, `make check-final` |
+| Utilisation at floorplan | 54% | 54.0% (cells, taps and macros over the core) | `signoff-2`, `make report-cells` |
+| SLVT share | at most 35% of cells | 14.9% of 84,881 cells in the routed layout (11.6% placed) | `signoff-2`, `make report-cells` |
+| Skew within `ck_dev` and `ck_bs` | at most 80 ps | routed: `ck_dev` 48.4 ps at SS, 46.2 at TT and FF; `ck_bs` 21.8, 17.8 and 15.8 ps | `signoff-2`, `make report-clocks` with the extracted SPEF |
+| Insertion delay, pin to flop | at most 350 ps | routed: `ck_dev` 309.7 ps mean, 340.4 ps at most at SS; `ck_bs` 240.7 and 250.9 ps | same |
+| Setup and hold in every mode at SS, TT and FF with OCV | met | missed: functional setup -58 ps (254 endpoints); hold -2 ps at FF on scan paths and -7 to -8 ps on fill-FIFO inputs in shift; -126 ps output hold at `scan_out[0]` in shift; -81 ps hold from `scan_in` in capture; capture-mode scan port paths -4.8 ns (runs/signoff-2.rst) | `signoff-2`, signoff `slack` |
+| Static IR drop per rail | at most 3% | 2.25% on VDD, 1.89% on VSS, estimate (typical SRAM power) | `signoff-2`, signoff `ir` |
+| No chain crosses a domain | met | each of 28 chains on one clock domain | `signoff-2`, `make check-final` |
 | Two full pulses per capture, no runt | met | clock controller simulation passes | `make test-occ` |
 
 `FIFO_DEPTH` is 7, the smallest depth that sustains one fill beat per `ck_bs` cycle (Pickaxe-MDM specification,
-section FIFO depth). At that depth the design synthesises to 77,028 cells against the 44,000 estimated in the plan,
-mainly because the per-pair fill queues, the pair channel registers and the FIFO storage hold 15,848 flops. The
+section FIFO depth). At that depth the design synthesises to 77,150 cells (`signoff-2`) against the 44,000 estimated in the plan,
+mainly because the per-pair fill queues, the pair channel registers and the FIFO storage hold 15,840 flops. The
 planned size is therefore corrected to about 80,000 placed cells. The locked limits give `cells = 96000`, which is
 not the plan's 48,000 either, and the size check passes under both.
 
@@ -90,11 +90,11 @@ sign-off command, and each was seen to fail on a bad input.
 
 | Check | Command | Result | Input |
 |---|---|---|---|
-| Insertion and skew at SS, TT and FF in func, shift and capture | `make report-clocks` | FAIL: `ck_dev` 417 ps and 129 ps at SS; `ck_bs` passes | `signoff-1` with its SPEF |
-| SLVT share and utilisation | `make report-cells` | PASS, 13.8% SLVT, 56.4% utilisation (cells, taps and macros over the core) | `signoff-1` |
-| Scan shift through every chain | `make scan-shift` | PASS, 28 chains of 92 to 589 flops, 15,826 flops | final netlist of `signoff-1` |
-| Four-state reset, no unknown control output | `make reset-x` | PASS, 0 unknown values in 3,782 checks | RTL, in `signoff-1` |
-| Floorplan, pins, chains | `make check-final`, and in CI on the placed design | PASS, 128 items | `signoff-1` |
+| Insertion and skew at SS, TT and FF in func, shift and capture | `make report-clocks` | PASS: `ck_dev` 340.4 ps and 48.4 ps at SS; `ck_bs` 250.9 and 21.8 ps | `signoff-2` with its SPEF |
+| SLVT share and utilisation | `make report-cells` | PASS, 14.9% SLVT, 56.7% utilisation (cells, taps and macros over the core) | `signoff-2` |
+| Scan shift through every chain | `make scan-shift` | PASS, 28 chains of 92 to 589 flops, 15,818 flops | final netlist of `signoff-2` |
+| Four-state reset, no unknown control output | `make reset-x` | PASS, 0 unknown values in 3,782 checks | RTL, in `signoff-2` |
+| Floorplan, pins, chains | `make check-final`, and in CI on the placed design | PASS, 128 items | `signoff-2` |
 | Clock slew on the tree | not needed | the SDC sets no clock-path slew limit | |
 | Read latency at the pins | not needed | `signoff` holds `bench_read_latency_cycles` to 12 as a goal, on the RTL and the netlist | |
 
@@ -126,10 +126,11 @@ floorplan and scan targets (scripts/check_floorplan.py: macros, halos, pin sides
 chains each in one domain and none ending on a synchroniser, at most 660 flops a chain) and runs `signoff run
 --early` on it. The shift-mode constraint check also proves that every register of the shift
 domains is a scan flop with its SE pin on `scan_en`, on which the shift-mode crossing exceptions rest. A CI run
-took 27 and 22 minutes in two runs on this machine beside a flow run, over the 20 minutes aimed at, because
+took 27, 22 and 29 minutes in three runs on this machine beside flow runs, over the 20 minutes aimed at, because
 synthesis and global placement of 76,000 cells take most of it.
 
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
 FF, then every own check; `make hand-off` writes the LEF, Liberty, GDS, netlist, SPEF and SDCs; `make formal`
 proves the FIFO pointers and flags at depths 4, 6 and 7 (about 30 minutes); `make model` runs the Murphi models
-(about 2 minutes); `make report-place` builds and reports the placed design.
+(about 2 minutes); `make report-place` builds and reports the placed design; `make eco` repairs the routed
+database on copies in build/eco (a trial stage, runs/eco-trial.rst).
