@@ -126,7 +126,7 @@ floorplan and scan targets (scripts/check_floorplan.py: macros, halos, pin sides
 chains each in one domain and none ending on a synchroniser, at most 660 flops a chain) and runs `signoff run
 --early` on it. The shift-mode constraint check also proves that every register of the shift
 domains is a scan flop with its SE pin on `scan_en`, on which the shift-mode crossing exceptions rest. A CI run
-took 27, 22 and 29 minutes in three runs on this machine beside flow runs, over the 20 minutes aimed at, because
+took 27, 22, 29 and 30 minutes in four runs on this machine beside flow runs, over the 20 minutes aimed at, because
 synthesis and global placement of 76,000 cells take most of it.
 
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
