@@ -30,7 +30,7 @@ What the trial did not do:
   out-of-memory killer at 31 and 35 GB, while sign-off and its record run used the rest of the machine's 47 GB. A
   third, beside a CI run only, grew to 46 GB in the router's first optimisation pass, 25 minutes in, and was stopped
   the same way; the full detailed routing of ``signoff-2`` peaked at 36 GB. Each attempt logged marker-cost warnings
-  (``marker bloat``) around nets near (146, 81) um. No routed ECO database and no sign-off judgement of one exist
+  (``marker bloat``), around nets near (146, 81) um and (111, 37) um. No routed ECO database and no sign-off judgement of one exist
   yet; the routing step needs another method first, such as routing the changed nets in windows.
 - In ``shift`` mode the session found no hold miss (worst +70.5 ps), where ``signoff`` found 28 to 278 endpoints
   from ``bl_fill_data`` into the fill FIFO and -114 to -126 ps of output hold at ``scan_out[0]``. The session had
