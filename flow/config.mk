@@ -50,7 +50,13 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export PLACE_DENSITY = 0.62
-export HOLD_SLACK_MARGIN = 10
+# Hold margin: with 10 ps, signoff-2 still missed functional hold by 2.3 ps at
+# FF on 7 scan paths, and the estimates after global routing now lean slow
+# (flow/scripts/wire_rc.tcl), which reads hold better than extraction does.
+export HOLD_SLACK_MARGIN = 20
+# Slew margin: signoff-2 found 639 pins over the 320 ps limit at SS after
+# the repairs had met it on the estimates.
+export SLEW_MARGIN = 10
 # Setup slack read about 60 ps worse after extraction than with global-route
 # parasitics in route-2, so the repairs keep a margin.
 export SETUP_SLACK_MARGIN = 40

@@ -16,3 +16,6 @@ set_propagated_clock [all_clocks]
 # 8% less wire and 45% fewer slew repairs after it (run grt-1).
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# wire parasitics for the estimates after global routing
+source [file join [file dirname [info script]] wire_rc.tcl]
