@@ -27,6 +27,7 @@ cts-6      signoff-2, 24-sink leaves  CTS        +32.4 ps    +32.4 ps           
 cts-7      signoff-2, 30-sink leaves  CTS        +32.6 ps    +32.6 ps              +8.4 ps   n/a       n/a
 grt-2      cts-7 tree, 0.15 >M3       route      +2.3 ps     +2.3 ps               +10.0 ps  0         n/a
 eco-1      signoff-2 routed           ECO        +0.5 ps     +0.5 ps               +5.0 ps   n/a       n/a
+gap-1      signoff-2 GRT, R/C scaled  route      -80.1 ps                                    n/a       n/a
 =========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -45,7 +46,9 @@ parasitics signoff found -58 ps of functional setup on 254 endpoints (runs/signo
 less derating above M3 (runs/grt-1.rst); ``cts-6`` and ``cts-7`` repeated only the clock tree step of ``signoff-2``
 with larger leaf clusters, and ``grt-2`` routed the tree of ``cts-7`` globally (runs/cts-clusters.rst). ``eco-1`` gives the flow's own
 slacks after the ECO repairs on ``signoff-2``'s routed database, before the changed nets were routed
-(runs/eco-trial.rst). The
+(runs/eco-trial.rst). ``gap-1`` timed ``signoff-2``'s globally routed database at SS with the flow's estimate
+(-26.3 ps), with sign-off's extracted parasitics (-57.9 ps) and with the signal layers' resistance and capacitance
+raised by 15% and 8% (-80.1 ps, the row's figure), in one session each (runs/wire-rc.rst). The
 5% targets after placement are -44 ps on ``ck_dev`` and -50 ps on ``ck_bs``.
 
 Records
@@ -66,4 +69,5 @@ signoff-2.rst                 second make signoff from a clean checkout: SIGNOFF
 grt-1.rst                     global routing derated by 0.15 above M3: 16 extra iterations in place of 89
 cts-clusters.rst              BUFx16f leaves of up to 30 sinks: a third of the clock buffers, 20 ps less insertion
 eco-trial.rst                 ECO repairs on extracted parasitics written; routing them did not finish
+wire-rc.rst                   estimates after global routing scaled to extraction; hold margin 20 ps, slew margin 10%
 ============================  ===================================================================
