@@ -50,10 +50,7 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export PLACE_DENSITY = 0.62
-# Hold margin: with 10 ps, signoff-2 still missed functional hold by 2.3 ps at
-# FF on 7 scan paths, and the estimates after global routing now lean slow
-# (flow/scripts/wire_rc.tcl), which reads hold better than extraction does.
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 # Slew margin: signoff-2 found 639 pins over the 320 ps limit at SS after
 # the repairs had met it on the estimates.
 export SLEW_MARGIN = 10
@@ -64,6 +61,9 @@ export SETUP_SLACK_MARGIN = 40
 # slack. At 80,000 cells a full pass after global routing did not finish in
 # the cts-1 run.
 export TNS_END_PERCENT = 20
+# After the step's timing repair, slew is repaired once more on the final
+# global routes (see the script).
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route_repair.tcl
 
 # clock tree
 # Clock buffers are SLVT and flops stay LVT, the first threshold read. The

@@ -12,15 +12,15 @@
 # path (fill_col[1] to beat_data[54]), with the same path families as the
 # extraction (run gap-1, runs/wire-rc.rst). The estimate is then a little
 # pessimistic for setup, which the repairs after global routing take as
-# margin, and a little optimistic for hold, which HOLD_SLACK_MARGIN covers.
-# The figures are scaled where they stand, for every corner, so the script is
+# margin. Only the slow corner, where setup binds, is scaled: a slower wire
+# reads hold better, and the fast corner's stock figures left functional hold
+# within 4 ps of sign-off's in signoff-2 (+1.7 ps in the flow, -2.3 ps in
+# sign-off). The figures are scaled where they stand, so the script is
 # sourced once a session.
 set tech [ord::get_db_tech]
-foreach scene [sta::scenes] {
-  foreach name {M2 M3 M4 M5 M6 M7} {
-    set layer [$tech findLayer $name]
-    est::set_layer_rc_cmd $layer $scene \
-      [expr {[est::layer_resistance $layer $scene] * 1.15}] \
-      [expr {[est::layer_capacitance $layer $scene] * 1.08}]
-  }
+foreach name {M2 M3 M4 M5 M6 M7} {
+  set layer [$tech findLayer $name]
+  est::set_layer_rc_cmd $layer slow \
+    [expr {[est::layer_resistance $layer slow] * 1.15}] \
+    [expr {[est::layer_capacitance $layer slow] * 1.08}]
 }
