@@ -48,7 +48,8 @@ with larger leaf clusters, and ``grt-2`` routed the tree of ``cts-7`` globally (
 slacks after the ECO repairs on ``signoff-2``'s routed database, before the changed nets were routed
 (runs/eco-trial.rst). ``gap-1`` timed ``signoff-2``'s globally routed database at SS with the flow's estimate
 (-26.3 ps), with sign-off's extracted parasitics (-57.9 ps) and with the signal layers' resistance and capacitance
-raised by 15% and 8% (-80.1 ps, the row's figure), in one session each (runs/wire-rc.rst). The
+raised by 15% and 8% (-80.1 ps, the row's figure), in one session each, and read the slew misses of the same database
+(runs/wire-rc.rst). The
 5% targets after placement are -44 ps on ``ck_dev`` and -50 ps on ``ck_bs``.
 
 Records
@@ -69,5 +70,5 @@ signoff-2.rst                 second make signoff from a clean checkout: SIGNOFF
 grt-1.rst                     global routing derated by 0.15 above M3: 16 extra iterations in place of 89
 cts-clusters.rst              BUFx16f leaves of up to 30 sinks: a third of the clock buffers, 20 ps less insertion
 eco-trial.rst                 ECO repairs on extracted parasitics written; routing them did not finish
-wire-rc.rst                   estimates after global routing scaled to extraction; hold margin 20 ps, slew margin 10%
+wire-rc.rst                   slow-corner wire estimates scaled to extraction; slew repaired again after global routing
 ============================  ===================================================================

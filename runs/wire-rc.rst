@@ -34,7 +34,24 @@ slack than extraction does: it leans slow. A case with the capacitance alone rai
 endpoints, and -35.2 ps on the worst extracted path.
 
 Decision: flow/scripts/wire_rc.tcl scales the signal layers' figures by those factors ahead of global routing, for
-every corner, so that the repairs after global routing see the paths that extraction shows. The same scaling
-makes hold read better than extraction, so the flow's hold margin goes from 10 to 20 ps, and the slew repairs keep
-a margin of 10%. Commit db762a0 carries these changes; their effect after detailed routing is shown only by the
-next ``make signoff``.
+the slow corner only, so that the repairs after global routing see the setup paths that extraction shows. A slower
+wire reads hold better, so the fast corner keeps the stock figures; with them the flow's final hold slack in
+``signoff-2`` (+1.7 ps) was within 4 ps of sign-off's (-2.3 ps). The hold margin stays at 10 ps: a first try at
+20 ps, on ``signoff-2``'s globally routed database, found 11,456 endpoints under it.
+
+Slew after global routing
+-------------------------
+
+The same database also shows why ``signoff-2`` ended with 639 pins over the slew limit although the step's slew
+repair had reported none left. The 48 scan-enable loads of ``net15343`` lie within 20 by 8 um at every stage from
+placement on, but the net's final global route ran from y = 15 to 70 um (guides on M1 to M5, mostly M2 and M3), and
+its loads switch in about 1.1 ns in the step's own estimate as in extraction (38.3 and 38.8 fF of wire). The route
+is the one that the incremental global routing gave after the timing repair, which the step does not check for
+slew again. Read with the stock figures, the step's final database has 102 pins over the limit; with the scaled
+figures, 544; with extraction, 639.
+
+Decision: flow/scripts/global_route_repair.tcl, the step's closing hook, repairs slew and capacitance once more on
+the final global routes (with the 10% slew margin that the flow now keeps), routes the changed nets, repairs hold
+once more and writes the guides again. On ``signoff-2``'s globally routed database it repaired 484 nets with 759
+buffers. Commit 4c5d04e carries these changes; their effect after detailed routing is shown only by the next
+``make signoff``.
