@@ -43,3 +43,18 @@ What the trial did not do:
 
 Decision: ``make eco`` is kept as a stage of its own, outside ``make signoff``, until a trial routes its changes and
 ``signoff`` judges the result.
+
+Second routing trial (eco-2)
+----------------------------
+
+Run ``eco-2`` repeated only the routing step of ``eco-1`` on the same repaired database, at 4 threads and beside
+the placement of the next ``make signoff``, with one change: after the incremental global route, every net that
+kept its wires lost its guides, so that only the 814 new or re-routed nets carried guides into the detailed
+router. The router then read 26,123 guides in place of 1,038,385, and its track assignment handled 14,524 wires
+in place of 766,115. Its first optimisation pass still grew as before: 18.6 GB at 10% of the die with no
+violation, and 25.5 GB a minute later, where a watchdog stopped it, as it was on course for the 46 GB of
+``eco-1``. It logged the same marker-cost warnings (108 of them, on two nets). The router's memory in that pass
+therefore follows the die it walks and the wires already on it, not the number of nets it routes, and the guides
+are not the cause. The remaining ways are the special-net method (held nets made special in a scratch session
+from the DEF, the changed nets routed alone, their wiring spliced back) and repairs before detailed routing; the
+flow now repairs slew once more at the end of global routing (runs/wire-rc.rst).

@@ -28,6 +28,7 @@ cts-7      signoff-2, 30-sink leaves  CTS        +32.6 ps    +32.6 ps           
 grt-2      cts-7 tree, 0.15 >M3       route      +2.3 ps     +2.3 ps               +10.0 ps  0         n/a
 eco-1      signoff-2 routed           ECO        +0.5 ps     +0.5 ps               +5.0 ps   n/a       n/a
 gap-1      signoff-2 GRT, R/C scaled  route      -80.1 ps                                    n/a       n/a
+eco-2      eco-1 repaired, no guides  ECO                                                    n/a       n/a
 =========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -49,7 +50,8 @@ slacks after the ECO repairs on ``signoff-2``'s routed database, before the chan
 (runs/eco-trial.rst). ``gap-1`` timed ``signoff-2``'s globally routed database at SS with the flow's estimate
 (-26.3 ps), with sign-off's extracted parasitics (-57.9 ps) and with the signal layers' resistance and capacitance
 raised by 15% and 8% (-80.1 ps, the row's figure), in one session each, and read the slew misses of the same database
-(runs/wire-rc.rst). The
+(runs/wire-rc.rst). ``eco-2`` routed ``eco-1``'s repairs again with guides only on the changed nets; it was stopped
+at 25.5 GB in the detailed router's first pass (runs/eco-trial.rst). The
 5% targets after placement are -44 ps on ``ck_dev`` and -50 ps on ``ck_bs``.
 
 Records
