@@ -62,37 +62,88 @@ foreach message [array names items] {
   }
 }
 
+# Whether a register's SE pin comes from scan_en through buffers alone.
+proc se_on_scan_en {inst} {
+  set enable [$inst findITerm SE]
+  if {$enable eq "NULL"} {
+    return 0
+  }
+  set net [$enable getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {$net ne "NULL" && [[lindex [$net getBTerms] 0] getName] eq "scan_en"}]
+}
+
 # shift crossings
 # The shift constraints leave hold unchecked between the domains' registers
 # because SE is held at 1. That holds only if every one of them is a scan flop
 # whose SE comes from scan_en through buffers alone.
 if {[file tail $::env(CHECK_SDC)] eq "shift.sdc"} {
-  set block [ord::get_db_block]
   set checked 0
   foreach root {u_occ_dev.u_shift_mux.u_mux/Y u_occ_bs.u_shift_mux.u_mux/Y u_pclk_mux.u_mux/Y} {
     foreach cell [shift_domain $root] {
       set inst [sta::sta_to_db_inst $cell]
-      set enable [$inst findITerm SE]
-      if {$enable eq "NULL"} {
+      if {[$inst findITerm SE] eq "NULL"} {
         lappend failures "[$inst getName] is not a scan flop but is in the shift domain of $root"
         continue
       }
-      set net [$enable getNet]
-      while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-          set net NULL
-          break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-      }
-      if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne "scan_en"} {
+      if {![se_on_scan_en $inst]} {
         lappend failures "[$inst getName]/SE does not come from scan_en"
       }
       incr checked
     }
   }
   utl::info FLW 132 "$checked shift-domain registers have SE on scan_en"
+}
+
+# scan inputs in capture
+# The capture constraints leave hold from scan_in into ck_bs unchecked
+# because scan_in meets only chain heads at SI, which take D while scan_en is
+# low. That holds only if every load of each scan_in port, through buffers,
+# is the SI pin of a scan flop whose SE comes from scan_en.
+if {[file tail $::env(CHECK_SDC)] eq "capture.sdc"} {
+  set block [ord::get_db_block]
+  set heads 0
+  foreach port [$block getBTerms] {
+    if {![string match {scan_in\[*} [$port getName]]} {
+      continue
+    }
+    set nets [list [$port getNet]]
+    set found 0
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach pin [$net getITerms] {
+          if {![$pin isInputSignal]} {
+            continue
+          }
+          set inst [$pin getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match BUF* $master]} {
+            lappend next [[$inst findITerm Y] getNet]
+          } elseif {[[$pin getMTerm] getName] eq "SI" && [se_on_scan_en $inst]} {
+            incr found
+          } else {
+            lappend failures "[$port getName] reaches [$inst getName]/[[$pin getMTerm] getName], which is not the SI pin of a scan flop with SE on scan_en"
+          }
+        }
+      }
+      set nets $next
+    }
+    if {!$found} {
+      lappend failures "[$port getName] reaches no chain head"
+    }
+    incr heads $found
+  }
+  utl::info FLW 133 "$heads chain heads take scan_in at SI with SE on scan_en"
 }
 
 foreach failure $failures {
