@@ -21,10 +21,14 @@ set_false_path -from [get_ports {test_mode scan_en}]
 #   link inputs, shift FF        -8 ps at 0 (bl_fill_data into the fill FIFO)
 #   scan_in[0], capture FF      -10 ps at 0 (pclk chain head)
 #   scan_in, shift FF (route-2) -73 ps at 0 (ck_dev chain heads)
+#   scan_in[1], shift SS         -3 ps at 0 (ck_bs chain head)
 # scan_stitch.tcl numbers the chains from the smallest domain, pclk, so chain 0
-# (scan_in[0], scan_out[0]) is the pclk chain.
+# (scan_in[0], scan_out[0]) is the pclk chain and chains 1 to 4 are those of
+# ck_bs. The ck_bs heads are timed from ck_dev for setup (the crossing bound),
+# and their hold from ck_bs.
 set_output_delay {*}[at_mean_arrival pclk] -min -170 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}[at_mean_arrival pclk] -min -280 [get_ports {scan_out[0]}]
 set_input_delay {*}[at_mean_arrival ck_bs] -min -50 [get_ports {bl_req_ready bl_wb_ready bl_fill_valid bl_fill_data[*] bl_fill_sev[*]}]
 set_input_delay {*}[at_mean_arrival ck_dev] -min -100 [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival pclk] -min -30 -add_delay [get_ports {scan_in[0]}]
+set_input_delay {*}[at_mean_arrival ck_bs] -min -50 -add_delay [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
