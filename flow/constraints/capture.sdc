@@ -54,12 +54,9 @@ set_input_delay {*}$outside -min 0 $tester_inputs
 set_output_delay {*}$outside -max 5000 $tester_outputs
 set_output_delay {*}$outside -min 0 $tester_outputs
 
-# scan_in reaches the ck_bs domain only at the SI pins of the ck_bs chain
-# heads, and every SE pin is on scan_en, which is low here (check_constraints.tcl
-# proves both pins of each chain head), so those flops capture D and a change
-# at SI cannot reach them. Hold from scan_in into ck_bs is therefore not
-# checked; scan_clk into ck_dev is excepted below for the same paths and the
-# APB handshakes.
+# scan_in meets ck_bs only at the SI pins of the chain heads, whose SE is on
+# scan_en, low here, so those flops take D and hold from scan_in is not
+# checked. check_constraints.tcl proves the connection on the placed design.
 set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks ck_bs]
 
 # burst select

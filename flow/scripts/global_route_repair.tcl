@@ -1,14 +1,7 @@
-# Slew repair after the timing repair of the global routing step.
-#
-# The step repairs slew, then setup and hold, and routes the changed nets
-# again; nets that the incremental route takes round a crowded region are
-# not looked at again. In signoff-2 the 48 scan-enable loads of net15343
-# lie within 20 by 8 um, but the net's final global route ran from y = 15
-# to 70 um (38 fF of wire, mostly on M2 and M3): its loads switched in
-# 1.07 ns at SS, and the step's own estimate left 102 pins over the slew
-# limit after its repairs had reported none. So the slew and capacitance
-# repair runs once more on the final global routes, with the step's
-# margins, and the hold repair after it keeps its margin.
+# The step does not look at slew again after its timing repair, and the
+# incremental routes then take some nets round crowded regions (signoff-2:
+# 102 pins over the limit in the step's own estimate, runs/wire-rc.rst). Slew
+# is repaired once more on the final routes, and hold after it.
 estimate_parasitics -global_routing
 set slew_before [sta::max_slew_violation_count]
 set cap_before [sta::max_capacitance_violation_count]
