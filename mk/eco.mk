@@ -1,13 +1,25 @@
-# ECO on the routed database: extraction, hold repair in shift mode, slew,
+# setup ECO by threshold swaps on the filled database, then the final report
+# and GDS of the result in the flow variant eco
+ECO_MAKE_VT = $(FLOW_MAKE) FLOW_VARIANT=eco
+
+.PHONY: eco eco-route
+eco: final
+	mkdir -p $(FINAL_RESULTS)
+	cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/clock_period.txt $(FINAL_RESULTS)/
+	$(ECO_MAKE_VT) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt \
+		ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_SETUP_MARGIN=5 ECO_PASSES=6
+	$(ECO_MAKE_VT) do-6_report do-gds
+
+# Trial ECO with new cells: extraction, hold repair in shift mode, slew,
 # setup and hold repair with the flow's constraints, then routing of the
 # changed nets (flow/scripts/eco.tcl). It works on copies in its own folder
-# and is not yet part of make signoff (runs/eco-trial.rst).
+# and is not part of make signoff, because its routing has not finished
+# within the machine's memory (runs/eco-trial.rst).
 ECO_WORK := $(ROOT)/$(BUILD)/eco
 ECO_RESULTS := $(ECO_WORK)/results/asap7/pickaxe_mdm/base
 ECO_MAKE = $(FLOW_MAKE) run WORK_HOME=$(ECO_WORK) RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl
 
-.PHONY: eco
-eco:
+eco-route:
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_route_drt.odb
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/

@@ -1,5 +1,7 @@
 FLOW_WORK := $(ROOT)/$(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/pickaxe_mdm/base
+# the final database, after the ECO
+FINAL_RESULTS := $(FLOW_WORK)/results/asap7/pickaxe_mdm/eco
 FLOW_MODES := func shift capture
 
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on the command
@@ -49,4 +51,4 @@ report-place: place
 # picture of the final layout: the routing view that the flow's final report
 # draws, made smaller for the repository
 layout-picture:
-	convert $(FLOW_WORK)/reports/asap7/pickaxe_mdm/base/final_routing.webp.png -resize 1000x -colors 64 $(BUILD)/routed.png
+	convert $(FLOW_WORK)/reports/asap7/pickaxe_mdm/eco/final_routing.webp.png -resize 1000x -colors 64 $(BUILD)/routed.png

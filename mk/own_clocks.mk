@@ -1,5 +1,5 @@
-CHECK_ODB ?= $(FLOW_RESULTS)/6_final.odb
-CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CHECK_ODB ?= $(FINAL_RESULTS)/6_final.odb
+CHECK_SPEF ?= $(FINAL_RESULTS)/6_final.spef
 CHECK_PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 OWN_OUT ?= $(ROOT)/$(BUILD)/own
 

@@ -1,6 +1,6 @@
 # scan shift and reset X simulations, each ending in PASS or FAIL
 OWN_SIM_BUILD := $(BUILD)/scan
-SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 RESET_X_NETLIST ?=
 
 .PHONY: scan-shift reset-x

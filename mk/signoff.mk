@@ -7,7 +7,7 @@ OWN_CHECKS := report-clocks report-cells scan-shift reset-x check-final
 
 # Every part runs even when an earlier one fails, so that one run gives every
 # figure. The recipe fails at the end if any part failed.
-signoff: final
+signoff: eco
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -27,7 +27,7 @@ own-checks:
 
 # floorplan, pin and chain targets on the final database
 check-final:
-	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb \
+	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(FINAL_RESULTS)/6_final.odb \
 		--floorplan $(FLOW_RESULTS)/2_floorplan.odb
 
 # hand-off views
@@ -35,13 +35,13 @@ check-final:
 # corners loaded the fast model takes the slow clock-to-output delays.
 HAND_OFF := $(BUILD)/hand-off
 .PHONY: hand-off
-hand-off: final
+hand-off: eco
 	mkdir -p $(HAND_OFF)
 	for corner in slow fast; do \
-		$(FLOW_MAKE) do-generate_abstract CORNERS=$$corner || exit 1; \
-		cp $(FLOW_RESULTS)/pickaxe_mdm_$$corner.lib $(HAND_OFF)/ || exit 1; \
+		$(ECO_MAKE_VT) do-generate_abstract CORNERS=$$corner || exit 1; \
+		cp $(FINAL_RESULTS)/pickaxe_mdm_$$corner.lib $(HAND_OFF)/ || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/pickaxe_mdm.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
-		$(FLOW_RESULTS)/6_final.spef $(HAND_OFF)/
+	cp $(FINAL_RESULTS)/pickaxe_mdm.lef $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v \
+		$(FINAL_RESULTS)/6_final.spef $(HAND_OFF)/
 	cp flow/constraints/common.sdc flow/constraints/func.sdc flow/constraints/shift.sdc \
 		flow/constraints/capture.sdc $(HAND_OFF)/

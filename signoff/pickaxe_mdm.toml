@@ -8,8 +8,8 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/results/asap7/pickaxe_mdm/base/1_2_yosys.v"
-odb = "$flow/results/asap7/pickaxe_mdm/base/6_final.odb"
-gds = "$flow/results/asap7/pickaxe_mdm/base/6_final.gds"
+odb = "$flow/results/asap7/pickaxe_mdm/eco/6_final.odb"
+gds = "$flow/results/asap7/pickaxe_mdm/eco/6_final.gds"
 
 [[mode]]
 name = "func"

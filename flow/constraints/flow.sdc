@@ -12,11 +12,10 @@ set_false_path -from [get_ports {test_mode scan_en}]
 # to tighter minimum budgets, set from the misses of route-2 and signoff-2,
 # and its hold repair adds the delay. The maximum budgets are unchanged.
 # scan_stitch.tcl numbers the chains from the smallest domain, so chain 0 is
-# the pclk chain and chains 1 to 4 are those of ck_bs. The ck_bs heads keep
-# the ck_dev budget for setup, across the crossing bound.
+# the pclk chain. A second input delay on a scan_in port, against another
+# clock's reference pin, crashed OpenROAD's arrival search after the tree,
+# so the pclk and ck_bs chain heads get no budget of their own.
 set_output_delay {*}[at_mean_arrival pclk] -min -170 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}[at_mean_arrival pclk] -min -280 [get_ports {scan_out[0]}]
 set_input_delay {*}[at_mean_arrival ck_bs] -min -50 [get_ports {bl_req_ready bl_wb_ready bl_fill_valid bl_fill_data[*] bl_fill_sev[*]}]
 set_input_delay {*}[at_mean_arrival ck_dev] -min -100 [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival pclk] -min -30 -add_delay [get_ports {scan_in[0]}]
-set_input_delay {*}[at_mean_arrival ck_bs] -min -50 -add_delay [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
