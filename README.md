@@ -33,9 +33,14 @@ moved from `signoff-1`'s, and runs/signoff.csv is written again from `signoff-2`
 insertion and skew of the clock trees (`make report-clocks`). No ECO stage on the routed database is in `make signoff`
 yet; `make eco` is a first trial (runs/eco-trial.rst).
 
-Commits after 44a3278 change the flow from the clock tree on (runs/cts-clusters.rst: larger leaf clusters;
-runs/grt-1.rst: less derating above M3 in global routing) and add `make eco`. The first two were judged at the clock
-tree and global routing steps only; no `make signoff` has run with them yet.
+Commits after 44a3278 change the flow from the clock tree on: larger leaf clusters (runs/cts-clusters.rst), less
+derating above M3 in global routing (runs/grt-1.rst), slow-corner wire estimates scaled to extraction and a second
+slew repair at the end of global routing (runs/wire-rc.rst), tighter flow-only hold budgets for the ports that
+shift and capture time differently, and an ECO stage in `make signoff`. The ECO stage (`make eco`) swaps LVT logic
+cells on failing setup paths to their SLVT twins, which have the same size and pin shapes, on the filled database;
+run on `signoff-2`'s database and judged by `signoff` (run `eco-3`, runs/eco-vt.rst), it took functional setup from
+-57.9 ps on 254 endpoints to -15.3 ps on one, with DRC, LVS, routing and the netlist simulations still passing. No
+`make signoff` has run with all of these yet.
 
 | Work | State |
 |---|---|
@@ -49,7 +54,7 @@ tree and global routing steps only; no `make signoff` has run with them yet.
 | `make signoff` in every mode and corner from a clean checkout | done (`signoff-2`): SIGNOFF OPEN, every miss listed in signoff/pending |
 | Own scripts for skew, insertion, SLVT share, utilisation, scan shift and four-state reset | done, results below |
 | Outline and pin order published | done (doc/outline.rst, doc/pin_order.rst) |
-| ECO stage on the routed database for the last setup, hold and slew misses | open: `make eco` written and tried (`eco-1`, runs/eco-trial.rst); its routing has not finished, and it is not in `make signoff` |
+| ECO stage on the routed database for the last setup, hold and slew misses | partly: threshold swaps for setup in `make signoff` (`eco-3`, runs/eco-vt.rst); ECOs that add cells (`make eco-route`, runs/eco-trial.rst) do not route within the machine's memory |
 
 Open items with their figures are listed in signoff/pending.
 
@@ -125,12 +130,15 @@ constraint that matches nothing, an illegal macro or an unconnected supply, then
 floorplan and scan targets (scripts/check_floorplan.py: macros, halos, pin sides and layers, routing layers, 28
 chains each in one domain and none ending on a synchroniser, at most 660 flops a chain) and runs `signoff run
 --early` on it. The shift-mode constraint check also proves that every register of the shift
-domains is a scan flop with its SE pin on `scan_en`, on which the shift-mode crossing exceptions rest. A CI run
+domains is a scan flop with its SE pin on `scan_en`, on which the shift-mode crossing exceptions rest, and the
+capture-mode check proves that `scan_in` reaches only the SI pins of chain heads, on which the capture-mode hold
+exception from `scan_in` into `ck_bs` rests; it was seen to fail when one chain head took `scan_in` at D. A CI run
 took 27, 22, 29 and 30 minutes in four runs on this machine beside flow runs, over the 20 minutes aimed at, because
 synthesis and global placement of 76,000 cells take most of it.
 
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
 FF, then every own check; `make hand-off` writes the LEF, Liberty, GDS, netlist, SPEF and SDCs; `make formal`
 proves the FIFO pointers and flags at depths 4, 6 and 7 (about 30 minutes); `make model` runs the Murphi models
-(about 2 minutes); `make report-place` builds and reports the placed design; `make eco` repairs the routed
-database on copies in build/eco (a trial stage, runs/eco-trial.rst).
+(about 2 minutes); `make report-place` builds and reports the placed design; `make eco` runs the ECO stage of
+`make signoff` on the flow's final database; `make eco-route` repairs the routed database with new cells on
+copies in build/eco (a trial stage, runs/eco-trial.rst).
