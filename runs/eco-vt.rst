@@ -29,8 +29,9 @@ and the constraints of commit 1d6b24b:
   passed, as they did on ``signoff-2``.
 - ``constrained`` failed, on the capture-mode hold exception of commit 1d6b24b: ``scan_in[1]`` to ``scan_in[4]``
   are timed against a clock for setup with hold cut, which the check accepts only for an asynchronous input with a
-  ``set_max_delay``. That exception is changed accordingly (see runs/runs.rst) and has not yet been judged in a
-  full run.
+  ``set_max_delay``. With a bound of one ``ck_dev`` period from ``scan_in`` into ``ck_bs`` added, ``signoff run
+  --only constrained,exceptions,sdc`` on the same database passed all three, and capture-mode hold at SS then
+  missed only at ``scan_in[0]`` (-6.2 ps, the pclk chain's head).
 
 Decision: the swaps form the ECO stage of ``make signoff`` (``make eco``, mk/eco.mk) from commit d905e10: it runs
 after the flow's last step, and sign-off and the own checks read its database. What it cannot repair, a slow

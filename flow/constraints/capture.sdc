@@ -55,8 +55,11 @@ set_output_delay {*}$outside -max 5000 $tester_outputs
 set_output_delay {*}$outside -min 0 $tester_outputs
 
 # scan_in meets ck_bs only at the SI pins of the chain heads, whose SE is on
-# scan_en, low here, so those flops take D and hold from scan_in is not
-# checked. check_constraints.tcl proves the connection on the placed design.
+# scan_en, low here, so those flops take D and scan_in is treated as an
+# asynchronous input there: its delay is bounded to one ck_dev period and hold
+# is not checked. check_constraints.tcl proves the connection on the placed
+# design.
+set_max_delay 889 -from [get_ports {scan_in[*]}] -to [get_clocks ck_bs]
 set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks ck_bs]
 
 # burst select
