@@ -279,8 +279,8 @@ host reads only; write-back reads are not counted. Reads flagged ``CLOSED`` or `
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously inside its own domain. The minimum lengths below
-are counted in cycles of the clock named, with every clock running.
+Each reset pin may fall and rise at any time, and is synchronised into its own domain for both edges. The minimum
+lengths below are counted in cycles of the clock named, with every clock running.
 
 ===============  =====================  =========================================================================
 Reset            Minimum length         Effect

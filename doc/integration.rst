@@ -1,0 +1,98 @@
+Pickaxe-MDM integration notes
+=============================
+
+``pickaxe_mdm`` is delivered as a flat hard block. The chip top places it, joins its supplies from above, drives its
+clocks and ports within the budgets below, and times it with its Liberty models. The block is not signed off yet:
+the README lists what is open, and signoff/pending gives each miss with its figure.
+
+Views
+-----
+
+``make hand-off`` writes the views from the final database, after the ECO stage, into build/hand-off.
+
+=====================================  ===============================================================================
+File                                   Contents
+=====================================  ===============================================================================
+``pickaxe_mdm.lef``                    abstract: outline, pins and obstructions
+``pickaxe_mdm_slow.lib``               timing model at SS, 0.63 V, 100 C
+``pickaxe_mdm_fast.lib``               timing model at FF
+``6_final.gds``                        layout, with the standard cells merged in and the SRAMs as references
+``6_final.v``                          netlist after the ECO stage
+``6_final.spef``                       extracted parasitics of the block's nets
+``func.sdc``, ``shift.sdc``,           constraints of each mode, with ``common.sdc``, which they source
+``capture.sdc``
+=====================================  ===============================================================================
+
+Each timing model is written in an OpenROAD session that loads its corner alone. With both corners loaded, the fast
+model took the slow clock-to-output delays, which hides hold misses at the top. The SRAMs have typical timing views
+only, so every figure that passes through them is an estimate (common.sdc derates them by 10%).
+
+Placement and routing
+---------------------
+
+The block is a rectangle of 260.280 x 174.960 um (doc/outline.rst). Its PHY and link pins are on the south edge,
+and the APB, scan, test, clock and reset pins on the west edge, in the order of doc/pin_order.rst. The block routes
+its signals on M1 to M7 and takes every track there; the top must not route over it below M8. VDD and VSS are
+pins on M8 and M9, in straps 1.6 um wide on a 21.6 um pitch, which the top joins from its own grid.
+
+The static drop inside the block was 2.25% on VDD and 1.89% on VSS in run ``signoff-2`` (an estimate, with the SRAMs'
+typical power), against a limit of 3% for the block. The top's own drop adds to it, so the top grid must stay under
+the remainder at the block's straps.
+
+Clocks
+------
+
+=============  ========  ==================================  ========================================================
+Pin            Period    Insertion at SS, pin to flop        Note
+=============  ========  ==================================  ========================================================
+``ck_dev``     0.889 ns  292 to 340 ps, mean 310 ps          through the ``ck_dev`` clock controller
+``ck_bs``      1.000 ns  229 to 251 ps, mean 241 ps          through the ``ck_bs`` clock controller
+``pclk``       10 ns     short tree, no controller           through the ``pclk`` test multiplexer
+``scan_clk``   10 ns     reaches every scan flop in shift    test modes only
+=============  ========  ==================================  ========================================================
+
+The insertion figures are those of run ``signoff-2`` with extracted parasitics (``make report-clocks``); the Liberty
+models carry the block's own latencies. The functional clocks are asynchronous to each other, and every crossing
+inside the block is synchronised.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the block's port registers, so the insertion delay drops out of
+it. Inputs are driven by a BUFx4 of the RVT library, and outputs carry 5 fF.
+
+=========================  ============  ==================  ===================  ===================================
+Ports                      Clock         Input, min and max  Output, min and max  Modes
+=========================  ============  ==================  ===================  ===================================
+``phy_*``                  ``ck_dev``    0 to 355 ps         0 to 355 ps          func, capture
+``bl_*``                   ``ck_bs``     0 to 500 ps         0 to 500 ps          func, capture
+``apb_*``, ``presetn``     ``pclk``      0 to 5 ns           0 to 5 ns            func (``scan_clk`` in capture)
+``scan_in``, ``scan_out``  ``scan_clk``  0 to 5 ns           0 to 5 ns            shift, capture
+every port                 ``scan_clk``  0 to 5 ns           0 to 5 ns            shift
+=========================  ============  ==================  ===================  ===================================
+
+``rst_dev_n``, ``rst_bs_n`` and ``test_occ_sel`` are asynchronous inputs that reach only synchronisers; their delay
+is bounded to 0.889 ns and their hold is not checked. The clocks must run while a reset is low, and each reset has
+the minimum length that the interface document gives (Pickaxe-MDM interface, section Resets).
+
+Test
+----
+
+``test_mode`` is high in both test modes. In shift, ``scan_en`` is high and ``scan_clk`` clocks every scan flop
+through its domain's controller. For capture, ``test_occ_sel`` selects the burst domain (0 for ``ck_dev``, 1 for
+``ck_bs``) before ``scan_en`` falls; the controller then passes two full pulses of the fast clock, and ``scan_clk``
+pulses capture the ``pclk`` domain. ``scan_clk`` must be low at every edge of ``scan_en``, and ``scan_en`` must stay
+low for at least 10 ns (Pickaxe-MDM specification, section Clocking and test modes).
+
+=========  ==========  ======================  ===============
+Chains     Domain      Flops in each           Output
+=========  ==========  ======================  ===============
+0          ``pclk``    92                      as shifted in
+1 to 4     ``ck_bs``   549                     inverted
+5 to 27    ``ck_dev``  588 or 589              inverted at 589
+=========  ==========  ======================  ===============
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Every scan flop passes its data on inverted, because the kit's
+SDFH flop has only QN, so a chain with an odd number of flops inverts. ``make scan-shift`` traces each chain on the
+final netlist and reports its length and inversion (figures of run ``signoff-2``). ``scan_out`` is 0 while
+``test_mode`` is low.
