@@ -35,7 +35,7 @@ and the APB, scan, test, clock and reset pins on the west edge, in the order of 
 its signals on M1 to M7 and takes every track there; the top must not route over it below M8. VDD and VSS are
 pins on M8 and M9, in straps 1.6 um wide on a 21.6 um pitch, which the top joins from its own grid.
 
-The static drop inside the block was 2.25% on VDD and 1.89% on VSS in run ``signoff-2`` (an estimate, with the SRAMs'
+The static drop inside the block was 2.36% on VDD and 1.94% on VSS in run ``signoff-3`` (an estimate, with the SRAMs'
 typical power), against a limit of 3% for the block. The top's own drop adds to it, so the top grid must stay under
 the remainder at the block's straps.
 
@@ -45,13 +45,13 @@ Clocks
 =============  ========  ==================================  ========================================================
 Pin            Period    Insertion at SS, pin to flop        Note
 =============  ========  ==================================  ========================================================
-``ck_dev``     0.889 ns  292 to 340 ps, mean 310 ps          through the ``ck_dev`` clock controller
-``ck_bs``      1.000 ns  229 to 251 ps, mean 241 ps          through the ``ck_bs`` clock controller
+``ck_dev``     0.889 ns  266 to 342 ps, mean 294 ps          through the ``ck_dev`` clock controller
+``ck_bs``      1.000 ns  203 to 226 ps, mean 213 ps          through the ``ck_bs`` clock controller
 ``pclk``       10 ns     short tree, no controller           through the ``pclk`` test multiplexer
 ``scan_clk``   10 ns     reaches every scan flop in shift    test modes only
 =============  ========  ==================================  ========================================================
 
-The insertion figures are those of run ``signoff-2`` with extracted parasitics (``make report-clocks``); the Liberty
+The insertion figures are those of run ``signoff-3`` with extracted parasitics (``make report-clocks``); the Liberty
 models carry the block's own latencies. The functional clocks are asynchronous to each other, and every crossing
 inside the block is synchronised.
 

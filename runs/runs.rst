@@ -30,6 +30,7 @@ eco-1      signoff-2 routed           ECO        +0.5 ps     +0.5 ps            
 gap-1      signoff-2 GRT, R/C scaled  route      -80.1 ps                                    n/a       n/a
 eco-2      eco-1 repaired, no guides  ECO                                                    n/a       n/a
 eco-3      signoff-2 filled, Vt swaps ECO        -15.3 ps                          -2.3 ps   n/a       0
+signoff-3  commit 5be1ce2             route      -4.3 ps     -4.3 ps               +10.0 ps  0         0
 =========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -53,7 +54,9 @@ slacks after the ECO repairs on ``signoff-2``'s routed database, before the chan
 raised by 15% and 8% (-80.1 ps, the row's figure), in one session each, and read the slew misses of the same database
 (runs/wire-rc.rst). ``eco-2`` routed ``eco-1``'s repairs again with guides only on the changed nets; it was stopped
 at 25.5 GB in the detailed router's first pass (runs/eco-trial.rst). ``eco-3`` swapped 471 LVT cells of ``signoff-2``'s
-filled database to SLVT; its slacks are sign-off's, with extracted parasitics (runs/eco-vt.rst). The
+filled database to SLVT; its slacks are sign-off's, with extracted parasitics (runs/eco-vt.rst). ``signoff-3``, the
+third ``make signoff``, gives the flow's own slacks after global routing on the scaled slow-corner estimate; with
+extracted parasitics and its ECO stage, signoff found functional setup and hold met (runs/signoff-3.rst). The
 5% targets after placement are -44 ps on ``ck_dev`` and -50 ps on ``ck_bs``.
 
 Records
@@ -76,4 +79,5 @@ cts-clusters.rst              BUFx16f leaves of up to 30 sinks: a third of the c
 eco-trial.rst                 ECO repairs on extracted parasitics written; routing them did not finish
 wire-rc.rst                   slow-corner wire estimates scaled to extraction; slew repaired again after global routing
 eco-vt.rst                    threshold swaps on the filled database become the ECO stage of make signoff
+signoff-3.rst                 third make signoff: functional setup and hold met, slew misses from 639 to 54, clocks slew new
 ============================  ===================================================================

@@ -9,7 +9,7 @@ flat in ASAP7 and timed at the slow corner (SS, 0.63 V, 100 C).
 
 ![pickaxe_mdm routed: data macro pairs along the north edge, check macros in the centre, pins on the south and west edges](runs/routed.png)
 
-The picture is the routed layout of run `signoff-2` (runs/runs.rst), drawn by the flow's final report and reduced by
+The picture is the routed layout of run `signoff-3` (runs/runs.rst), drawn by the flow's final report and reduced by
 `make layout-picture`. The eight data macros stand in four pairs along the north edge, with each pair's registers in
 the channel between its two macros. The check macros sit in the centre above the read path. The PHY and link pins
 fill the south edge, and APB, scan, test and reset pins sit on the west edge below the macro band. runs/placed.png
@@ -20,27 +20,26 @@ and fill engine lie south and east next to the link pins.
 
 The design is not signed off. The RTL is frozen at commit b98e975: later RTL changes need a reason from a report, a
 review or a failing test. Its outline and pin order, the first hand-off views, are in doc/outline.rst and
-doc/pin_order.rst. `make signoff` has run twice in one go from a clean checkout. The second run, `signoff-2` (commit
-44a3278, runs/signoff-2.rst), built the layout to GDS with no overflow, no router violation and no antenna violation,
-ran `signoff` in `func`, `shift` and `capture` at SS, TT and FF, and ran every own check. `signoff` gave SIGNOFF OPEN:
-25 checks passed, among them placement, grid, macros, power, IR drop, equivalence, the rtl comparison, crossings,
-clocks, sdc, the testbench on the final netlist, routing, DRC, LVS, coverage and mutants, and every item that failed
-is listed in signoff/pending with its figure. Open are slack (functional setup -58 ps at SS on 254 endpoints in the
-row buffer; hold misses of 2 to 8 ps on scan paths and fill-FIFO inputs, and of up to 81 ps from `scan_in` in capture;
--126 ps output hold at `scan_out[0]` in shift; capture-mode scan port paths that the locked limits time against a
-0.889 ns cap), electrical (639 pins over the slew limit at SS, worst on one scan-enable net) and record (the figures
-moved from `signoff-1`'s, and runs/signoff.csv is written again from `signoff-2`). Every own check passed, among them
-insertion and skew of the clock trees (`make report-clocks`). No ECO stage on the routed database is in `make signoff`
-yet; `make eco` is a first trial (runs/eco-trial.rst).
+doc/pin_order.rst, and doc/integration.rst gives the notes for the chip top.
 
-Commits after 44a3278 change the flow from the clock tree on: larger leaf clusters (runs/cts-clusters.rst), less
-derating above M3 in global routing (runs/grt-1.rst), slow-corner wire estimates scaled to extraction and a second
-slew repair at the end of global routing (runs/wire-rc.rst), tighter flow-only hold budgets for the ports that
-shift and capture time differently, and an ECO stage in `make signoff`. The ECO stage (`make eco`) swaps LVT logic
-cells on failing setup paths to their SLVT twins, which have the same size and pin shapes, on the filled database;
-run on `signoff-2`'s database and judged by `signoff` (run `eco-3`, runs/eco-vt.rst), it took functional setup from
--57.9 ps on 254 endpoints to -15.3 ps on one, with DRC, LVS, routing and the netlist simulations still passing. No
-`make signoff` has run with all of these yet.
+`make signoff` has run three times in one go from a clean checkout. The third run, `signoff-3` (commit 5be1ce2,
+runs/signoff-3.rst), built the layout to GDS with no overflow, no router violation and no antenna violation, ran its
+ECO stage, ran `signoff` in `func`, `shift` and `capture` at SS, TT and FF, and ran every own check. `signoff` gave
+SIGNOFF FAIL: 24 checks passed, among them placement, grid, macros, power, IR drop, equivalence, the rtl comparison,
+crossings, constrained, exceptions, sdc, the testbench on the final netlist, routing, DRC, LVS, coverage and
+mutants. Functional setup and hold are met at every corner. Open are slack (one shift-mode hold miss of 0.5 ps at FF
+and one capture-mode hold miss of up to 10.7 ps, both from `scan_in` into a chain head that the flow cannot time
+from that head's own clock, and the capture-mode scan port paths that the locked limits time against a 0.889 ns
+cap), electrical (54 pins over the slew limit at SS, worst 357 ps) and record (the figures moved from `signoff-2`'s).
+`clocks` failed on a miss that was not yet listed: 3 register clock pins switch in 122 ps at TT against 60 ps; it is
+now a pending row, with every other miss in signoff/pending.
+
+Against `signoff-2`, the changes since (larger leaf clusters, runs/cts-clusters.rst; less derating above M3,
+runs/grt-1.rst; slow-corner wire estimates scaled to extraction and a second slew repair after global routing,
+runs/wire-rc.rst; flow-only hold budgets for the ports that shift and capture time differently; and the ECO stage,
+runs/eco-vt.rst) took functional setup from -57.9 ps on 254 endpoints to +10.8 ps, the slew misses from 639 to 54 and
+power from 127.1 to 113.1 mW. The ECO stage (`make eco`) swaps LVT logic cells on failing setup paths to their SLVT
+twins, which have the same size and pin shapes, on the filled database; in `signoff-3` it swapped 19 cells.
 
 | Work | State |
 |---|---|
@@ -49,36 +48,36 @@ run on `signoff-2`'s database and judged by `signoff` (run `eco-3`, runs/eco-vt.
 | Self-checking testbench (11 runs) and test-mode bench (5 runs), coverage and mutants | done, in CI |
 | Constraints for `func`, `shift` and `capture`, flow through placement on the designed floorplan | done, in CI |
 | Scan chains stitched per domain (28 chains of 92 to 589 flops), chain checks | done, in CI |
-| Clock tree with fixed controllers, pin buffers, a buffered `scan_clk` trunk and macro clock buffers | done (`signoff-2`); insertion and skew of `ck_dev` missed |
-| Global and detailed routing, antenna repair, fill, GDS | done (`signoff-2`): no overflow, no router or antenna violation |
-| `make signoff` in every mode and corner from a clean checkout | done (`signoff-2`): SIGNOFF OPEN, every miss listed in signoff/pending |
+| Clock tree with fixed controllers, pin buffers, a buffered `scan_clk` trunk and macro clock buffers | done (`signoff-3`); insertion and skew met; 3 clock pins over the slew limit at TT |
+| Global and detailed routing, antenna repair, fill, GDS | done (`signoff-3`): no overflow, no router or antenna violation |
+| `make signoff` in every mode and corner from a clean checkout | done (`signoff-3`): SIGNOFF FAIL on one miss found by the run (clock pin slew), listed since; every other miss listed in signoff/pending |
 | Own scripts for skew, insertion, SLVT share, utilisation, scan shift and four-state reset | done, results below |
 | Outline and pin order published | done (doc/outline.rst, doc/pin_order.rst) |
-| ECO stage on the routed database for the last setup, hold and slew misses | partly: threshold swaps for setup in `make signoff` (`eco-3`, runs/eco-vt.rst); ECOs that add cells (`make eco-route`, runs/eco-trial.rst) do not route within the machine's memory |
+| ECO stage on the routed database for the last setup, hold and slew misses | partly: threshold swaps for setup in `make signoff` (`signoff-3`, runs/eco-vt.rst); ECOs that add cells (`make eco-route`, runs/eco-trial.rst) do not route within the machine's memory |
 
 Open items with their figures are listed in signoff/pending.
 
 ## Targets
 
 Figures name the run that made them. Runs are listed in runs/runs.rst. The layout figures come from run
-`signoff-2`: one `make signoff` from a clean checkout of commit 44a3278 (RTL of commit b98e975). Figures from layout
+`signoff-3`: one `make signoff` from a clean checkout of commit 5be1ce2 (RTL of commit b98e975). Figures from layout
 rest on the SRAMs' typical-only timing views, derated by 10%, and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Row-hit throughput | at least 16 bytes a `ck_dev` cycle (18 GB/s) | 16.0 | `signoff-2`, signoff `bench` |
+| Row-hit throughput | at least 16 bytes a `ck_dev` cycle (18 GB/s) | 16.0 | `signoff-3`, signoff `bench` |
 | Read latency, command to first beat at the pins | at most 12 cycles | 12 at `RL` = 12, 8 at `RL` = 8 | same run |
 | Row fill | at most 64 `ck_bs` cycles | 64 | same run |
-| Line and branch coverage | at least 90% | 100.0% and 98.2% | `signoff-2`, signoff `coverage` |
+| Line and branch coverage | at least 90% | 100.0% and 98.2% | `signoff-3`, signoff `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 90.0% of all, 85.0% of control | `signoff-2`, signoff `mutants` |
-| Placed cells | about 48,000 planned | 76,691 (without taps) | `signoff-2`, `make report-cells` |
+| Placed cells | about 48,000 planned | 76,744 (without taps) | `signoff-3`, `make report-cells` |
 | Setup at SS after placement | within 5% of each period | +1.8 ps, no failing endpoint | `place-4` |
-| Utilisation at floorplan | 54% | 54.0% (cells, taps and macros over the core) | `signoff-2`, `make report-cells` |
-| SLVT share | at most 35% of cells | 14.9% of 84,881 cells in the routed layout (11.6% placed) | `signoff-2`, `make report-cells` |
-| Skew within `ck_dev` and `ck_bs` | at most 80 ps | routed: `ck_dev` 48.4 ps at SS, 46.2 at TT and FF; `ck_bs` 21.8, 17.8 and 15.8 ps | `signoff-2`, `make report-clocks` with the extracted SPEF |
-| Insertion delay, pin to flop | at most 350 ps | routed: `ck_dev` 309.7 ps mean, 340.4 ps at most at SS; `ck_bs` 240.7 and 250.9 ps | same |
-| Setup and hold in every mode at SS, TT and FF with OCV | met | missed: functional setup -58 ps (254 endpoints); hold -2 ps at FF on scan paths and -7 to -8 ps on fill-FIFO inputs in shift; -126 ps output hold at `scan_out[0]` in shift; -81 ps hold from `scan_in` in capture; capture-mode scan port paths -4.8 ns (runs/signoff-2.rst) | `signoff-2`, signoff `slack` |
-| Static IR drop per rail | at most 3% | 2.25% on VDD, 1.89% on VSS, estimate (typical SRAM power) | `signoff-2`, signoff `ir` |
+| Utilisation at floorplan | 54% | 54.0% (cells, taps and macros over the core) | `signoff-3`, `make report-cells` |
+| SLVT share | at most 35% of cells | 12.0% of 85,292 cells in the routed layout after the ECO (11.6% placed) | `signoff-3`, `make report-cells` |
+| Skew within `ck_dev` and `ck_bs` | at most 80 ps | routed: `ck_dev` 75.3 ps at SS, 70.3 at TT, 68.2 at FF; `ck_bs` 23.5, 24.5 and 26.8 ps | `signoff-3`, `make report-clocks` with the extracted SPEF |
+| Insertion delay, pin to flop | at most 350 ps | routed: `ck_dev` 293.8 ps mean, 341.6 ps at most at SS; `ck_bs` 212.6 and 226.1 ps | same |
+| Setup and hold in every mode at SS, TT and FF with OCV | met | missed: functional setup and hold met (+10.8 ps setup at SS, +0.1 ps hold at FF); hold -0.5 ps at FF in shift and -10.7 ps at FF in capture, each on one `scan_in` path into a chain head; capture-mode scan port paths -4.8 ns (runs/signoff-3.rst) | `signoff-3`, signoff `slack` |
+| Static IR drop per rail | at most 3% | 2.36% on VDD, 1.94% on VSS, estimate (typical SRAM power) | `signoff-3`, signoff `ir` |
 | No chain crosses a domain | met | each of 28 chains on one clock domain | `signoff-2`, `make check-final` |
 | Two full pulses per capture, no runt | met | clock controller simulation passes | `make test-occ` |
 
@@ -95,8 +94,8 @@ sign-off command, and each was seen to fail on a bad input.
 
 | Check | Command | Result | Input |
 |---|---|---|---|
-| Insertion and skew at SS, TT and FF in func, shift and capture | `make report-clocks` | PASS: `ck_dev` 340.4 ps and 48.4 ps at SS; `ck_bs` 250.9 and 21.8 ps | `signoff-2` with its SPEF |
-| SLVT share and utilisation | `make report-cells` | PASS, 14.9% SLVT, 56.7% utilisation (cells, taps and macros over the core) | `signoff-2` |
+| Insertion and skew at SS, TT and FF in func, shift and capture | `make report-clocks` | PASS: `ck_dev` 341.6 ps and 75.3 ps at SS; `ck_bs` 226.1 and 23.5 ps | `signoff-3` with its SPEF |
+| SLVT share and utilisation | `make report-cells` | PASS, 12.0% SLVT, 56.3% utilisation (cells, taps and macros over the core) | `signoff-3` |
 | Scan shift through every chain | `make scan-shift` | PASS, 28 chains of 92 to 589 flops, 15,818 flops | final netlist of `signoff-2` |
 | Four-state reset, no unknown control output | `make reset-x` | PASS, 0 unknown values in 3,782 checks | RTL, in `signoff-2` |
 | Floorplan, pins, chains | `make check-final`, and in CI on the placed design | PASS, 128 items | `signoff-2` |
