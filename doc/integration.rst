@@ -94,5 +94,5 @@ Chains     Domain      Flops in each           Output
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Every scan flop passes its data on inverted, because the kit's
 SDFH flop has only QN, so a chain with an odd number of flops inverts. ``make scan-shift`` traces each chain on the
-final netlist and reports its length and inversion (figures of run ``signoff-2``). ``scan_out`` is 0 while
+final netlist and reports its length and inversion (figures of run ``signoff-3``). ``scan_out`` is 0 while
 ``test_mode`` is low.

@@ -98,7 +98,18 @@ Check                      Result
                            ``signoff-2`` and 4.7 ps inside the limit.
 ``make report-cells``      PASS. 12.0% SLVT of 85,292 cells after the ECO (11.6% of 76,744 placed); 56.3%
                            utilisation with macros over the core (54.0% placed).
+``make scan-shift``        PASS. 28 chains of 92 to 589 flops, 15,818 flops, shifted through the final netlist after the
+                           ECO; chain 0 (``pclk``, 92) passes data as shifted in, chains of 549 and 589 flops invert.
+``make reset-x``           PASS. 0 unknown values in 3,782 checks.
+``make check-final``       FAIL in the run, then PASS (128 items) on the same database: its walk from a chain's last
+                           flop to the ``scan_out`` port stopped after 8 cells, and chain 0 reaches ``scan_out[0]``
+                           through 27 hold buffers and the ``test_mode`` gate, which the repair added for the 280 ps
+                           hold budget of flow/constraints/flow.sdc. The walk now goes 64 cells deep.
 =========================  ===========================================================================================
+
+``make signoff`` therefore ended with status 2, from the sign-off verdict and from ``check-final``. It took 4 hours
+12 minutes: 3 hours 14 minutes to the final database, 11 minutes of ECO, 35 minutes of sign-off and 11 minutes of
+own checks.
 
 The record run (``signoff run --record -j 7`` on the same build, beside the make recipe's own sign-off) wrote
 runs/signoff.csv again from this build; its pending row is removed.

@@ -245,10 +245,11 @@ else:
         last = members[-1]
         check(not re.search(r"\.(stage|first)\b", last.getName()),
               f"{port}: the chain ends on {last.getName()}, not on a synchroniser's first stage")
-        # through the test_mode gate and any port buffers
+        # through the test_mode gate, port buffers and hold buffers (28 cells
+        # deep on chain 0 in signoff-3)
         outputs = []
         nets = [last.findITerm("QN").getNet()]
-        for _ in range(8):
+        for _ in range(64):
             loads = [p.getInst() for net in nets for p in net.getITerms() if p.isInputSignal()]
             nets = [o.getNet() for inst in loads if not inst.getMaster().getName().startswith("SDFH")
                     for o in inst.getITerms() if o.isOutputSignal() and o.getNet()]

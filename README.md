@@ -24,7 +24,9 @@ doc/pin_order.rst, and doc/integration.rst gives the notes for the chip top.
 
 `make signoff` has run three times in one go from a clean checkout. The third run, `signoff-3` (commit 5be1ce2,
 runs/signoff-3.rst), built the layout to GDS with no overflow, no router violation and no antenna violation, ran its
-ECO stage, ran `signoff` in `func`, `shift` and `capture` at SS, TT and FF, and ran every own check. `signoff` gave
+ECO stage, ran `signoff` in `func`, `shift` and `capture` at SS, TT and FF, and ran every own check; all passed
+but `make check-final`, whose walk from chain 0's end to `scan_out[0]` stopped short of 28 hold buffers and passed
+once lengthened. `signoff` gave
 SIGNOFF FAIL: 24 checks passed, among them placement, grid, macros, power, IR drop, equivalence, the rtl comparison,
 crossings, constrained, exceptions, sdc, the testbench on the final netlist, routing, DRC, LVS, coverage and
 mutants. Functional setup and hold are met at every corner. Open are slack (one shift-mode hold miss of 0.5 ps at FF
@@ -78,7 +80,7 @@ rest on the SRAMs' typical-only timing views, derated by 10%, and are estimates.
 | Insertion delay, pin to flop | at most 350 ps | routed: `ck_dev` 293.8 ps mean, 341.6 ps at most at SS; `ck_bs` 212.6 and 226.1 ps | same |
 | Setup and hold in every mode at SS, TT and FF with OCV | met | missed: functional setup and hold met (+10.8 ps setup at SS, +0.1 ps hold at FF); hold -0.5 ps at FF in shift and -10.7 ps at FF in capture, each on one `scan_in` path into a chain head; capture-mode scan port paths -4.8 ns (runs/signoff-3.rst) | `signoff-3`, signoff `slack` |
 | Static IR drop per rail | at most 3% | 2.36% on VDD, 1.94% on VSS, estimate (typical SRAM power) | `signoff-3`, signoff `ir` |
-| No chain crosses a domain | met | each of 28 chains on one clock domain | `signoff-2`, `make check-final` |
+| No chain crosses a domain | met | each of 28 chains on one clock domain | `signoff-3`, `make check-final` |
 | Two full pulses per capture, no runt | met | clock controller simulation passes | `make test-occ` |
 
 `FIFO_DEPTH` is 7, the smallest depth that sustains one fill beat per `ck_bs` cycle (Pickaxe-MDM specification,
@@ -96,9 +98,9 @@ sign-off command, and each was seen to fail on a bad input.
 |---|---|---|---|
 | Insertion and skew at SS, TT and FF in func, shift and capture | `make report-clocks` | PASS: `ck_dev` 341.6 ps and 75.3 ps at SS; `ck_bs` 226.1 and 23.5 ps | `signoff-3` with its SPEF |
 | SLVT share and utilisation | `make report-cells` | PASS, 12.0% SLVT, 56.3% utilisation (cells, taps and macros over the core) | `signoff-3` |
-| Scan shift through every chain | `make scan-shift` | PASS, 28 chains of 92 to 589 flops, 15,818 flops | final netlist of `signoff-2` |
-| Four-state reset, no unknown control output | `make reset-x` | PASS, 0 unknown values in 3,782 checks | RTL, in `signoff-2` |
-| Floorplan, pins, chains | `make check-final`, and in CI on the placed design | PASS, 128 items | `signoff-2` |
+| Scan shift through every chain | `make scan-shift` | PASS, 28 chains of 92 to 589 flops, 15,818 flops | final netlist of `signoff-3` |
+| Four-state reset, no unknown control output | `make reset-x` | PASS, 0 unknown values in 3,782 checks | RTL, in `signoff-3` |
+| Floorplan, pins, chains | `make check-final`, and in CI on the placed design | PASS, 128 items, after its walk from a chain's end to `scan_out` was lengthened from 8 to 64 cells: in the run it failed on chain 0, whose 28 hold buffers and gate it did not reach | `signoff-3` |
 | Clock slew on the tree | not needed | the SDC sets no clock-path slew limit | |
 | Read latency at the pins | not needed | `signoff` holds `bench_read_latency_cycles` to 12 as a goal, on the RTL and the netlist | |
 
