@@ -25,14 +25,14 @@ doc/pin_order.rst, and doc/integration.rst gives the notes for the chip top.
 `make signoff` has run three times in one go from a clean checkout. The third run, `signoff-3` (commit 5be1ce2,
 runs/signoff-3.rst), built the layout to GDS with no overflow, no router violation and no antenna violation, ran its
 ECO stage, ran `signoff` in `func`, `shift` and `capture` at SS, TT and FF, and ran every own check; all passed
-but `make check-final`, whose walk from chain 0's end to `scan_out[0]` stopped short of 28 hold buffers and passed
-once lengthened. `signoff` gave
-SIGNOFF FAIL: 24 checks passed, among them placement, grid, macros, power, IR drop, equivalence, the rtl comparison,
+but `make check-final`, whose walk from chain 0's end to `scan_out[0]` stopped short of 27 hold buffers and the
+`test_mode` gate, and which passed once lengthened. `signoff` gave SIGNOFF FAIL: 24 checks passed, among them placement, grid, macros, power, IR drop, equivalence, the rtl comparison,
 crossings, constrained, exceptions, sdc, the testbench on the final netlist, routing, DRC, LVS, coverage and
 mutants. Functional setup and hold are met at every corner. Open are slack (one shift-mode hold miss of 0.5 ps at FF
 and one capture-mode hold miss of up to 10.7 ps, both from `scan_in` into a chain head that the flow cannot time
 from that head's own clock, and the capture-mode scan port paths that the locked limits time against a 0.889 ns
-cap), electrical (54 pins over the slew limit at SS, worst 357 ps) and record (the figures moved from `signoff-2`'s).
+cap), electrical (54 pins over the slew limit at SS, worst 357 ps) and record (the figures moved from `signoff-2`'s,
+and a second run on the same build wrote runs/signoff.csv again).
 `clocks` failed on a miss that was not yet listed: 3 register clock pins switch in 122 ps at TT against 60 ps; it is
 now a pending row, with every other miss in signoff/pending.
 
