@@ -71,7 +71,7 @@ rest on the SRAMs' typical-only timing views, derated by 10%, and are estimates.
 | Read latency, command to first beat at the pins | at most 12 cycles | 12 at `RL` = 12, 8 at `RL` = 8 | same run |
 | Row fill | at most 64 `ck_bs` cycles | 64 | same run |
 | Line and branch coverage | at least 90% | 100.0% and 98.2% | `signoff-3`, signoff `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 90.0% of all, 85.0% of control | `signoff-2`, signoff `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 90.0% of all, 85.0% of control | `signoff-3`, signoff `mutants` |
 | Placed cells | about 48,000 planned | 76,744 (without taps) | `signoff-3`, `make report-cells` |
 | Setup at SS after placement | within 5% of each period | +1.8 ps, no failing endpoint | `place-4` |
 | Utilisation at floorplan | 54% | 54.0% (cells, taps and macros over the core) | `signoff-3`, `make report-cells` |
@@ -84,7 +84,7 @@ rest on the SRAMs' typical-only timing views, derated by 10%, and are estimates.
 | Two full pulses per capture, no runt | met | clock controller simulation passes | `make test-occ` |
 
 `FIFO_DEPTH` is 7, the smallest depth that sustains one fill beat per `ck_bs` cycle (Pickaxe-MDM specification,
-section FIFO depth). At that depth the design synthesises to 77,150 cells (`signoff-2`) against the 44,000 estimated in the plan,
+section FIFO depth). At that depth the design synthesises to 77,150 cells (`signoff-3`) against the 44,000 estimated in the plan,
 mainly because the per-pair fill queues, the pair channel registers and the FIFO storage hold 15,840 flops. The
 planned size is therefore corrected to about 80,000 placed cells. The locked limits give `cells = 96000`, which is
 not the plan's 48,000 either, and the size check passes under both.
