@@ -135,7 +135,7 @@ chains each in one domain and none ending on a synchroniser, at most 660 flops a
 domains is a scan flop with its SE pin on `scan_en`, on which the shift-mode crossing exceptions rest, and the
 capture-mode check proves that `scan_in` reaches only the SI pins of chain heads, on which the capture-mode hold
 exception from `scan_in` into `ck_bs` rests; it was seen to fail when one chain head took `scan_in` at D. A CI run
-took 27, 22, 29 and 30 minutes in four runs on this machine beside flow runs, over the 20 minutes aimed at, because
+took 27, 22, 29, 30, 27, 36 and 31 minutes in seven runs on this machine, most beside flow runs, over the 20 minutes aimed at, because
 synthesis and global placement of 76,000 cells take most of it.
 
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
