@@ -52,8 +52,10 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
 # Slew margin: signoff-2 found 639 pins over the 320 ps limit at SS after
-# the repairs had met it on the estimates.
-export SLEW_MARGIN = 10
+# the repairs had met it on the estimates, and signoff-3, with 10%, still 54:
+# long nets from small drivers read up to 24% above the estimate once
+# extracted (runs/slew-classes.rst).
+export SLEW_MARGIN = 25
 # Setup slack read about 60 ps worse after extraction than with global-route
 # parasitics in route-2, so the repairs keep a margin.
 export SETUP_SLACK_MARGIN = 40

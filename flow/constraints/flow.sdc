@@ -7,15 +7,28 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 set_false_path -from [get_ports {test_mode scan_en}]
 
 # Sign-off also times shift and capture, which the flow does not see. There
-# the pclk registers, the ck_bs registers and the chain heads meet the tester
-# ports against other clock arrivals than here, so the flow holds those ports
-# to tighter minimum budgets, set from the misses of route-2 and signoff-2,
-# and its hold repair adds the delay. The maximum budgets are unchanged.
-# scan_stitch.tcl numbers the chains from the smallest domain, so chain 0 is
-# the pclk chain. A second input delay on a scan_in port, against another
-# clock's reference pin, crashed OpenROAD's arrival search after the tree,
-# so the pclk and ck_bs chain heads get no budget of their own.
+# some tester ports meet their registers against other clock arrivals than
+# here, so the flow holds those ports to tighter minimum budgets, each set
+# from the sign-off miss that it covers (runs/port-budgets.rst), and its hold
+# repair adds the delay. The maximum budgets are unchanged.
+#
+# shift, output hold: the pclk registers shift on scan_clk some 240 ps ahead
+# of scan_clk's mean arrival at SS, which the tester's strobe follows
+# (signoff-2: -125.7 ps at scan_out[0] with no budget).
 set_output_delay {*}[at_mean_arrival pclk] -min -170 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}[at_mean_arrival pclk] -min -280 [get_ports {scan_out[0]}]
-set_input_delay {*}[at_mean_arrival ck_bs] -min -50 [get_ports {bl_req_ready bl_wb_ready bl_fill_valid bl_fill_data[*] bl_fill_sev[*]}]
-set_input_delay {*}[at_mean_arrival ck_dev] -min -100 [get_ports {scan_in[*]}]
+# Each scan_in port is timed against its own chain's clock (func.sdc), so the
+# flow repairs hold into every chain head. capture, pclk chain: scan_clk
+# reaches the head as pclk does here (signoff-3: -10.7 ps at FF at scan_in[0]
+# with no check in the flow). shift, ck_bs chains: scan_clk reaches the ck_bs
+# controller last on its trunk, and the heads shift 53 ps after scan_clk's
+# mean arrival at FF, against about 5 ps after ck_bs's mean here (signoff-3:
+# -0.5 ps at FF at scan_in[2] with no check in the flow). The ck_dev heads
+# shift as they run here and take the same small margin as the pclk head.
+set_input_delay {*}[at_mean_arrival pclk] -min -20 [get_ports [dict get $::scan_in_clocks pclk]]
+set_input_delay {*}[at_mean_arrival ck_bs] -min -70 [get_ports [dict get $::scan_in_clocks ck_bs]]
+set_input_delay {*}[at_mean_arrival ck_dev] -min -20 [get_ports [dict get $::scan_in_clocks ck_dev]]
+
+# Slew: in signoff-3 two buffers that drove 100 loads each missed the slew
+# limit after extraction, so the repairs split nets above 40 loads.
+set_max_fanout 40 [current_design]

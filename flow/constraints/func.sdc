@@ -33,10 +33,17 @@ set_output_delay {*}$outside -max 355 $phy_outputs
 set_output_delay {*}$outside -min 0 $phy_outputs
 
 # scan_in reaches only the SI pin at the head of each chain, which captures
-# nothing while scan_en is held low. It keeps the default port budget on
-# ck_dev, and the chains on ck_bs and pclk fall under the crossing bounds.
-set_input_delay {*}$outside -max 355 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# nothing while scan_en is held low. Each port keeps the port budget of the
+# clock of the chain that it heads. scan_stitch.tcl numbers the chains from
+# the smallest domain: scan_in[0] heads the pclk chain, scan_in[1] to [4] the
+# ck_bs chains and the rest the ck_dev chains. check_constraints.tcl proves
+# the list on the layout, and the flow's constraints take it from here.
+set ::scan_in_clocks [dict create pclk {scan_in[0]} ck_bs {scan_in[1] scan_in[2] scan_in[3] scan_in[4]} ck_dev {}]
+for {set chain 5} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
+  dict lappend ::scan_in_clocks ck_dev "scan_in\[$chain\]"
+}
+set_input_delay {*}$outside -max 355 [get_ports [dict get $::scan_in_clocks ck_dev]]
+set_input_delay {*}$outside -min 0 [get_ports [dict get $::scan_in_clocks ck_dev]]
 
 # ck_bs: backing link
 set outside [at_mean_arrival ck_bs]
@@ -46,6 +53,8 @@ set_input_delay {*}$outside -max 500 $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max 500 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
+set_input_delay {*}$outside -max 500 [get_ports [dict get $::scan_in_clocks ck_bs]]
+set_input_delay {*}$outside -min 0 [get_ports [dict get $::scan_in_clocks ck_bs]]
 
 # pclk: apb and reset
 set outside [at_mean_arrival pclk]
@@ -55,6 +64,8 @@ set_input_delay {*}$outside -max 5000 $apb_inputs
 set_input_delay {*}$outside -min 0 $apb_inputs
 set_output_delay {*}$outside -max 5000 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
+set_input_delay {*}$outside -max 5000 [get_ports [dict get $::scan_in_clocks pclk]]
+set_input_delay {*}$outside -min 0 [get_ports [dict get $::scan_in_clocks pclk]]
 
 # reset pins
 # rst_dev_n and rst_bs_n are asynchronous to every clock. Each reaches the

@@ -198,6 +198,88 @@ foreach net [$block getNets] {
 utl::info FLW 164 "$moved registers moved from trunk nets to leaf nets"
 estimate_parasitics -placement
 
+# registers behind a macro
+# The leaf clusters take no account of the macros. A leaf with registers on
+# both sides of a macro is routed round the macro's end: in signoff-3 three
+# registers sat east of a check macro and their leaf buffer west of it, and
+# the global route took their wire 30 um south and back on M2 and M3 (4 kohm),
+# which gave 122 ps of clock slew at TT and the tree's three latest arrivals
+# (runs/clock-leaves.rst). Each register whose box with its leaf buffer meets
+# a macro, with 2 um of halo, moves to the nearest leaf buffer of the same
+# tree whose box with it meets none, among leaves of at most 32 loads.
+proc box_meets_macro {x0 y0 x1 y1 macros} {
+  foreach box $macros {
+    lassign $box xl yl xh yh
+    if {min($x0, $x1) < $xh && max($x0, $x1) > $xl && min($y0, $y1) < $yh && max($y0, $y1) > $yl} {
+      return 1
+    }
+  }
+  return 0
+}
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set halo [expr {2 * [$block getDbUnitsPerMicron]}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+# {tree {buffer {x y}}} and the load count of each leaf net
+set leaves {}
+set leaf_loads {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.*)$} [$inst getName] -> tree]} {
+    dict set leaves $tree [$inst getName] [centre_of $inst]
+    dict set leaf_loads [$inst getName] [llength [[[$inst findITerm Y] getNet] getITerms]]
+  }
+}
+set behind 0
+set kept 0
+dict for {tree buffers} $leaves {
+  dict for {name point} $buffers {
+    lassign $point bx by
+    set net [[[$block findInst $name] findITerm Y] getNet]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal] || ![regexp {^S?DFF?H} [[[$pin getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [centre_of [$pin getInst]] x y
+      if {![box_meets_macro $bx $by $x $y $macro_boxes]} {
+        continue
+      }
+      set nearest ""
+      dict for {other other_point} $buffers {
+        lassign $other_point ox oy
+        if {$other eq $name || [dict get $leaf_loads $other] > 32 || [box_meets_macro $ox $oy $x $y $macro_boxes]} {
+          continue
+        }
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$nearest eq "" || $distance < $best_distance} {
+          set nearest $other
+          set best_distance $distance
+        }
+      }
+      if {$nearest eq ""} {
+        utl::warn FLW 167 "[[$pin getInst] getName] lies behind a macro from $name and no other leaf reaches it"
+        incr kept
+        continue
+      }
+      $pin disconnect
+      $pin connect [[[$block findInst $nearest] findITerm Y] getNet]
+      dict incr leaf_loads $nearest
+      dict incr leaf_loads $name -1
+      incr behind
+    }
+  }
+}
+utl::info FLW 166 "$behind registers behind a macro from their leaf buffer moved to another leaf, $kept left"
+estimate_parasitics -placement
+
 # late branches
 # Registers that the tree reaches later than 340 ps at the slow corner lie
 # in the corners farthest from the pins. Every tree buffer on their way takes
