@@ -54,13 +54,17 @@ set_input_delay {*}$outside -min 0 $tester_inputs
 set_output_delay {*}$outside -max 5000 $tester_outputs
 set_output_delay {*}$outside -min 0 $tester_outputs
 
-# scan_in meets ck_bs only at the SI pins of the chain heads, whose SE is on
-# scan_en, low here, so those flops take D and scan_in is treated as an
-# asynchronous input there: its delay is bounded to one ck_dev period and hold
-# is not checked. check_constraints.tcl proves the connection on the placed
-# design.
-set_max_delay 889 -from [get_ports {scan_in[*]}] -to [get_clocks ck_bs]
-set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks ck_bs]
+# scan ports against the fast domains
+# The tester holds scan_in and strobes scan_out at the scan_clk rate, so a
+# path between a scan port and a ck_dev or ck_bs register is bounded by one
+# scan_clk period and hold is not checked. scan_in meets those domains only
+# at the SI pins of the chain heads, whose SE is on scan_en, low here, and
+# each scan_out sees only its chain's last flop behind the test_mode gate.
+# check_constraints.tcl proves both on the layout.
+set_max_delay 10000 -from [get_ports {scan_in[*]}] -to [get_clocks {ck_dev ck_bs}]
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks {ck_dev ck_bs}]
+set_max_delay 10000 -from [get_clocks {ck_dev ck_bs}] -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_clocks {ck_dev ck_bs}] -to [get_ports {scan_out[*]}]
 
 # burst select
 # test_occ_sel is set before scan_en falls and enters each clock controller

@@ -82,3 +82,15 @@ set_false_path -hold -from $dev_registers -to $bs_registers
 set_false_path -hold -from $bs_registers -to $dev_registers
 set_false_path -hold -from $dev_registers -to $p_registers
 set_false_path -hold -from $p_registers -to $dev_registers
+
+# For the same reason the tester's inputs reach the D pins of these registers
+# without being captured, so hold into those D pins is not checked.
+set d_pins {}
+foreach register [concat $dev_registers $bs_registers $p_registers] {
+  foreach pin [get_pins -of_objects $register] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend d_pins $pin
+    }
+  }
+}
+set_false_path -hold -from $tester_inputs -to $d_pins

@@ -146,6 +146,115 @@ if {[file tail $::env(CHECK_SDC)] eq "capture.sdc"} {
   utl::info FLW 133 "$heads chain heads take scan_in at SI with SE on scan_en"
 }
 
+# The first scan flop behind a scan_in port, through buffers.
+proc chain_head {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {$net ne "NULL"} {
+    set next NULL
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      } elseif {[[$pin getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+    }
+    set net $next
+  }
+  return NULL
+}
+
+# The clock multiplexer above a register, through the tree's buffers and inverters.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set cell [$driver getInst]
+    if {[$cell getName] in {u_pclk_mux.u_mux u_occ_bs.u_shift_mux.u_mux u_occ_dev.u_shift_mux.u_mux}} {
+      return [$cell getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$cell getMaster] getName]]} {
+      return NULL
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return NULL
+}
+
+# scan_in ports by chain clock
+# func.sdc times each scan_in port against the clock of the chain that it
+# heads, from its own list. That holds only if each listed port reaches a head
+# below that clock's multiplexer and the list holds every port.
+if {[info exists ::scan_in_clocks]} {
+  set roots [dict create pclk u_pclk_mux.u_mux ck_bs u_occ_bs.u_shift_mux.u_mux ck_dev u_occ_dev.u_shift_mux.u_mux]
+  set listed 0
+  dict for {clock ports} $::scan_in_clocks {
+    foreach port $ports {
+      incr listed
+      set head [chain_head $port]
+      if {$head eq "NULL"} {
+        lappend failures "$port reaches no chain head"
+      } elseif {[clock_root $head] ne [dict get $roots $clock]} {
+        lappend failures "$port heads [$head getName], clocked below [clock_root $head], but is timed against $clock"
+      }
+    }
+  }
+  set ports [llength [lsearch -all [lmap term [[ord::get_db_block] getBTerms] {$term getName}] {scan_in*}]]
+  if {$listed != $ports} {
+    lappend failures "the scan_in clock list holds $listed ports of $ports"
+  }
+  utl::info FLW 134 "$listed scan_in ports head chains on the clocks they are timed against"
+}
+
+# scan outputs in capture
+# The capture constraints bound the fast domains' paths into scan_out by the
+# scan_clk period. That holds only if each scan_out is driven through
+# buffers by one AND gate whose inputs come from test_mode and from the QN
+# pin of a scan flop.
+if {[file tail $::env(CHECK_SDC)] eq "capture.sdc"} {
+  set block [ord::get_db_block]
+  set tails 0
+  foreach port [$block getBTerms] {
+    if {![string match {scan_out\[*} [$port getName]]} {
+      continue
+    }
+    set net [$port getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" &&
+           [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set gate [expr {$net eq "NULL" || [$net getFirstOutput] eq "NULL" ? "NULL" : [[$net getFirstOutput] getInst]}]
+    if {$gate eq "NULL" || ![string match AND2* [[$gate getMaster] getName]]} {
+      lappend failures "[$port getName] is not driven by an AND gate through buffers"
+      continue
+    }
+    set sources {}
+    foreach input {A B} {
+      set net [[$gate findITerm $input] getNet]
+      while {$net ne "NULL" && ![llength [$net getBTerms]] && [set driver [$net getFirstOutput]] ne "NULL" &&
+             [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if {$net ne "NULL" && [llength [$net getBTerms]]} {
+        lappend sources [[lindex [$net getBTerms] 0] getName]
+      } elseif {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" &&
+                [[$driver getMTerm] getName] eq "QN" && [[$driver getInst] findITerm SI] ne "NULL"} {
+        lappend sources flop
+      } else {
+        lappend sources other
+      }
+    }
+    if {[lsort $sources] ne {flop test_mode}} {
+      lappend failures "[$port getName] sees [join $sources { and }] at its gate, not a chain's last flop and test_mode"
+      continue
+    }
+    incr tails
+  }
+  utl::info FLW 135 "$tails scan_out ports see only a chain's last flop and test_mode"
+}
+
 foreach failure $failures {
   puts "FAIL $failure"
 }
