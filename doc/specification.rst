@@ -696,10 +696,11 @@ Floorplan
 
 The die is a rectangle of 1.5:1 with the long side south. The core is sized for 54% utilisation counted as standard
 cells with taps plus macros over the core area. The floorplan script reads the synthesised cell and macro areas and
-adds 0.5% of the core for tap cells. The eight data macros take 11,236 um2 and the two check macros 562 um2. The plan
-estimated the standard cells at 6,700 um2, but the first synthesis gave about 11,400 um2 (76,000 cells, of which
-15,700 are flip-flops), so the core is 255 x 170 um and the die 259.5 x 174.4 um with a margin of 2.16 um on each
-side.
+adds 0.5% of the core for tap cells. The eight data macros take 11,236 um2 and the two check macros 562 um2. The
+plan estimated the standard cells at 6,700 um2, but the first synthesis gave about 11,400 um2 (76,000 cells, of
+which 15,700 are flip-flops), so the core is 255.960 x 170.640 um and the die 260.280 x 174.960 um (doc/outline.rst)
+with a margin of 2.16 um on each side. The planned size is therefore about 80,000 placed cells, the figure that the
+size limit in signoff/pickaxe_mdm.limits.toml holds, against the 48,000 of the original requirements.
 
 =====================  ======================================================================================
 Region                 Contents
