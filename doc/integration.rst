@@ -96,3 +96,33 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Every scan flop passes its 
 SDFH flop has only QN, so a chain with an odd number of flops inverts. ``make scan-shift`` traces each chain on the
 final netlist and reports its length and inversion (figures of run ``signoff-3``). ``scan_out`` is 0 while
 ``test_mode`` is low.
+
+``make test-occ-netlist`` simulates both clock controllers on the final netlist with extracted delays.
+scripts/occ_netlist.py takes from 6_final.v every cell between the pins and the two controller multiplexers (154
+cells), with the kit's cell models, and Icarus annotates them from an SDF that OpenSTA writes from the final database
+and the sign-off SPEF, once at SS and once at FF, with the later value of each pair. State-dependent arcs take the
+cell's default delay, because Icarus cannot select an arc by state. The testbench (tests/occ_netlist_tb.sv) runs
+functional mode, then 24 captures that alternate between the domains, with 8 ``scan_clk`` pulses of shift before each
+one and one ``scan_clk`` pulse at a random time inside it, and moves ``scan_en`` 1 to 4 ns after a fall of
+``scan_clk``. For each controller it requires exactly two pulses in each of its own captures and none in the other
+domain's, every high phase within 5% of the fast clock's (444.5 ps at ``ck_dev``, 500 ps at ``ck_bs``) or of the 5 ns
+of ``scan_clk``, no low phase shorter than 95% of the fast clock's high time, and every ``scan_clk`` pulse of shift
+at the output. A missing input, an annotation error, an annotation that leaves the pin-to-output delay at zero, and a
+time-out fail the check. Icarus does not evaluate timing checks, so the synchronisers never go metastable in this
+simulation, and the clock tree after each multiplexer is not simulated.
+
+On the netlist of run ``signoff-3`` every check passed at both corners:
+
+======  ============  ===================  ================  ===================  ===================
+Corner  Controller    Pin to output, rise  Burst high phase  Narrowest low phase  Shift pulses passed
+======  ============  ===================  ================  ===================  ===================
+SS      ``ck_dev``    61.6 ps              450.0 ps          439.0 ps             200 of 200
+SS      ``ck_bs``     61.0 ps              505.3 ps          494.7 ps             200 of 200
+FF      ``ck_dev``    36.7 ps              446.4 ps          442.6 ps             200 of 200
+FF      ``ck_bs``     36.1 ps              501.7 ps          498.3 ps             200 of 200
+======  ============  ===================  ================  ===================  ===================
+
+The check fails with ``OCC_PULSES=3``, which asks for three pulses in each capture, and on a copy of the netlist in
+which both burst gates' enables are tied high (tests/cases/occ_gate_tied.sed, applied with sed and given as
+``OCC_NETLIST``). With the gates tied it counted 22 to 24 runts at the switches of each controller and up to 27
+pulses in a capture.

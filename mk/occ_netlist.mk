@@ -4,6 +4,7 @@ OCC_ODB ?= $(FINAL_RESULTS)/6_final.odb
 OCC_SPEF ?= $(ROOT)/$(BUILD)/signoff/pickaxe_mdm/parasitics/CORNER.spef
 OCC_CORNERS ?= SS FF
 OCC_PULSES ?= 2
+OCC_TIMEOUT ?= 240
 OCC_OUT := $(BUILD)/occ_netlist
 
 .PHONY: test-occ-netlist
@@ -29,5 +30,5 @@ test-occ-netlist:
 		status=1; \
 	done; \
 	[ $$status = 0 ]
-	$(PYTHON) scripts/occ_netlist.py --netlist $(OCC_NETLIST) --build $(OCC_OUT) --pulses $(OCC_PULSES) \
+	$(PYTHON) scripts/occ_netlist.py --netlist $(OCC_NETLIST) --build $(OCC_OUT) --pulses $(OCC_PULSES) --timeout $(OCC_TIMEOUT) \
 		$(foreach corner,$(OCC_CORNERS),--sdf $(corner)=$(OCC_OUT)/$(corner).sdf)
