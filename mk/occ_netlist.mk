@@ -24,7 +24,7 @@ test-occ-netlist:
 	done; \
 	wait; \
 	for corner in $(OCC_CORNERS); do \
-		grep -q "^OCC SDF $$corner written" $(OCC_OUT)/sdf_$$corner.log && continue; \
+		grep "^OCC SDF $$corner written" $(OCC_OUT)/sdf_$$corner.log && continue; \
 		tail -n 5 $(OCC_OUT)/sdf_$$corner.log; \
 		echo "FAIL no $$corner SDF, see $(OCC_OUT)/sdf_$$corner.log"; \
 		status=1; \

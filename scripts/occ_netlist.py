@@ -57,7 +57,7 @@ def plain(name):
 
 
 def simple(name):
-    # escaped netlist names become plain identifiers, the same in the cone and its SDF
+    # escaped netlist names become plain identifiers, the same in the cone and in its SDF
     return re.sub(r"\W", "_", plain(name))
 
 
@@ -105,9 +105,10 @@ def cut_cones(text, modules):
         if name not in kept:
             kept[name] = (cell, pins)
             frontier += [load for pin, load in pins.items() if pin not in outputs[cell] and load]
-    names = [simple(name) for name in kept]
-    if len(set(names)) != len(names):
-        raise CheckError("two cone instances map to one simple name")
+    nets = {net for _, pins in kept.values() for net in pins.values() if net and net not in ports}
+    for kind, group in (("instances", set(kept)), ("nets", nets)):
+        if len({simple(name) for name in group}) != len(group):
+            raise CheckError(f"two cone {kind} map to one plain name")
     return roots, sorted(ports), kept
 
 

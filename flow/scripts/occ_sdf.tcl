@@ -24,4 +24,4 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 write_sdf -divider . -digits 2 -no_timestamp $sdf
-puts "OCC SDF $corner written to $sdf"
+puts "OCC SDF $corner written to $sdf from $::env(OCC_ODB) and $::env(OCC_SPEF)"
