@@ -109,7 +109,8 @@ domain's, every high phase within 5% of the fast clock's (444.5 ps at ``ck_dev``
 of ``scan_clk``, no low phase shorter than 95% of the fast clock's high time, and every ``scan_clk`` pulse of shift
 at the output. A missing input, an annotation error, an annotation that leaves the pin-to-output delay at zero, and a
 time-out fail the check. Icarus does not evaluate timing checks, so the synchronisers never go metastable in this
-simulation, and the clock tree after each multiplexer is not simulated.
+simulation, and the clock tree after each multiplexer is not simulated. With ``OCC_CORNERS`` empty the same testbench
+runs without delays.
 
 On the netlist of run ``signoff-3`` every check passed at both corners:
 

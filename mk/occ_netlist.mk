@@ -31,4 +31,4 @@ test-occ-netlist:
 	done; \
 	[ $$status = 0 ]
 	$(PYTHON) scripts/occ_netlist.py --netlist $(OCC_NETLIST) --build $(OCC_OUT) --pulses $(OCC_PULSES) --timeout $(OCC_TIMEOUT) \
-		$(foreach corner,$(OCC_CORNERS),--sdf $(corner)=$(OCC_OUT)/$(corner).sdf)
+		$(foreach corner,$(OCC_CORNERS),--sdf $(corner)=$(OCC_OUT)/$(corner).sdf) $(if $(OCC_CORNERS),,--zero-delay)
