@@ -101,16 +101,17 @@ final netlist and reports its length and inversion (figures of run ``signoff-3``
 scripts/occ_netlist.py takes from 6_final.v every cell between the pins and the two controller multiplexers (154
 cells), with the kit's cell models, and Icarus annotates them from an SDF that OpenSTA writes from the final database
 and the sign-off SPEF, once at SS and once at FF, with the later value of each pair. State-dependent arcs take the
-cell's default delay, because Icarus cannot select an arc by state. The testbench (tests/occ_netlist_tb.sv) runs
-functional mode, then 24 captures that alternate between the domains, with 8 ``scan_clk`` pulses of shift before each
-one and one ``scan_clk`` pulse at a random time inside it, and moves ``scan_en`` 1 to 4 ns after a fall of
-``scan_clk``. For each controller it requires exactly two pulses in each of its own captures and none in the other
-domain's, every high phase within 5% of the fast clock's (444.5 ps at ``ck_dev``, 500 ps at ``ck_bs``) or of the 5 ns
-of ``scan_clk``, no low phase shorter than 95% of the fast clock's high time, and every ``scan_clk`` pulse of shift
-at the output. A missing input, an annotation error, an annotation that leaves the pin-to-output delay at zero, and a
-time-out fail the check. Icarus does not evaluate timing checks, so the synchronisers never go metastable in this
-simulation, and the clock tree after each multiplexer is not simulated. With ``OCC_CORNERS`` empty the same testbench
-runs without delays.
+cell's default delay, because Icarus cannot select an arc by state, and a pulse shorter than a cell's delay dies in
+that cell, because Icarus treats path delays as inertial. The testbench (tests/occ_netlist_tb.sv) runs functional
+mode, then 24 captures that alternate between the domains, with 8 ``scan_clk`` pulses of shift before each one and
+one ``scan_clk`` pulse at a random time inside it, and moves ``scan_en`` 1 to 4 ns after a fall of ``scan_clk``. For
+each controller it requires exactly two pulses in each of its own captures and none in the other domain's, every high
+phase within 5% of the fast clock's (444.5 ps at ``ck_dev``, 500 ps at ``ck_bs``) or of the 5 ns of ``scan_clk``, no
+low phase shorter than 95% of the fast clock's high time, and every ``scan_clk`` pulse of shift at the output. A
+missing input, an annotation error, an annotation that leaves the pin-to-output delay at zero, and a time-out fail
+the check. Icarus does not evaluate timing checks, so the synchronisers never go metastable in this simulation, and
+the clock tree after each multiplexer is not simulated. With ``OCC_CORNERS`` empty the same testbench runs without
+delays.
 
 On the netlist of run ``signoff-3`` every check passed at both corners:
 
