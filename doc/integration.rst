@@ -8,24 +8,46 @@ the README lists what is open, and signoff/pending gives each miss with its figu
 Views
 -----
 
-``make hand-off`` writes the views from the final database, after the ECO stage, into build/hand-off.
+``make hand-off`` writes the views into build/hand-off. It reads the final database (flow variant ``eco``) and the
+parasitics that the sign-off run extracted at SS, TT and FF, and runs no stage of the flow. The abstract and the three
+timing models change only with the layout, so a copy of each is committed in views/, and the sign-off check
+``rebuilt`` holds the copies equal to the views written from the run's own layout. The GDS, netlist and parasitics
+are not committed.
 
-=====================================  ===============================================================================
-File                                   Contents
-=====================================  ===============================================================================
-``pickaxe_mdm.lef``                    abstract: outline, pins and obstructions
-``pickaxe_mdm_slow.lib``               timing model at SS, 0.63 V, 100 C
-``pickaxe_mdm_fast.lib``               timing model at FF
-``6_final.gds``                        layout, with the standard cells merged in and the SRAMs as references
-``6_final.v``                          netlist after the ECO stage
-``6_final.spef``                       extracted parasitics of the block's nets
-``func.sdc``, ``shift.sdc``,           constraints of each mode, with ``common.sdc``, which they source
-``capture.sdc``
-=====================================  ===============================================================================
+======================================  ==============================================================================
+File                                    Contents
+======================================  ==============================================================================
+``pickaxe_mdm.lef``                     abstract: outline, signal pins, VDD and VSS pins, obstructions (in views/)
+``pickaxe_mdm_SS.lib``                  timing model at SS, 0.63 V, 100 C (in views/)
+``pickaxe_mdm_TT.lib``                  timing model at TT, 0.70 V, 25 C (in views/)
+``pickaxe_mdm_FF.lib``                  timing model at FF, 0.77 V, 0 C (in views/)
+``pickaxe_mdm.gds``                     layout, with the standard cells merged in and the SRAMs as references
+``pickaxe_mdm.v``                       netlist after the ECO stage
+``pickaxe_mdm_SS.spef``, ``_TT``,       parasitics of the block's nets at each corner, as sign-off extracted them
+``_FF``
+``func.sdc``, ``shift.sdc``,            constraints of each mode, each of which sources ``common.sdc`` from its own
+``capture.sdc``, ``common.sdc``         folder
+======================================  ==============================================================================
 
-Each timing model is written in an OpenROAD session that loads its corner alone. With both corners loaded, the fast
-model took the slow clock-to-output delays, which hides hold misses at the top. The SRAMs have typical timing views
-only, so every figure that passes through them is an estimate (common.sdc derates them by 10%).
+The abstract is written by OpenROAD's ``write_abstract_lef``, which gives the pins as placed and the VDD and VSS
+straps on M8 and M9 as supply pins. Its own obstructions cover the bounding box of the block's shapes on every layer,
+M8, M9 and the threshold implants included. On M8 and M9 that hides the supply pins from the top's grid, and on M1
+to M7 it leaves the die's east and north margins open. flow/scripts/write_abstract.tcl therefore replaces them with
+the die outline on M1 to M7. ``make check-abstract`` holds every pin of the LEF to the GDS, the final database and
+doc/pin_order.rst in name, layer, edge, position and order, checks that the obstructions cover every routed wire and
+via on M1 to M7 to within 0.001 um, and checks that M8 and M9 hold nothing but the supply pins.
+
+Each timing model is written by ``write_timing_model`` in an OpenROAD session of its own, which loads only its
+corner's standard-cell libraries and the two SRAM libraries and reads that corner's parasitics. With several corners
+loaded, every model took the slow clock-to-output delays, which hides hold misses at the top. The session times the
+functional mode with propagated clocks (flow/constraints/views.sdc, which reads func.sdc), except that the clock
+pins have no driving cell: ``write_timing_model`` counts a clock pin's driver into every arc of that clock, which in
+the layout of ``signoff-3`` added 7 ps to each ``ck_dev`` and ``ck_bs`` arc at SS and 15 ps to each ``pclk`` arc.
+The top therefore times its own clock drivers up to the block's pins.
+
+The SRAMs have typical timing views only, and the same files are read at every corner. Every arc of the models whose
+path passes through an SRAM, the block's own slack on paths to and from the SRAMs, and the static drop below are
+estimates (common.sdc derates the SRAMs by 10%).
 
 Placement and routing
 ---------------------

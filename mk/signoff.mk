@@ -29,19 +29,3 @@ own-checks:
 check-final:
 	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(FINAL_RESULTS)/6_final.odb \
 		--floorplan $(FLOW_RESULTS)/2_floorplan.odb
-
-# hand-off views
-# Each timing model is written in a session of its own, because with both
-# corners loaded the fast model takes the slow clock-to-output delays.
-HAND_OFF := $(BUILD)/hand-off
-.PHONY: hand-off
-hand-off: eco
-	mkdir -p $(HAND_OFF)
-	for corner in slow fast; do \
-		$(ECO_MAKE_VT) do-generate_abstract CORNERS=$$corner || exit 1; \
-		cp $(FINAL_RESULTS)/pickaxe_mdm_$$corner.lib $(HAND_OFF)/ || exit 1; \
-	done
-	cp $(FINAL_RESULTS)/pickaxe_mdm.lef $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v \
-		$(FINAL_RESULTS)/6_final.spef $(HAND_OFF)/
-	cp flow/constraints/common.sdc flow/constraints/func.sdc flow/constraints/shift.sdc \
-		flow/constraints/capture.sdc $(HAND_OFF)/

@@ -11,6 +11,16 @@ synth = "$flow/results/asap7/pickaxe_mdm/base/1_2_yosys.v"
 odb = "$flow/results/asap7/pickaxe_mdm/eco/6_final.odb"
 gds = "$flow/results/asap7/pickaxe_mdm/eco/6_final.gds"
 
+# The committed abstract and timing models equal the ones that make hand-off
+# writes from this layout.
+[[rebuilt]]
+committed = "views/pickaxe_mdm.lef"
+built = "build/hand-off/pickaxe_mdm.lef"
+
+[[rebuilt]]
+committed = "views/pickaxe_mdm_*.lib"
+built = "build/hand-off/pickaxe_mdm_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/func.sdc"]

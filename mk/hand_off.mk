@@ -1,0 +1,56 @@
+# hand-off views of the final database, for the chip top
+HAND_OFF := $(BUILD)/hand-off
+HAND_OFF_CORNERS := SS TT FF
+HAND_OFF_PARASITICS ?= $(ROOT)/$(BUILD)/signoff/pickaxe_mdm/parasitics
+HAND_OFF_INPUTS = $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v \
+	$(foreach corner,$(HAND_OFF_CORNERS),$(HAND_OFF_PARASITICS)/$(corner).spef)
+
+# The sessions run in the flow's environment for its library lists, with a
+# work folder of their own.
+HAND_OFF_MAKE = $(FLOW_MAKE) run WORK_HOME=$(ROOT)/$(HAND_OFF)/work HAND_OFF_OUT=$(ROOT)/$(HAND_OFF) \
+	VIEW_ODB=$(FINAL_RESULTS)/6_final.odb VIEW_PARASITICS=$(HAND_OFF_PARASITICS)
+
+# make signoff calls this after the ECO stage and the sign-off run's
+# extraction, so it builds nothing itself.
+.PHONY: hand-off check-abstract
+hand-off:
+	for input in $(HAND_OFF_INPUTS); do \
+		test -f $$input || { echo "hand-off: missing $$input"; exit 1; }; \
+	done
+	mkdir -p $(HAND_OFF)
+
+	$(HAND_OFF_MAKE) RUN_SCRIPT=$(ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract
+	for corner in $(HAND_OFF_CORNERS); do \
+		$(HAND_OFF_MAKE) RUN_SCRIPT=$(ROOT)/flow/scripts/write_timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$corner \
+			VIEW_CORNER=$$corner || exit 1; \
+	done
+
+	cp $(FINAL_RESULTS)/6_final.gds $(HAND_OFF)/pickaxe_mdm.gds
+	cp $(FINAL_RESULTS)/6_final.v $(HAND_OFF)/pickaxe_mdm.v
+	for corner in $(HAND_OFF_CORNERS); do \
+		cp $(HAND_OFF_PARASITICS)/$$corner.spef $(HAND_OFF)/pickaxe_mdm_$$corner.spef || exit 1; \
+	done
+
+# Each mode sources common.sdc from beside itself, so that the top reads
+# the constraints from this folder.
+	cp flow/constraints/common.sdc $(HAND_OFF)/
+	for mode in $(FLOW_MODES); do \
+		grep -q '^source flow/constraints/common.sdc$$' flow/constraints/$$mode.sdc || { echo "hand-off: $$mode.sdc does not source common.sdc"; exit 1; }; \
+		sed 's|^source flow/constraints/common.sdc$$|source [file join [file dirname [info script]] common.sdc]|' \
+			flow/constraints/$$mode.sdc > $(HAND_OFF)/$$mode.sdc || exit 1; \
+	done
+
+# pins and obstructions of the abstract against the GDS and the final database
+check-abstract:
+	openroad -python -exit -no_splash -threads 1 scripts/check_abstract.py --lef $(HAND_OFF)/pickaxe_mdm.lef \
+		--gds $(HAND_OFF)/pickaxe_mdm.gds --odb $(FINAL_RESULTS)/6_final.odb --pin-order doc/pin_order.rst
+
+# Every check of the views runs, and the target fails at the end if any did.
+# check-model and check-top are in mk/views_model.mk.
+.PHONY: check-views
+check-views:
+	status=0; \
+	for check in check-abstract check-model check-top; do \
+		$(MAKE) --no-print-directory $$check || { echo "check-views: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
