@@ -1,7 +1,7 @@
 # hand-off views of the final database, for the chip top
 HAND_OFF := $(BUILD)/hand-off
 HAND_OFF_CORNERS := SS TT FF
-HAND_OFF_PARASITICS ?= $(ROOT)/$(BUILD)/signoff/pickaxe_mdm/parasitics
+HAND_OFF_PARASITICS ?= $(ROOT)/$(SIGNOFF_OUT)/parasitics
 HAND_OFF_INPUTS = $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v \
 	$(foreach corner,$(HAND_OFF_CORNERS),$(HAND_OFF_PARASITICS)/$(corner).spef)
 
