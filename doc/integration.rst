@@ -42,8 +42,8 @@ corner's standard-cell libraries and the two SRAM libraries and reads that corne
 loaded, every model took the slow clock-to-output delays, which hides hold misses at the top. The session times the
 functional mode with propagated clocks (flow/constraints/views.sdc, which reads func.sdc), except that the clock
 pins have no driving cell: ``write_timing_model`` counts a clock pin's driver into every arc of that clock, which in
-the layout of ``signoff-3`` added 7 ps to each ``ck_dev`` and ``ck_bs`` arc at SS and 15 ps to each ``pclk`` arc.
-The top therefore times its own clock drivers up to the block's pins.
+the layout of ``signoff-3`` added about 7 ps to each ``ck_dev`` and ``ck_bs`` arc at SS and 15 ps to each ``pclk``
+arc. The top therefore times its own clock drivers up to the block's pins.
 
 The SRAMs have typical timing views only, and the same files are read at every corner. Every arc of the models whose
 path passes through an SRAM, the block's own slack on paths to and from the SRAMs, and the static drop below are

@@ -7,7 +7,7 @@ HAND_OFF_INPUTS = $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.gds $(FI
 
 # The sessions run in the flow's environment for its library lists, with a
 # work folder of their own.
-HAND_OFF_MAKE = $(FLOW_MAKE) run WORK_HOME=$(ROOT)/$(HAND_OFF)/work HAND_OFF_OUT=$(ROOT)/$(HAND_OFF) \
+HAND_OFF_MAKE = $(FLOW_MAKE) run WORK_HOME=$(ROOT)/$(BUILD)/hand-off-work HAND_OFF_OUT=$(ROOT)/$(HAND_OFF) \
 	VIEW_ODB=$(FINAL_RESULTS)/6_final.odb VIEW_PARASITICS=$(HAND_OFF_PARASITICS)
 
 # make signoff calls this after the ECO stage and the sign-off run's
