@@ -1,7 +1,7 @@
 # sign-off: the layout from a clean build, the sign-off command in every mode
 # and corner, then the project's own checks of what the command does not measure
 SIGNOFF_OUT := $(BUILD)/signoff/pickaxe_mdm
-OWN_CHECKS := report-clocks report-cells scan-shift reset-x check-final test-occ test-occ-netlist hand-off check-views
+OWN_CHECKS := report-clocks report-cells scan-shift reset-x check-final test-occ test-occ-netlist check-views
 
 .PHONY: signoff signoff-run own-checks check-final
 
@@ -15,8 +15,15 @@ signoff: eco
 	done; \
 	exit $$status
 
+# The hand-off views are written from the sign-off extraction, and the full
+# run then holds the committed views equal to them, so a run of the extraction
+# alone comes first.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory hand-off || { echo "hand-off failed"; status=1; }; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status
 
 own-checks:
 	status=0; \
