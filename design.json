@@ -81,7 +81,8 @@
       "+test=reset_bs",
       "+test=reset_apb",
       "+test=review",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

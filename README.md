@@ -47,7 +47,7 @@ twins, which have the same size and pin shapes, on the filled database; in `sign
 |---|---|
 | Specification, interface, design review, reference model, Murphi models | done |
 | RTL of every unit, macro wrappers and own macro models | done, frozen at commit b98e975 |
-| Self-checking testbench (11 runs) and test-mode bench (5 runs), coverage and mutants | done, in CI |
+| Self-checking testbench (12 runs) and test-mode bench (5 runs), coverage and mutants | done, in CI |
 | Constraints for `func`, `shift` and `capture`, flow through placement on the designed floorplan | done, in CI |
 | Scan chains stitched per domain (28 chains of 92 to 589 flops), chain checks | done, in CI |
 | Clock tree with fixed controllers, pin buffers, a buffered `scan_clk` trunk and macro clock buffers | done (`signoff-3`); insertion and skew met; 3 clock pins over the slew limit at TT |
