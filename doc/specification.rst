@@ -249,7 +249,7 @@ Fill encoder and fill queues
 The fill beat register pops one beat a cycle from the fill FIFO. A beat of an older epoch, or one that arrives while
 no fill is pending on the ``ck_dev`` side, is dropped there. The encoder computes the check bits from the beat
 register and applies the beat's status, and the codeword enters the queue of its pair at the next edge. Each of the
-four fill queues holds two codewords and is served on its own. A codeword waiting for a busy pair therefore does not
+four fill queues holds four codewords and is served on its own. A codeword waiting for a busy pair therefore does not
 hold back the other pairs. Pairs 0 and 2 share check macro 0, and pairs 1 and 3 check macro 1. When both queues of a
 check macro have a request in the same cycle, they take turns. When the queue of the next beat is full, the beat
 register holds the beat and the FIFO is not popped.
@@ -420,12 +420,10 @@ codeword for pair ``p`` waits to ``t+1``. Its next codeword is for pair ``p+1``,
 pair, a codeword waiting for pair ``p`` leaves the other pairs free to take theirs, and each pair needs only 0.22 of
 the 0.5 or more cycles that the host leaves it.
 
-A pair receives a fill codeword every 4.5 cycles, and a queue of two absorbs a run of up to 8 cycles in which the host
-blocks the pair. Reads and writes aimed at one pair, or at pairs that share a check macro, can block it for longer
-runs, because write grants trail read grants by ``WL`` + 2 cycles. Such runs are bounded by ``WL`` + 5 cycles,
-which exceeds 8 from ``WL`` = 4 on, so a contrived mix of reads and writes to one pair could stall the fill beat
-register for a few cycles and lengthen a fill beyond 64 cycles. Sequential row-hit traffic does not form such
-runs.
+A pair receives a fill codeword every 4.5 cycles, and a queue of four absorbs a run of up to 17 cycles in which the
+host blocks the pair. Reads and writes aimed at one pair, or at pairs that share a check macro, block it for longer
+runs than sequential traffic does, because write grants trail read grants by ``WL`` + 2 cycles. Such runs are
+bounded by ``WL`` + 5 cycles, at most 13, so the fill beat register never waits for a full queue.
 
 Fill time, tRCD and tFILL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
