@@ -32,16 +32,16 @@ route: cts
 final: route
 	$(FLOW_MAKE) final
 
-ci-flow: floorplan
-	$(FLOW_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
-	for mode in $(FLOW_MODES); do \
-		$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_$$mode \
-			CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_SDC=flow/constraints/$$mode.sdc || exit 1; \
-	done
-	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout \
-		CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
-	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_3_place_gp.odb
-	signoff run signoff/pickaxe_mdm.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+# The flow's do- targets run every step in one make, which reads the flow's
+# makefiles once instead of twice a step (6 s a time). They have no order of
+# their own, so .NOTPARALLEL keeps them in turn under ci's -j, and -S stops at
+# a failed step, which ci's -k would run past.
+ci-flow:
+	$(FLOW_MAKE) -S --eval=.NOTPARALLEL: do-yosys-canonicalize do-yosys do-1_synth \
+		do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+		do-2_floorplan do-2_floorplan.sdc \
+		do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(MAKE) --no-print-directory -k --output-sync=target ci-placed
 
 # timing, cells and outline of the placed design at both corners
 report-place: place
