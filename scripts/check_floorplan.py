@@ -192,16 +192,25 @@ def source(net):
     return net
 
 
+# Before the tree a clock net holds every flop of its domain, so each net's
+# root is found once.
+roots_by_net = {}
+
+
 def clock_root(net):
-    while net is not None:
+    if net is None:
+        return ""
+    name = net.getName()
+    if name not in roots_by_net:
         pin = driver(net)
         if pin is None:
-            return net.getBTerms()[0].getName() if net.getBTerms() else ""
-        inst = pin.getInst()
-        if not re.match(r"(BUF|HB|INV|CKINV)", inst.getMaster().getName()):
-            return inst.getName()
-        net = [p for p in inst.getITerms() if p.isInputSignal()][0].getNet()
-    return ""
+            roots_by_net[name] = net.getBTerms()[0].getName() if net.getBTerms() else ""
+        elif not re.match(r"(BUF|HB|INV|CKINV)", pin.getInst().getMaster().getName()):
+            roots_by_net[name] = pin.getInst().getName()
+        else:
+            inputs = [p for p in pin.getInst().getITerms() if p.isInputSignal()]
+            roots_by_net[name] = clock_root(inputs[0].getNet())
+    return roots_by_net[name]
 
 
 # scan flops
