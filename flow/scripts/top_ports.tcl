@@ -1,0 +1,47 @@
+set top_mode $::env(TOP_MODE)
+set corner $::env(TOP_CORNER)
+set views $::env(VIEWS)
+set out $::env(TOP_OUT)
+
+# views only
+# The block comes in as its abstract and the timing model of the mode and
+# corner. The port driver of the budgets is the one standard cell read.
+set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set model [expr {$top_mode eq "func" ? "$views/pickaxe_mdm_$corner.lib" : "$views/pickaxe_mdm_${top_mode}_$corner.lib"}]
+foreach view [list $views/pickaxe_mdm.lef $model] {
+  if {![file exists $view]} {
+    puts "TOP missing view $view"
+    exit 1
+  }
+}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $views/pickaxe_mdm.lef
+read_liberty $model
+set libraries [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
+read_liberty [lsearch -inline -glob $::env($libraries) *INVBUF_RVT*]
+
+read_verilog flow/top/pickaxe_mdm_top.v
+link_design pickaxe_mdm_top
+
+# reference arrivals of the block's clocks, from the flat layout of the same mode and corner
+set clock_insertion {}
+set file [open $::env(TOP_INSERTION)]
+foreach line [split [read $file] \n] {
+  if {[lindex $line 0] eq "insertion"} {
+    dict set clock_insertion [lindex $line 1] [lrange $line 2 4]
+  }
+}
+close $file
+
+read_sdc flow/top/pickaxe_mdm_top.sdc
+
+# worst slack at each data port
+set file [open $out.part w]
+puts $file "mode $top_mode corner $corner"
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  puts $file "port [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
+}
+puts $file "end"
+close $file
+file rename -force $out.part $out
+puts "TOP slacks of $top_mode at $corner written to $out"

@@ -1,0 +1,113 @@
+# The session sets top_mode (func, shift or capture) and clock_insertion
+# before it reads this file. clock_insertion gives, for each clock, the
+# block's reference register and its early and late clock arrival in
+# picoseconds, from the integration notes.
+
+# clocks
+create_clock -name ck_dev -period 889 [get_ports ck_dev]
+set_clock_uncertainty -setup 27 [get_clocks ck_dev]
+set_clock_uncertainty -hold 8 [get_clocks ck_dev]
+
+create_clock -name ck_bs -period 1000 [get_ports ck_bs]
+set_clock_uncertainty -setup 30 [get_clocks ck_bs]
+set_clock_uncertainty -hold 8 [get_clocks ck_bs]
+
+if {$top_mode eq "func"} {
+  create_clock -name pclk -period 10000 [get_ports pclk]
+  set_clock_uncertainty -setup 300 [get_clocks pclk]
+  set_clock_uncertainty -hold 8 [get_clocks pclk]
+} else {
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+  set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+}
+
+set_propagated_clock [all_clocks]
+
+# test pins
+# test_mode, scan_en and test_occ_sel select the mode, and scan_clk is held
+# low outside the test modes.
+if {$top_mode eq "func"} {
+  set_case_analysis 0 [get_ports {test_mode scan_en test_occ_sel scan_clk}]
+} elseif {$top_mode eq "shift"} {
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
+} else {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# The block's arcs carry its own derates, so none is set here.
+
+# port budgets
+# A budget counts from the block's reference register, the one nearest the
+# mean clock arrival, while the top's clock reference is the block's clock
+# pin. As in the flat timing of the block, with its derates, the register's
+# late arrival counts for the maximum delays and its early arrival for the
+# minimum ones, of inputs and outputs alike.
+proc port_budget {clock inputs outputs budget} {
+  lassign [dict get $::clock_insertion $clock] reference early late
+  if {[llength $inputs]} {
+    set_input_delay -clock $clock -max [expr {$budget + $late}] $inputs
+    set_input_delay -clock $clock -min $early $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay -clock $clock -max [expr {$budget - $late}] $outputs
+    set_output_delay -clock $clock -min [expr {-$early}] $outputs
+  }
+}
+
+set phy_inputs [get_ports {phy_cmd[*] phy_wdata[*] phy_wcrc[*]}]
+set phy_outputs [get_ports {phy_rdata[*] phy_rcrc[*] phy_rsev[*]}]
+set link_inputs [get_ports {bl_req_ready bl_wb_ready bl_fill_valid bl_fill_data[*] bl_fill_sev[*]}]
+set link_outputs [get_ports {bl_req_valid bl_req_write bl_req_row[*] bl_wb_valid bl_wb_data[*] bl_wb_sev[*] bl_fill_ready}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*] presetn}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+if {$top_mode eq "func"} {
+  port_budget ck_dev $phy_inputs $phy_outputs 355
+  port_budget ck_bs $link_inputs $link_outputs 500
+  port_budget pclk $apb_inputs $apb_outputs 5000
+
+  # Each scan_in port keeps the budget of the clock of the chain that it
+  # heads: scan_in[0] the pclk chain, scan_in[1] to [4] the ck_bs chains and
+  # the rest the ck_dev chains.
+  port_budget pclk [get_ports {scan_in[0]}] {} 5000
+  port_budget ck_bs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4]}] {} 500
+  set dev_heads {}
+  for {set chain 5} {$chain < 28} {incr chain} {
+    lappend dev_heads "scan_in\[$chain\]"
+  }
+  port_budget ck_dev [get_ports $dev_heads] {} 355
+} elseif {$top_mode eq "shift"} {
+  set tester_inputs [get_ports -filter "direction == input" {phy_* bl_* apb_* scan_in[*] presetn}]
+  port_budget scan_clk $tester_inputs [all_outputs] 5000
+} else {
+  port_budget ck_dev $phy_inputs $phy_outputs 355
+  port_budget ck_bs $link_inputs $link_outputs 500
+  port_budget scan_clk [concat $apb_inputs [get_ports {scan_in[*]}]] [concat $apb_outputs [get_ports {scan_out[*]}]] 5000
+}
+
+# asynchronous inputs
+# The resets, and test_occ_sel in shift, reach only synchronisers: their
+# delay is bounded to one ck_dev period and hold is not checked.
+if {$top_mode eq "shift"} {
+  set_max_delay 889 -from [get_ports {rst_dev_n rst_bs_n test_occ_sel}]
+  set_false_path -hold -from [get_ports {rst_dev_n rst_bs_n test_occ_sel}]
+} else {
+  set_max_delay -ignore_clock_latency 889 -from [get_ports {rst_dev_n rst_bs_n}]
+  set_false_path -hold -from [get_ports {rst_dev_n rst_bs_n}]
+}
+
+# In capture, scan_in meets ck_bs only at chain heads that take D, so the
+# block bounds it there as an asynchronous input, and test_occ_sel enters the
+# clock controllers through synchronisers.
+if {$top_mode eq "capture"} {
+  set_max_delay 889 -from [get_ports {scan_in[*]}] -to [get_clocks ck_bs]
+  set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks ck_bs]
+  set_max_delay 889 -from [get_ports test_occ_sel]
+  set_false_path -hold -from [get_ports test_occ_sel]
+}

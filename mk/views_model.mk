@@ -1,0 +1,62 @@
+# acceptance of the hand-off timing models against the flat layout
+VIEWS ?= $(BUILD)/hand-off
+LAYOUT_ODB ?= $(FINAL_RESULTS)/6_final.odb
+LAYOUT_SPEF ?= $(BUILD)/signoff/pickaxe_mdm/parasitics/CORNER.spef
+VIEWS_OUT ?= $(ROOT)/$(BUILD)/views
+MODEL_CORNERS := SS TT FF
+TOP_CORNERS := SS FF
+
+OWN_CHECKS += check-model check-top
+
+# Flat sessions take a few GB each, so they run one at a time on one thread,
+# in the flow's environment for its library lists.
+VIEWS_MAKE = $(FLOW_MAKE) run WORK_HOME=$(VIEWS_OUT)/work NUM_CORES=1 LAYOUT_ODB=$(abspath $(LAYOUT_ODB))
+corner_spef = $(abspath $(subst CORNER,$(1),$(LAYOUT_SPEF)))
+
+.PHONY: check-model check-top
+
+# model figures of the flat layout
+define flat_figures
+$(VIEWS_OUT)/flat/func_$(1).ports: $(LAYOUT_ODB) $(call corner_spef,$(1)) flow/scripts/model_ports.tcl \
+		flow/constraints/func.sdc flow/constraints/common.sdc
+	mkdir -p $$(@D)
+	$$(VIEWS_MAKE) RUN_SCRIPT=$(ROOT)/flow/scripts/model_ports.tcl RUN_LOG_NAME_STEM=model_ports_$(1) \
+		PORTS_CORNER=$(1) PORTS_SPEF=$(call corner_spef,$(1)) PORTS_OUT=$$@
+endef
+$(foreach corner,$(MODEL_CORNERS),$(eval $(call flat_figures,$(corner))))
+
+# port slacks of the flat layout
+define flat_slacks
+$(VIEWS_OUT)/flat/$(1)_$(2).slacks: $(LAYOUT_ODB) $(call corner_spef,$(2)) flow/scripts/port_slacks.tcl \
+		flow/constraints/$(1).sdc flow/constraints/common.sdc
+	mkdir -p $$(@D)
+	$$(VIEWS_MAKE) RUN_SCRIPT=$(ROOT)/flow/scripts/port_slacks.tcl RUN_LOG_NAME_STEM=port_slacks_$(1)_$(2) \
+		PORTS_MODE=$(1) PORTS_CORNER=$(2) PORTS_SPEF=$(call corner_spef,$(2)) PORTS_OUT=$$@
+endef
+$(foreach mode,$(FLOW_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call flat_slacks,$(mode),$(corner)))))
+
+check-model:
+	status=0; \
+	for corner in $(MODEL_CORNERS); do \
+		$(MAKE) --no-print-directory $(VIEWS_OUT)/flat/func_$$corner.ports || status=1; \
+	done; \
+	$(PYTHON) scripts/check_model.py --views $(VIEWS) --flat $(VIEWS_OUT)/flat --corners "$(MODEL_CORNERS)" || status=1; \
+	exit $$status
+
+# one-instance top on the views, in every mode at both corners
+check-top:
+	mkdir -p $(VIEWS_OUT)/top
+	status=0; \
+	for mode in $(FLOW_MODES); do \
+		for corner in $(TOP_CORNERS); do \
+			rm -f $(VIEWS_OUT)/top/$${mode}_$$corner.slacks; \
+			$(MAKE) --no-print-directory $(VIEWS_OUT)/flat/$${mode}_$$corner.slacks || status=1; \
+			$(VIEWS_MAKE) RUN_SCRIPT=$(ROOT)/flow/scripts/top_ports.tcl RUN_LOG_NAME_STEM=top_$${mode}_$$corner \
+				TOP_MODE=$$mode TOP_CORNER=$$corner VIEWS=$(abspath $(VIEWS)) \
+				TOP_INSERTION=$(VIEWS_OUT)/flat/$${mode}_$$corner.slacks \
+				TOP_OUT=$(VIEWS_OUT)/top/$${mode}_$$corner.slacks || status=1; \
+		done; \
+	done; \
+	$(PYTHON) scripts/check_top.py --flat $(VIEWS_OUT)/flat --top $(VIEWS_OUT)/top \
+		--modes "$(FLOW_MODES)" --corners "$(TOP_CORNERS)" || status=1; \
+	exit $$status
