@@ -27,10 +27,10 @@ $(foreach corner,$(MODEL_CORNERS),$(eval $(call flat_figures,$(corner))))
 
 # port slacks of the flat layout
 define flat_slacks
-$(VIEWS_OUT)/flat/$(1)_$(2).slacks: $(LAYOUT_ODB) $(call corner_spef,$(2)) flow/scripts/port_slacks.tcl \
+$(VIEWS_OUT)/flat/$(1)_$(2).slacks: $(LAYOUT_ODB) $(call corner_spef,$(2)) flow/scripts/flat_slacks.tcl flow/scripts/port_slack.tcl \
 		flow/constraints/$(1).sdc flow/constraints/common.sdc
 	mkdir -p $$(@D)
-	$$(VIEWS_MAKE) RUN_SCRIPT=$(ROOT)/flow/scripts/port_slacks.tcl RUN_LOG_NAME_STEM=port_slacks_$(1)_$(2) \
+	$$(VIEWS_MAKE) RUN_SCRIPT=$(ROOT)/flow/scripts/flat_slacks.tcl RUN_LOG_NAME_STEM=flat_slacks_$(1)_$(2) \
 		PORTS_MODE=$(1) PORTS_CORNER=$(2) PORTS_SPEF=$(call corner_spef,$(2)) PORTS_OUT=$$@
 endef
 $(foreach mode,$(FLOW_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call flat_slacks,$(mode),$(corner)))))
@@ -51,7 +51,7 @@ check-top:
 		for corner in $(TOP_CORNERS); do \
 			rm -f $(VIEWS_OUT)/top/$${mode}_$$corner.slacks; \
 			$(MAKE) --no-print-directory $(VIEWS_OUT)/flat/$${mode}_$$corner.slacks || status=1; \
-			$(VIEWS_MAKE) RUN_SCRIPT=$(ROOT)/flow/scripts/top_ports.tcl RUN_LOG_NAME_STEM=top_$${mode}_$$corner \
+			$(VIEWS_MAKE) RUN_SCRIPT=$(ROOT)/flow/scripts/top_slacks.tcl RUN_LOG_NAME_STEM=top_$${mode}_$$corner \
 				TOP_MODE=$$mode TOP_CORNER=$$corner VIEWS=$(abspath $(VIEWS)) \
 				TOP_INSERTION=$(VIEWS_OUT)/flat/$${mode}_$$corner.slacks \
 				TOP_OUT=$(VIEWS_OUT)/top/$${mode}_$$corner.slacks || status=1; \

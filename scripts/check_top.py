@@ -5,7 +5,7 @@ from pathlib import Path
 
 
 def slack(text):
-    if text == 'INF':
+    if text == 'none':
         return None
     return float(text)
 
@@ -82,8 +82,8 @@ def main():
                 lines.append(f'TOP {mode} {corner} {check}: layout {figure(flat_worst)}, views {figure(top_worst)}, '
                              f'largest difference {figure(largest)}')
                 if untimed:
-                    lines.append(f'TOP {mode} {corner} {check}: {len(untimed)} ports timed on one side only: '
-                                 + ', '.join(untimed[:8]) + (' ...' if len(untimed) > 8 else ''))
+                    problems.append(f'{len(untimed)} ports with a {check} path on one side only')
+                    lines.append(f'TOP {mode} {corner} {check}: timed on one side only: ' + ', '.join(untimed))
 
             verdict = 'FAIL' if problems else 'PASS'
             failed |= bool(problems)

@@ -27,8 +27,9 @@ link_design pickaxe_mdm_top
 set clock_insertion {}
 set file [open $::env(TOP_INSERTION)]
 foreach line [split [read $file] \n] {
-  if {[lindex $line 0] eq "insertion"} {
-    dict set clock_insertion [lindex $line 1] [lrange $line 2 4]
+  set fields [split $line]
+  if {[lindex $fields 0] eq "insertion"} {
+    dict set clock_insertion [lindex $fields 1] [lrange $fields 2 4]
   }
 }
 close $file
@@ -36,11 +37,10 @@ close $file
 read_sdc flow/top/pickaxe_mdm_top.sdc
 
 # worst slack at each data port
+source flow/scripts/port_slack.tcl
 set file [open $out.part w]
 puts $file "mode $top_mode corner $corner"
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  puts $file "port [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
-}
+write_port_slacks $file
 puts $file "end"
 close $file
 file rename -force $out.part $out

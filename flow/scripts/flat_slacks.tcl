@@ -24,8 +24,7 @@ puts $file "mode $mode corner $corner"
 # adds to the minimum and maximum delays.
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set reference [at_mean_arrival $name]
-  if {![dict exists $reference -reference_pin]} {
+  if {[catch {at_mean_arrival $name} reference] || ![dict exists $reference -reference_pin]} {
     continue
   }
   set vertex [lindex [[dict get $reference -reference_pin] vertices] 0]
@@ -46,9 +45,8 @@ foreach clock [all_clocks] {
 }
 
 # worst slack at each data port
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  puts $file "port [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
-}
+source flow/scripts/port_slack.tcl
+write_port_slacks $file
 
 puts $file "end"
 close $file
