@@ -49,12 +49,12 @@ figure is at nominal delay.
 Tolerance
 ---------
 
-A model figure is accepted when it lies within 1% of the flat figure or 2 ps, whichever is larger. At the session's
-own slews and loads, the model reproduces the flat figure from the same paths, to the 0.01 ps that it prints. Between
-two load points, its table is linear, as the driver's NLDM table that it was taken from. What remains is the slew of
-the port driver into the model's pin capacitance instead of the routed net, and the pin load at the top, which change
-a figure by a few picoseconds at the slews and loads of the budgets. A derate that the model leaves out is not part of
-the tolerance.
+A model figure is accepted when it lies within 1% of the flat figure or 2 ps, whichever is larger. Setup and hold are
+taken from the same paths as the flat figures, at the session's slews, and without derates they reproduced them to the
+0.01 ps that the model prints. The clock-to-output table is linear between two load points, as the driver's NLDM table
+that it was taken from. What the top changes is the slew of the port driver into the model's pin capacitance instead
+of the routed net, and the load on an output, which at the slews and loads of the budgets is expected to move a figure
+by no more than a few picoseconds. A derate that the model leaves out is not part of the tolerance.
 
 Model against layout
 --------------------
@@ -78,8 +78,8 @@ Top on the views
 port of the same name. flow/scripts/top_slacks.tcl reads the platform's technology LEF, the block's LEF and the model of
 the mode and corner, and the RVT buffer library for the port driver, and times the top with
 flow/top/pickaxe_mdm_top.sdc in ``func``, ``shift`` and ``capture`` at SS and FF. The SDC drives the ports with the
-budgets of the integration notes, with the same clocks, uncertainties, case analysis, port driver, load and
-asynchronous bounds as the block's own constraints. It sets no derate, because the block's arcs are not to be derated
+budgets of the integration notes, with the same clocks, uncertainties, case analysis, port driver, load,
+asynchronous inputs and clock crossings as the block's own constraints. It sets no derate, because the block's arcs are not to be derated
 twice.
 
 A budget counts from the block's reference register, the one nearest the mean clock arrival, while the top's
@@ -136,15 +136,22 @@ Mode     Corner  Setup, layout  Setup, views   Hold, layout   Hold, views    Res
 func     SS      +23.2 ps       +39.5 ps       -1.0 ps        +13.3 ps       PASS
 func     FF      +174.8 ps      +191.9 ps      -7.5 ps        -1.1 ps        FAIL
 shift    SS      +597.8 ps      +607.0 ps      +16.5 ps       +46.9 ps       PASS
+shift    FF      +687.8 ps      +694.1 ps      -0.5 ps        +18.8 ps       PASS
+capture  SS      -4773.4 ps     -4752.6 ps     -6.3 ps        +6.8 ps        FAIL
+capture  FF      -4608.5 ps     -4594.6 ps     -10.7 ps       -3.8 ps        FAIL
 =======  ======  =============  =============  =============  =============  ======
 
 In ``func`` the worst setup slack of the layout is on ``scan_in[16]`` at SS and on ``bl_wb_ready`` at FF, and the
-worst hold slack on ``scan_in[0]`` at both corners. In ``shift`` the worst setup slack is the bound of ``rst_bs_n``
-and the worst hold slack is on ``scan_in[2]``.
+worst hold slack on ``scan_in[0]`` at both corners. In ``shift`` the worst setup slack is the bound of an
+asynchronous input and the worst hold slack is on ``scan_in[2]``. In ``capture`` the worst setup slack is on
+``scan_out[4]`` and the worst hold slack on ``scan_in[0]``, on the layout and on the views alike.
 
 The layout column is the flat timing with the committed SDC of each mode, whose ``scan_in`` budgets changed after
-run ``signoff-3``. Its ``scan_in[0]`` hold miss in ``func`` (-1.0 ps at SS, -7.5 ps at FF) comes from the layout of
-that run against the new budgets, and the views show it smaller or not at all.
+run ``signoff-3``. The capture-mode setup misses of the scan ports and the hold misses of ``scan_in[2]`` in
+``shift`` and of ``scan_in[0]`` in ``capture`` are those of signoff/pending. The ``scan_in[0]`` hold miss in ``func``
+(-1.0 ps at SS, -7.5 ps at FF) comes from the layout of that run against the new budgets. The views show every one of
+these hold misses smaller or not at all: ``scan_in[2]`` in ``shift`` at FF passes on the views with +18.8 ps, and
+``scan_in[0]`` in ``capture`` at SS with +6.8 ps.
 
 Almost every port has more slack on the views than on the layout (in ``func`` at SS, all but the setup of
 ``scan_in[0]``, 1.3 ps less). The median gaps at SS in ``func`` were:
@@ -159,11 +166,14 @@ outputs                      +9.7 ps   +45.2 ps
 
 They have three causes. The models carry no OCV derate, which accounts for the input gaps and for the output setup
 gaps. The single clock-to-output arc is the late one, so an output's hold is timed with its late delay, and the
-output hold gaps add the spread between the early and late arrival, up to +98.2 ps on ``bl_fill_ready``. The resets'
-bound ignores clock latency in the flat timing, while the model's setup arc has already taken the synchroniser's clock
-latency off the data delay. The top's budgets start from the same reference arrivals as the flat timing, so the
-reference itself adds no gap. Until the models carry the block's derates, a top timed on them is optimistic by these
-amounts, and it can't be relied on for hold at the block's ports.
+output hold gaps add the spread between the early and late arrival, up to +98.9 ps on ``bl_fill_ready``. Paths under
+a bound that ignores clock latency (the resets, and in ``capture`` the ``scan_in`` and ``scan_out`` paths between
+``scan_clk`` and ``ck_dev``) differ by the block's clock latency, because the model's arcs have already taken it into
+the data delay: by up to +313.4 ps on ``scan_in[27]`` and -180.5 ps on the outputs in ``capture`` at SS. The top's
+budgets start from the same reference arrivals as the flat timing, so the reference itself adds no gap.
+
+Until the models carry the block's derates, a top timed on them is optimistic by these amounts, and it can't be
+relied on for hold at the block's ports.
 
 Seen to fail
 ------------

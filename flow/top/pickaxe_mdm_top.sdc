@@ -111,3 +111,20 @@ if {$top_mode eq "capture"} {
   set_max_delay 889 -from [get_ports test_occ_sel]
   set_false_path -hold -from [get_ports test_occ_sel]
 }
+
+# crossings
+# The block bounds every path between two of its asynchronous clocks to one
+# ck_dev period without a hold check, and port paths that cross keep that
+# bound here.
+if {$top_mode eq "func"} {
+  set crossings {{ck_dev ck_bs} {ck_bs ck_dev} {pclk ck_dev} {ck_dev pclk}}
+} elseif {$top_mode eq "capture"} {
+  set crossings {{ck_dev ck_bs} {ck_bs ck_dev} {scan_clk ck_dev} {ck_dev scan_clk}}
+} else {
+  set crossings {}
+}
+foreach pair $crossings {
+  lassign $pair from to
+  set_max_delay -ignore_clock_latency 889 -from [get_clocks $from] -to [get_clocks $to]
+  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
