@@ -38,8 +38,8 @@ over the paths from the pin, of the data delay minus the capture clock latency p
 hold, the latency minus the data delay plus the hold time), counted from the clock pin and without uncertainty. These
 are scalars, taken at the slews of the writing session. For each output, it writes one clock-to-output arc per clock
 edge: delay and slew against the output load, on the load axis of the cell that drives the pin. Each point is the
-latest path delay, with the driver's delay at its routed load replaced by its delay at that point. Each clock pin
-gets its earliest and latest insertion delay.
+latest path delay, with the driver's delay at its routed load replaced by its delay at that point. Each clock pin gets
+its earliest and latest insertion delay, which the checks do not compare.
 
 Three things are not in the model. The arcs do not change with the slew at a data or clock pin. There is only one
 clock-to-output arc, so the top's hold checks on outputs use a late delay. And ``write_timing_model`` leaves out the
@@ -63,9 +63,9 @@ Model against layout
 are left out, so that every figure counts from the clock pin, and the clock ports get no driving cell, as in the
 session that writes the model. For every data input, rising and falling, and every capture clock edge, it takes the
 setup and hold figures as defined above. For every output, it takes the latest arrival from each clock edge, with the
-5 fF load of the budgets. A combinational path from an input to an output would be compared as well; the block has
-none. scripts/check_model.py then compares these figures with the model's arcs, evaluated at 5 fF. A figure that is
-on one side only is an outlier too.
+5 fF load of the budgets. A combinational path from an input to an output would be compared as well, but the block has
+none in ``func``. scripts/check_model.py then compares these figures with the model's arcs, evaluated at 5 fF. A
+figure that is on one side only is an outlier too.
 
 It prints one line per corner, PASS or FAIL with the count of figures and outliers and the largest difference, and
 one line per outlier. A missing or truncated file, a line it can't parse, a table that is not on the output load and
@@ -75,12 +75,12 @@ Top on the views
 ----------------
 
 ``make check-top`` builds a top, flow/top/pickaxe_mdm_top.v, that connects every port of one ``pickaxe_mdm`` to a top
-port of the same name. flow/scripts/top_slacks.tcl reads the platform's technology LEF, the block's LEF and the model of
-the mode and corner, and the RVT buffer library for the port driver, and times the top with
+port of the same name. flow/scripts/top_slacks.tcl reads the platform's technology LEF, the block's LEF and the model
+of the mode and corner, and the RVT buffer library for the port driver, and times the top with
 flow/top/pickaxe_mdm_top.sdc in ``func``, ``shift`` and ``capture`` at SS and FF. The SDC drives the ports with the
-budgets of the integration notes, with the same clocks, uncertainties, case analysis, port driver, load,
-asynchronous inputs and clock crossings as the block's own constraints. It sets no derate, because the block's arcs are not to be derated
-twice.
+budgets of the integration notes, with the same clocks, uncertainties, case analysis, port driver, load, asynchronous
+inputs and clock crossings as the block's own constraints. It sets no derate, because the block's arcs are not to be
+derated twice.
 
 A budget counts from the block's reference register, the one nearest the mean clock arrival, while the top's
 reference is the block's clock pin. The SDC therefore adds that register's arrival to each delay, the late arrival
