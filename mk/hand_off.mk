@@ -1,6 +1,7 @@
 # hand-off views of the final database, for the chip top
 HAND_OFF := $(BUILD)/hand-off
 HAND_OFF_CORNERS := SS TT FF
+HAND_OFF_TEST_CORNERS := SS FF
 HAND_OFF_PARASITICS ?= $(ROOT)/$(SIGNOFF_OUT)/parasitics
 HAND_OFF_INPUTS = $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v \
 	$(foreach corner,$(HAND_OFF_CORNERS),$(HAND_OFF_PARASITICS)/$(corner).spef)
@@ -22,7 +23,13 @@ hand-off:
 	$(HAND_OFF_MAKE) RUN_SCRIPT=$(ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract
 	for corner in $(HAND_OFF_CORNERS); do \
 		$(HAND_OFF_MAKE) RUN_SCRIPT=$(ROOT)/flow/scripts/write_timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$corner \
-			VIEW_CORNER=$$corner || exit 1; \
+			VIEW_CORNER=$$corner VIEW_MODE=func || exit 1; \
+	done
+	for mode in shift capture; do \
+		for corner in $(HAND_OFF_TEST_CORNERS); do \
+			$(HAND_OFF_MAKE) RUN_SCRIPT=$(ROOT)/flow/scripts/write_timing_model.tcl \
+				RUN_LOG_NAME_STEM=timing_model_$${mode}_$$corner VIEW_CORNER=$$corner VIEW_MODE=$$mode || exit 1; \
+		done; \
 	done
 
 	cp $(FINAL_RESULTS)/6_final.gds $(HAND_OFF)/pickaxe_mdm.gds

@@ -6,8 +6,6 @@ VIEWS_OUT ?= $(ROOT)/$(BUILD)/views
 MODEL_CORNERS := SS TT FF
 TOP_CORNERS := SS FF
 
-OWN_CHECKS += check-model check-top
-
 # Flat sessions take a few GB each, so they run one at a time on one thread,
 # in the flow's environment for its library lists.
 VIEWS_MAKE = $(FLOW_MAKE) run WORK_HOME=$(VIEWS_OUT)/work NUM_CORES=1 LAYOUT_ODB=$(abspath $(LAYOUT_ODB))

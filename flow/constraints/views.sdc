@@ -1,4 +1,5 @@
-# The Liberty views time the functional mode. write_timing_model counts the
+# Each Liberty view times one mode, the functional one unless VIEW_MODE names
+# another. write_timing_model counts the
 # driving cell of a clock port into every arc of its clock, so the ports that
 # carry a clock get none here, and every other input keeps the driver of
 # common.sdc.
@@ -19,7 +20,7 @@ proc set_driving_cell {args} {
   set_driving_cell_of_inputs {*}[lrange $args 0 end-1] $inputs
 }
 
-source flow/constraints/func.sdc
+source flow/constraints/$::env(VIEW_MODE).sdc
 
 rename set_driving_cell {}
 rename set_driving_cell_of_inputs set_driving_cell
