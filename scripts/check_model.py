@@ -28,7 +28,7 @@ def read_liberty(path):
     stack = [root]
     for number, raw in enumerate(path.read_text().splitlines(), 1):
         line = raw.strip()
-        if not line:
+        if not line or (line.startswith('/*') and line.endswith('*/')):
             continue
         if line == '}':
             if len(stack) == 1:

@@ -31,6 +31,10 @@ read_sdc flow/constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# write_timing_model leaves out set_timing_derate, so the models are nominal
+# views and are held to the nominal layout; the chip top applies its own.
+unset_timing_derate
+
 rename set_input_delay {}
 rename set_output_delay {}
 rename set_driving_cell {}

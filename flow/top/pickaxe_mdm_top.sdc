@@ -40,7 +40,14 @@ if {$top_mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# The block's arcs carry its own derates, so none is set here.
+# on-chip variation
+# write_timing_model leaves the block's derates out of its arcs, so the top
+# applies them to the model's delays, as to any cell. Setup and hold arcs
+# are not derated.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
 
 # port budgets
 # A budget counts from the block's reference register, the one nearest the
@@ -102,12 +109,15 @@ if {$top_mode eq "shift"} {
   set_false_path -hold -from [get_ports {rst_dev_n rst_bs_n}]
 }
 
-# In capture, scan_in meets ck_bs only at chain heads that take D, so the
-# block bounds it there as an asynchronous input, and test_occ_sel enters the
+# In capture the tester holds scan_in and strobes scan_out at the scan_clk
+# rate, so the scan ports' paths into and out of the fast domains are bounded
+# by one scan_clk period, as in capture.sdc, and test_occ_sel enters the
 # clock controllers through synchronisers.
 if {$top_mode eq "capture"} {
-  set_max_delay 889 -from [get_ports {scan_in[*]}] -to [get_clocks ck_bs]
-  set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks ck_bs]
+  set_max_delay 10000 -from [get_ports {scan_in[*]}] -to [get_clocks {ck_dev ck_bs}]
+  set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks {ck_dev ck_bs}]
+  set_max_delay 10000 -from [get_clocks {ck_dev ck_bs}] -to [get_ports {scan_out[*]}]
+  set_false_path -hold -from [get_clocks {ck_dev ck_bs}] -to [get_ports {scan_out[*]}]
   set_max_delay 889 -from [get_ports test_occ_sel]
   set_false_path -hold -from [get_ports test_occ_sel]
 }
