@@ -83,8 +83,9 @@ set_false_path -hold -from $bs_registers -to $dev_registers
 set_false_path -hold -from $dev_registers -to $p_registers
 set_false_path -hold -from $p_registers -to $dev_registers
 
-# For the same reason the tester's inputs reach the D pins of these registers
-# without being captured, so hold into those D pins is not checked.
+# For the same reason the tester's data inputs reach the D pins of these
+# registers without being captured. Those paths are bounded by one scan_clk
+# period like an asynchronous input's, and hold is not checked.
 set d_pins {}
 foreach register [concat $dev_registers $bs_registers $p_registers] {
   foreach pin [get_pins -of_objects $register] {
@@ -93,4 +94,6 @@ foreach register [concat $dev_registers $bs_registers $p_registers] {
     }
   }
 }
-set_false_path -hold -from $tester_inputs -to $d_pins
+set data_inputs [get_ports -filter "direction == input" {phy_* bl_* apb_* presetn}]
+set_max_delay 10000 -from $data_inputs -to $d_pins
+set_false_path -hold -from $data_inputs -to $d_pins
