@@ -2,16 +2,18 @@ Pickaxe-MDM integration notes
 =============================
 
 ``pickaxe_mdm`` is delivered as a flat hard block. The chip top places it, joins its supplies from above, drives its
-clocks and ports within the budgets below, and times it with its Liberty models. The block is not signed off yet:
-the README lists what is open, and signoff/pending gives each miss with its figure.
+clocks and ports within the budgets below, and times it with its Liberty models. These notes describe release 1.0,
+the layout of run ``signoff-4``, which the sign-off command passed (runs/release-1.0.rst). signoff/pending gives each
+item still open with its figure.
 
 Views
 -----
 
 ``make hand-off`` writes the views into build/hand-off. It reads the final database (flow variant ``eco``) and the
-parasitics that the sign-off run extracted at SS, TT and FF, and runs no stage of the flow. The abstract and the three
-timing models change only with the layout, so a copy of each is committed in views/, and the sign-off check
-``rebuilt`` holds the copies equal to the views written from the run's own layout. The GDS, netlist and parasitics
+parasitics that the sign-off run extracted at SS, TT and FF, and runs no stage of the flow. ``make signoff`` runs it
+between the sign-off extraction and the full sign-off run. The abstract and the seven timing models change only with
+the layout, so a copy of each is committed in views/, and the sign-off check ``rebuilt`` holds the copies equal to
+the views written from the run's own layout. The GDS, netlist and parasitics
 are not committed.
 
 ======================================  ==============================================================================
@@ -21,6 +23,10 @@ File                                    Contents
 ``pickaxe_mdm_SS.lib``                  timing model at SS, 0.63 V, 100 C (in views/)
 ``pickaxe_mdm_TT.lib``                  timing model at TT, 0.70 V, 25 C (in views/)
 ``pickaxe_mdm_FF.lib``                  timing model at FF, 0.77 V, 0 C (in views/)
+``pickaxe_mdm_shift_SS.lib``,           timing models of the shift mode at SS and FF (in views/)
+``pickaxe_mdm_shift_FF.lib``
+``pickaxe_mdm_capture_SS.lib``,         timing models of the capture mode at SS and FF (in views/)
+``pickaxe_mdm_capture_FF.lib``
 ``pickaxe_mdm.gds``                     layout, with the standard cells merged in and the SRAMs as references
 ``pickaxe_mdm.v``                       netlist after the ECO stage
 ``pickaxe_mdm_SS.spef``, ``_TT``,       parasitics of the block's nets at each corner, as sign-off extracted them
@@ -57,9 +63,25 @@ and the APB, scan, test, clock and reset pins on the west edge, in the order of 
 its signals on M1 to M7 and takes every track there; the top must not route over it below M8. VDD and VSS are
 pins on M8 and M9, in straps 1.6 um wide on a 21.6 um pitch, which the top joins from its own grid.
 
-The static drop inside the block was 2.36% on VDD and 1.94% on VSS in run ``signoff-3`` (an estimate, with the SRAMs'
-typical power), against a limit of 3% for the block. The top's own drop adds to it, so the top grid must stay under
-the remainder at the block's straps.
+Supplies
+--------
+
+The static drop inside the block, from its M9 pins to the cells, was read by sign-off at TT (0.70 V) with the
+workload's activity in run ``signoff-4``. It is an estimate, because the SRAMs' power is typical only. The chip top's
+grid, from its bumps to the block's M8 and M9 pins, adds its own drop, and the two together must stay within 3% of
+the supply.
+
+========  =============================  ==================================  ==================================
+Rail      Drop inside the block          Left for the top's grid             Worst point
+========  =============================  ==================================  ==================================
+VDD       2.12% (14.8 mV)                0.88% (6.2 mV)                      (135.5, 61.8) um, a buffer beside
+                                                                             check macro 1
+VSS       1.78% (12.5 mV)                1.22% (8.5 mV)                      check macro 1, (142.3, 57.8) um
+========  =============================  ==================================  ==================================
+
+The block drew 112.9 mW at TT in the same run (sign-off's ``power``, an estimate), so each copy takes about 161 mA
+from VDD and returns it on VSS, and the eight copies about 1.29 A. The top's grid must carry that current to each
+copy's twelve M9 pin shapes of each rail within the remaining drop.
 
 Clocks
 ------
@@ -67,14 +89,18 @@ Clocks
 =============  ========  ==================================  ========================================================
 Pin            Period    Insertion at SS, pin to flop        Note
 =============  ========  ==================================  ========================================================
-``ck_dev``     0.889 ns  266 to 342 ps, mean 294 ps          through the ``ck_dev`` clock controller
-``ck_bs``      1.000 ns  203 to 226 ps, mean 213 ps          through the ``ck_bs`` clock controller
-``pclk``       10 ns     short tree, no controller           through the ``pclk`` test multiplexer
-``scan_clk``   10 ns     reaches every scan flop in shift    test modes only
+``ck_dev``     0.889 ns  267 to 327 ps, mean 296 ps          through the ``ck_dev`` clock controller
+``ck_bs``      1.000 ns  201 to 221 ps, mean 211 ps          through the ``ck_bs`` clock controller
+``pclk``       10 ns     97 to 98 ps                         through the ``pclk`` test multiplexer
+``scan_clk``   10 ns     128 ps to the ``pclk`` registers,   test modes only
+                         349 to 410 ps to the ``ck_dev``
+                         registers in shift
 =============  ========  ==================================  ========================================================
 
-The insertion figures are those of run ``signoff-3`` with extracted parasitics (``make report-clocks``); the Liberty
-models carry the block's own latencies. The functional clocks are asynchronous to each other, and every crossing
+The insertion figures are those of run ``signoff-4`` with extracted parasitics (``make report-clocks``). The skew
+that the top sees among the port registers, against the mean arrival that every budget counts from, was 23.3 ps on
+``ck_dev``, 10.9 ps on ``ck_bs`` and 0.8 ps on ``pclk`` at SS (sign-off's ``clocks``). The timing models carry each
+clock pin's earliest and latest insertion. The functional clocks are asynchronous to each other, and every crossing
 inside the block is synchronised.
 
 Port budgets
@@ -92,6 +118,13 @@ Ports                      Clock         Input, min and max  Output, min and max
 ``scan_in``, ``scan_out``  ``scan_clk``  0 to 5 ns           0 to 5 ns            shift, capture
 every port                 ``scan_clk``  0 to 5 ns           0 to 5 ns            shift
 =========================  ============  ==================  ===================  ===================================
+
+In functional mode each ``scan_in`` port is budgeted against the clock of the chain that it heads: ``scan_in[0]``
+against ``pclk`` (0 to 5 ns), ``scan_in[1]`` to ``[4]`` against ``ck_bs`` (0 to 500 ps) and the rest against
+``ck_dev`` (0 to 355 ps). In capture, the paths between the scan ports and the ``ck_dev`` and ``ck_bs`` registers
+are bounded by one ``scan_clk`` period (10 ns) with no hold check, because the tester holds ``scan_in`` and reads
+``scan_out`` only in shift. In shift, the data inputs reach only the D pins of scan flops, which take SI, and are
+bounded the same way.
 
 ``rst_dev_n``, ``rst_bs_n`` and ``test_occ_sel`` are asynchronous inputs that reach only synchronisers; their delay
 is bounded to 0.889 ns and their hold is not checked. The clocks must run while a reset is low, and each reset has
@@ -116,7 +149,7 @@ Chains     Domain      Flops in each           Output
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Every scan flop passes its data on inverted, because the kit's
 SDFH flop has only QN, so a chain with an odd number of flops inverts. ``make scan-shift`` traces each chain on the
-final netlist and reports its length and inversion (figures of run ``signoff-3``). ``scan_out`` is 0 while
+final netlist and reports its length and inversion (figures of run ``signoff-4``). ``scan_out`` is 0 while
 ``test_mode`` is low.
 
 ``make test-occ-netlist`` simulates both clock controllers on the final netlist with extracted delays.
@@ -135,15 +168,15 @@ the check. Icarus does not evaluate timing checks, so the synchronisers never go
 the clock tree after each multiplexer is not simulated. With ``OCC_CORNERS`` empty the same testbench runs without
 delays.
 
-On the netlist of run ``signoff-3`` every check passed at both corners:
+On the netlist of run ``signoff-4`` every check passed at both corners:
 
 ======  ============  ===================  ================  ===================  ===================
 Corner  Controller    Pin to output, rise  Burst high phase  Narrowest low phase  Shift pulses passed
 ======  ============  ===================  ================  ===================  ===================
 SS      ``ck_dev``    61.6 ps              450.0 ps          439.0 ps             200 of 200
-SS      ``ck_bs``     61.0 ps              505.3 ps          494.7 ps             200 of 200
+SS      ``ck_bs``     61.2 ps              505.3 ps          494.7 ps             200 of 200
 FF      ``ck_dev``    36.7 ps              446.4 ps          442.6 ps             200 of 200
-FF      ``ck_bs``     36.1 ps              501.7 ps          498.3 ps             200 of 200
+FF      ``ck_bs``     36.3 ps              501.8 ps          498.2 ps             200 of 200
 ======  ============  ===================  ================  ===================  ===================
 
 The check fails with ``OCC_PULSES=3``, which asks for three pulses in each capture, and on a copy of the netlist in

@@ -1,5 +1,5 @@
 Routing of the full design (route-1 and route-2)
-===============================================
+================================================
 
 Two databases were taken past the clock tree into routing: ``route-1`` from the tree of ``cts-3`` (commit 4938a6b)
 and ``route-2`` from the tree of ``cts-5`` (commit 87709ce), both from the placed design of ``place-4``, with 8

@@ -29,8 +29,11 @@ grt-2      cts-7 tree, 0.15 >M3       route      +2.3 ps     +2.3 ps            
 eco-1      signoff-2 routed           ECO        +0.5 ps     +0.5 ps               +5.0 ps   n/a       n/a
 gap-1      signoff-2 GRT, R/C scaled  route      -80.1 ps                                    n/a       n/a
 eco-2      eco-1 repaired, no guides  ECO                                                    n/a       n/a
-eco-3      signoff-2 filled, Vt swaps ECO        -15.3 ps                          -2.3 ps   n/a       0
+eco-3      signoff-2 filled, swaps    ECO        -15.3 ps                          -2.3 ps   n/a       0
 signoff-3  commit 5be1ce2             route      -4.3 ps     -4.3 ps               +10.0 ps  0         0
+sdc-1      signoff-3, new SDC         sign-off   +10.8 ps    +10.8 ps              -10.7 ps  n/a       n/a
+signoff-4  commit 2a49194             route      +0.8 ps     +0.8 ps               +10.0 ps  0         0
+record-4   signoff-4 build, 0d83ab1   sign-off   +14.5 ps    +14.5 ps              +1.0 ps   n/a       0
 =========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -56,7 +59,12 @@ raised by 15% and 8% (-80.1 ps, the row's figure), in one session each, and read
 at 25.5 GB in the detailed router's first pass (runs/eco-trial.rst). ``eco-3`` swapped 471 LVT cells of ``signoff-2``'s
 filled database to SLVT; its slacks are sign-off's, with extracted parasitics (runs/eco-vt.rst). ``signoff-3``, the
 third ``make signoff``, gives the flow's own slacks after global routing on the scaled slow-corner estimate; with
-extracted parasitics and its ECO stage, signoff found functional setup and hold met (runs/signoff-3.rst). The
+extracted parasitics and its ECO stage, signoff found functional setup and hold met (runs/signoff-3.rst). ``sdc-1``
+judged ``signoff-3``'s build with the scan port constraints of runs/scan-ports.rst (sign-off's slacks, every mode and
+corner; the capture-mode port paths passed and the chain-head hold paths still missed). ``signoff-4``, the fourth
+``make signoff``, gives the flow's own slacks after global routing; with extracted parasitics, signoff found setup
++14.5 ps and hold +1.0 ps in every mode and corner (runs/signoff-4.rst). ``record-4`` is the sign-off run on the
+same build after the views and the shift bound were committed: SIGNOFF PASS. The
 5% targets after placement are -44 ps on ``ck_dev`` and -50 ps on ``ck_bs``.
 
 Records
@@ -78,6 +86,12 @@ grt-1.rst                     global routing derated by 0.15 above M3: 16 extra 
 cts-clusters.rst              BUFx16f leaves of up to 30 sinks: a third of the clock buffers, 20 ps less insertion
 eco-trial.rst                 ECO repairs on extracted parasitics written; routing them did not finish
 wire-rc.rst                   slow-corner wire estimates scaled to extraction; slew repaired again after global routing
+scan-ports.rst                scan ports bounded by scan_clk in capture; each scan_in timed on its chain's clock
+port-budgets.rst              each flow-only budget from the miss it covers; the link inputs' budget dropped
+clock-leaves.rst              registers that a macro separates from their leaf buffer move to another leaf
+slew-classes.rst              slew margin 25% and a fanout limit of 40 before detailed routing
+signoff-4.rst                 fourth make signoff: every miss of signoff-3 closed; constrained, rebuilt, record failed
+release-1.0.rst               release 1.0 from signoff-4's build
 eco-vt.rst                    threshold swaps on the filled database become the ECO stage of make signoff
 signoff-3.rst                 third make signoff: functional setup and hold met, slew misses from 639 to 54, clocks slew new
 ============================  ===================================================================
