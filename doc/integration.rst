@@ -55,6 +55,155 @@ The SRAMs have typical timing views only, and the same files are read at every c
 path passes through an SRAM, the block's own slack on paths to and from the SRAMs, and the static drop below are
 estimates (common.sdc derates the SRAMs by 10%).
 
+Acceptance of the views
+-----------------------
+
+The chip top times ``pickaxe_mdm`` with the Liberty models of the hand-off and places it with the LEF abstract. Two
+checks of the project hold these views to the flat layout that they were written from. ``make check-model`` compares
+each functional model with the flat timing of the layout, port by port, and ``make check-top`` times a top that holds
+one instance of the block on the views alone, in every mode. ``make signoff`` runs both, after ``make hand-off`` and
+with ``make check-abstract``, under ``make check-views``.
+
+Both take the view folder as ``VIEWS`` (default build/hand-off), the final database as ``LAYOUT_ODB`` (default the
+ECO stage's 6_final.odb) and the extracted parasitics as ``LAYOUT_SPEF``, in which ``CORNER`` stands for SS, TT or FF
+(default the parasitics that ``signoff`` extracted). Every flat session reads the corner's own library set and SPEF,
+the committed SDC of the mode after ``set ::clock_tree_built 1``, and propagates the clocks. Their results are written
+to build/views.
+
+A model holds the case analysis of the mode that it was written in. The functional model has no arc from
+``scan_clk`` and times the ``phy_*`` ports against ``ck_dev``, so a top that reads it in shift reports nonsense
+(-5.5 ns on ``phy_rdata`` at SS in a trial), and each test mode needs a model of its own.
+
+How the models are built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in an OpenROAD session that loads one corner, the extracted SPEF and
+the mode's SDC, with propagated clocks, no driving cell on the clock ports and a source latency of 0. For each data
+input and clock edge, it writes one setup and one hold value for a rising and a falling input. Each is the largest,
+over the paths from the pin, of the data delay minus the capture clock latency plus the register's setup time (for
+hold, the latency minus the data delay plus the hold time), counted from the clock pin and without uncertainty. These
+are scalars, taken at the slews of the writing session. For each output, it writes one clock-to-output arc per clock
+edge: delay and slew against the output load, on the load axis of the cell that drives the pin. Each point is the
+latest path delay, with the driver's delay at its routed load replaced by its delay at that point. Each clock pin gets
+its earliest and latest insertion delay, which the checks do not compare.
+
+Three things are not in the model. The arcs do not change with the slew at a data or clock pin. There is only one
+clock-to-output arc, so the top's hold checks on outputs use a late delay. And ``write_timing_model`` leaves out the
+SDC's ``set_timing_derate``: a session with the 5% derates writes the same model as one without them, so every
+figure is at nominal delay.
+
+Tolerance
+~~~~~~~~~
+
+A model figure is accepted when it lies within 1% of the flat figure or 2 ps, whichever is larger. Setup and hold are
+taken from the same paths as the flat figures, at the session's slews, and without derates they reproduced them to the
+0.01 ps that the model prints. The clock-to-output table is linear between two load points, as the driver's NLDM table
+that it was taken from. What the top changes is the slew of the port driver into the model's pin capacitance instead
+of the routed net, and the load on an output, which at the slews and loads of the budgets is expected to move a figure
+by no more than a few picoseconds. A derate that the model leaves out is not part of the tolerance.
+
+Model against layout
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-model`` reads the flat layout at SS, TT and FF in ``func`` (flow/scripts/model_ports.tcl). Port budgets
+are left out, so that every figure counts from the clock pin, the clock ports get no driving cell, as in the
+session that writes the model, and the derates are removed, because the models are nominal views. For every data input, rising and falling, and every capture clock edge, it takes the
+setup and hold figures as defined above. For every output, it takes the latest arrival from each clock edge, with the
+5 fF load of the budgets. A combinational path from an input to an output would be compared as well, but the block has
+none in ``func``. scripts/check_model.py then compares these figures with the model's arcs, evaluated at 5 fF. A
+figure that is on one side only is an outlier too.
+
+It prints one line per corner, PASS or FAIL with the count of figures and outliers and the largest difference, and
+one line per outlier. A missing or truncated file, a line it can't parse, a table that is not on the output load and
+a timing type that it does not compare each fail the corner. It exits non-zero on any failure.
+
+Top on the views
+~~~~~~~~~~~~~~~~
+
+``make check-top`` builds a top, flow/top/pickaxe_mdm_top.v, that connects every port of one ``pickaxe_mdm`` to a top
+port of the same name. flow/scripts/top_slacks.tcl reads the platform's technology LEF, the block's LEF and the model
+of the mode and corner, and the RVT buffer library for the port driver, and times the top with
+flow/top/pickaxe_mdm_top.sdc in ``func``, ``shift`` and ``capture`` at SS and FF. The SDC drives the ports with the
+budgets of the integration notes, with the same clocks, uncertainties, case analysis, port driver, load, asynchronous
+inputs, clock crossings and scan port bounds as the block's own constraints. It applies the block's 5% derates to the
+models' delays, as a chip top would, since the models carry none; their setup and hold arcs are not derated.
+
+A budget counts from the block's reference register, the one nearest the mean clock arrival, while the top's
+reference is the block's clock pin. The SDC therefore adds that register's arrival to each delay, the late arrival
+to the maximum delays and the early one to the minimum delays, as the flat timing of the block does with its derates.
+These arrivals come from the flat session of the same mode and corner (flow/scripts/flat_slacks.tcl), which also
+reads the worst setup and hold slack of every data port with the committed SDC. scripts/check_top.py reports, for
+each mode and corner, the worst port setup and hold slack of the layout and of the views, and the largest difference
+at one port. It fails when a session can't run, when a view or a file is missing or truncated, when a port has a
+setup or hold path in one of the two runs only, when no port has a path, or when a slack on the views is negative.
+
+Results
+~~~~~~~
+
+Both checks ran in ``make signoff`` of run ``signoff-4`` on the views that its ``make hand-off`` wrote, the ones
+committed in views/. ``make check-abstract`` passed 23 items: every pin of the LEF matches the GDS, the final
+database and doc/pin_order.rst, the obstructions cover every routed shape on M1 to M7, and M8 and M9 hold only the
+40 supply pin shapes.
+
+``make check-model`` failed at every corner, on clock-to-output figures only. Every setup and hold figure lies within
+the tolerance of the nominal layout:
+
+======  ===================  ==========================  ==========================================  ======
+Corner  Figures              Outside, all clock-to-out   Largest difference                          Result
+======  ===================  ==========================  ==========================================  ======
+SS      2,988 on 985 ports   820                         -23.9 ps, ``bl_fill_ready`` from ``ck_bs``  FAIL
+TT      2,988 on 985 ports   802                         -15.6 ps, ``bl_fill_ready`` from ``ck_bs``  FAIL
+FF      2,988 on 985 ports   783                         -11.0 ps, ``bl_fill_ready`` from ``ck_bs``  FAIL
+======  ===================  ==========================  ==========================================  ======
+
+At SS, 732 of the 820 read high (median +11.6 ps, at most +14.7 ps) and 88 low, down to -23.9 ps. Each output arc
+is a table on the total output net capacitance, and the model gives each output pin the capacitance of the block's
+own net behind it, 14.3 fF on ``bl_fill_ready``. The check reads the tables at the budgets' 5 fF. Which load the
+chip top's timer applies to an arc, the port's load alone or with the pin's capacitance, was not settled, and the
+spread of the differences (both signs) shows that it is not the whole cause. Until it is, the clock-to-output arcs
+are good to about 15 ps at SS, and the miss stays in signoff/pending.
+
+The models hold no OCV derate. A top must apply its own to the block's arcs, as flow/top/pickaxe_mdm_top.sdc does
+with the block's 5%.
+
+``make check-top`` timed the one-instance top on the views in every mode at SS and FF, and no port slack on the views
+was negative. Its worst port slacks against the flat layout's were:
+
+=======  ======  =============  =============  =============  =============  ======
+Mode     Corner  Setup, layout  Setup, views   Hold, layout   Hold, views    Result
+=======  ======  =============  =============  =============  =============  ======
+func     SS      +41.0 ps       +53.9 ps       +26.5 ps       +43.5 ps       PASS
+func     FF      +184.4 ps      +197.6 ps      +5.8 ps        +16.3 ps       PASS
+shift    SS      +639.2 ps      +646.1 ps      +38.2 ps       +68.4 ps       PASS
+shift    FF      +717.2 ps      +729.1 ps      +15.9 ps       +34.6 ps       PASS
+capture  SS      +40.3 ps       +53.1 ps       +23.1 ps       +37.5 ps       PASS
+capture  FF      +183.7 ps      +196.9 ps      +5.1 ps        +13.8 ps       PASS
+=======  ======  =============  =============  =============  =============  ======
+
+The views read more slack than the layout at almost every port, by up to 76 ps of hold (``scan_in[26]`` in shift at
+SS) and 131 ps of setup (``scan_out[9]`` in capture at SS). The causes found with the development views of run
+``signoff-3`` still hold: the derates that the top applies to the model's delays do not reach its setup and hold
+arcs, the single clock-to-output arc is the late one, so an output's hold is timed with its late delay, and paths
+under a bound that ignores clock latency differ by the block's latency, which the model's arcs already hold. A top
+timed on these views therefore gets the block's port slacks only to within those amounts, and it must not rely on
+them for hold at the block's ports; this stays in signoff/pending.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each check was run once on a bad input, on development views and flat results of run ``signoff-3``:
+
+==============  =====================================================  ============================================
+Check           Input                                                  Result
+==============  =====================================================  ============================================
+check-model     SS model with the ``cell_rise`` table of               FAIL, 2,972 outliers instead of 2,971, among
+                ``bl_wb_data[137]`` scaled by 1.1                      them that arc at +30.7 ps against 3.3 ps
+check-model     SS model with one ``values`` line cut short            ``MODEL SS FAIL``, unparsed line
+check-model     TT model removed                                       ``MODEL TT FAIL``, file not found
+check-top       copy of the top SDC with the ``phy_*`` budget in       ``TOP func SS FAIL``, negative setup slack,
+                ``func`` raised from 355 to 600 ps                     -45.8 ps on ``phy_rdata[0]``
+==============  =====================================================  ============================================
+
 Placement and routing
 ---------------------
 
