@@ -146,22 +146,23 @@ database and doc/pin_order.rst, the obstructions cover every routed shape on M1 
 40 supply pin shapes.
 
 ``make check-model`` failed at every corner, on clock-to-output figures only. Every setup and hold figure lies within
-the tolerance of the nominal layout:
+the tolerance of the nominal layout, and every clock-to-output figure lies outside it, on the slow side:
 
 ======  ===================  ==========================  ==========================================  ======
-Corner  Figures              Outside, all clock-to-out   Largest difference                          Result
+Corner  Figures              Outside, all clock-to-out   Model against layout                        Result
 ======  ===================  ==========================  ==========================================  ======
-SS      2,988 on 985 ports   820                         -23.9 ps, ``bl_fill_ready`` from ``ck_bs``  FAIL
-TT      2,988 on 985 ports   802                         -15.6 ps, ``bl_fill_ready`` from ``ck_bs``  FAIL
-FF      2,988 on 985 ports   783                         -11.0 ps, ``bl_fill_ready`` from ``ck_bs``  FAIL
+SS      2,988 on 985 ports   948                         +9.7 to +15.4 ps, median +12.9 ps           FAIL
+TT      2,988 on 985 ports   948                         +6.9 to +10.1 ps                            FAIL
+FF      2,988 on 985 ports   948                         +5.2 to +7.3 ps, median +6.4 ps             FAIL
 ======  ===================  ==========================  ==========================================  ======
 
-At SS, 732 of the 820 read high (median +11.6 ps, at most +14.7 ps) and 88 low, down to -23.9 ps. Each output arc
-is a table on the total output net capacitance, and the model gives each output pin the capacitance of the block's
-own net behind it, 14.3 fF on ``bl_fill_ready``. The check reads the tables at the budgets' 5 fF. Which load the
-chip top's timer applies to an arc, the port's load alone or with the pin's capacitance, was not settled, and the
-spread of the differences (both signs) shows that it is not the whole cause. Until it is, the clock-to-output arcs
-are good to about 15 ps at SS, and the miss stays in signoff/pending.
+Each output arc is a table on the total output net capacitance, and the model gives each output pin the
+capacitance of the block's own net behind it (14.3 fF on ``bl_fill_ready``). A timer adds that capacitance to the
+port's load: OpenSTA timed the model's ``bl_fill_ready`` arc at 19.3 fF with the budgets' 5 fF on the port. The check
+first read the tables at 5 fF alone, which gave differences of both signs (+14.7 to -23.9 ps at SS); it now reads
+them at the port's load plus the pin's capacitance, as a timer does, and the differences all lie on the slow side.
+Their cause inside ``write_timing_model`` was not traced. The bias is pessimistic for setup at the top and, since
+hold at an output is timed with the same late arc, optimistic for hold there. It stays in signoff/pending.
 
 The models hold no OCV derate. A top must apply its own to the block's arcs, as flow/top/pickaxe_mdm_top.sdc does
 with the block's 5%.

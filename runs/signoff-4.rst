@@ -118,6 +118,9 @@ Check                      Result
 ``make check-abstract``    PASS, 23 items.
 ``make check-model``       FAIL: setup and hold figures within tolerance at every corner, 820, 802 and 783
                            clock-to-output figures outside it at SS, TT and FF (doc/integration.rst, pending).
+                           The check read the output tables without the pins' own capacitance; corrected
+                           and rerun on the run's flat figures, every clock-to-output figure reads 9.7 to
+                           15.4 ps slow at SS.
 ``make check-top``         PASS in every mode at SS and FF, no negative port slack on the views; the views
                            read up to 76 ps more hold slack than the flat layout (doc/integration.rst, pending).
 =========================  ===========================================================================================

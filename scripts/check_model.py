@@ -104,6 +104,9 @@ def model_figures(path, load):
 
     figures = {}
     for pin in pins:
+        # A timer adds an output pin's own capacitance, the block's net behind
+        # it, to the load on the port, so the tables are read at their sum.
+        pin_load = float(pin.attributes.get('capacitance', '0')) * load_scale
         for timing in (group for group in pin.groups if group.kind == 'timing'):
             kind = timing.attributes.get('timing_type', 'combinational')
             related = timing.attributes.get('related_pin', '')
@@ -117,12 +120,12 @@ def model_figures(path, load):
                 for output_edge in ('rise', 'fall'):
                     if f'cell_{output_edge}' in tables:
                         figures[('output', pin.name, related, EDGES[kind], output_edge)] = \
-                            tables[f'cell_{output_edge}'].at(load)
+                            tables[f'cell_{output_edge}'].at(load + pin_load)
             elif kind == 'combinational':
                 for output_edge in ('rise', 'fall'):
                     if f'cell_{output_edge}' in tables:
                         figures[('combinational', related, pin.name, output_edge)] = \
-                            tables[f'cell_{output_edge}'].at(load)
+                            tables[f'cell_{output_edge}'].at(load + pin_load)
             elif kind not in ('min_clock_tree_path', 'max_clock_tree_path'):
                 raise ValueError(f'{path}: pin {pin.name}: timing type {kind} is not compared')
     return figures

@@ -59,7 +59,7 @@ signoff/pending.
 | Global and detailed routing, antenna repair, fill, GDS | done (`signoff-4`): no overflow, no router or antenna violation |
 | `make signoff` in every mode and corner from a clean checkout | done (`signoff-4`), see above |
 | ECO stage on the routed database | threshold swaps for setup in `make signoff`; none needed in `signoff-4`; ECOs that add cells (`make eco-route`, runs/eco-trial.rst) do not route within the machine's memory |
-| Hand-off views (`make hand-off`) and their acceptance checks | done (`signoff-4`): LEF and seven Liberty models committed in views/ and held by `rebuilt`; abstract check passes; model check fails on clock-to-output (pending); one-instance top passes in every mode at SS and FF but reads the port slacks optimistically (pending) |
+| Hand-off views (`make hand-off`) and their acceptance checks | done (`signoff-4`): LEF and seven Liberty models committed in views/ and held by `rebuilt`; abstract check passes; model check fails on clock-to-output, 10 to 15 ps slow at SS (pending); one-instance top passes in every mode at SS and FF but reads the port slacks optimistically (pending) |
 | Own scripts for skew, insertion, SLVT share, utilisation, scan shift, four-state reset and the clock controllers on the final netlist | done, results below |
 
 Open items with their figures are listed in signoff/pending.
@@ -113,7 +113,7 @@ sign-off command, and each was seen to fail on a bad input.
 | Clock controllers, RTL | `make test-occ` | PASS |
 | Clock controllers on the final netlist with SS and FF delays | `make test-occ-netlist` | PASS at both corners: two full-width pulses in each of 12 captures per controller, no runt over 49 switches, 200 of 200 shift pulses |
 | Abstract against the GDS and the database | `make check-abstract` (in `make check-views`) | PASS, 23 items: pins in name, layer, edge, position and order; obstructions over every routed shape on M1 to M7 |
-| Timing models against the nominal layout, port by port | `make check-model` (in `make check-views`) | FAIL, listed in signoff/pending: setup and hold within 1% or 2 ps at every corner; 820, 802 and 783 clock-to-output figures outside at SS, TT and FF (+14.7 to -23.9 ps at SS) |
+| Timing models against the nominal layout, port by port | `make check-model` (in `make check-views`) | FAIL, listed in signoff/pending: setup and hold within 1% or 2 ps at every corner; every clock-to-output figure reads slow, by 9.7 to 15.4 ps at SS and 5.2 to 7.3 ps at FF (rerun on `signoff-4`'s figures after the check was corrected to add each output pin's own capacitance, as a timer does) |
 | One-instance top on the LEF and models, in every mode at SS and FF | `make check-top` (in `make check-views`) | PASS in every mode at SS and FF, no negative port slack on the views; the views read up to 76 ps more hold slack than the layout (pending) |
 | Read latency at the pins | not needed | `signoff` holds `bench_read_latency_cycles` to 12 as a goal, on the RTL and the netlist |
 
