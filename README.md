@@ -151,11 +151,12 @@ domains is a scan flop with its SE pin on `scan_en`; in capture, that `scan_in` 
 heads and that each `scan_out` sees only its chain's last flop and `test_mode`; in func, that each `scan_in` port
 heads a chain on the clock it is timed against. Each proof was seen to fail on a bad input.
 
-Before the parts ran side by side, CI took 22 to 37 minutes in its earlier runs. On commit 0d83ab1 a
-whole `.ci/run` with an empty HOME passed in 25 minutes (run `ci-10`, 1,512 s), pinned to 7 of the 15 cores beside
-the own checks of `signoff-4`. The critical path is synthesis (4 minutes), the floorplan, global placement of the
-77,000 cells (11 minutes) and the checks on the placed design; the sign-off checks and own tests run beside the
-flow. With all 15 cores that path is reckoned at about 19 minutes, which has not been measured.
+Before the parts ran side by side, CI took 22 to 37 minutes in its earlier runs. On commit 2bf4850 a whole
+`.ci/run` with an empty HOME passed in 23.5 minutes on all 15 cores (run `ci-11`, 1,410 s), and on commit 0d83ab1 in
+25 minutes on 7 cores beside other work (run `ci-10`). The critical path is synthesis (4 minutes), the floorplan
+(1.5 minutes), global placement of the 77,000 cells (10.5 minutes) and then `signoff run --early` on the placed
+design (6 minutes, most of it in its `constrained` check); the sign-off function checks and the own tests finish
+beside the flow. That is 3.5 minutes over the 20 minutes aimed at.
 
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
 FF, then every own check; `make hand-off` writes the LEF, the Liberty models, GDS, netlist, SPEF and SDCs from the
