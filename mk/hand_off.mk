@@ -57,6 +57,7 @@ check-abstract:
 .PHONY: check-views
 check-views:
 	status=0; \
+	$(MAKE) --no-print-directory flat-figures || { echo "check-views: a flat session failed"; status=1; }; \
 	for check in check-abstract check-model check-top; do \
 		$(MAKE) --no-print-directory $$check || { echo "check-views: $$check failed"; status=1; }; \
 	done; \
