@@ -3,6 +3,13 @@
 # driving cell of a clock port into every arc of its clock, so the ports that
 # carry a clock get none here, and every other input keeps the driver of
 # common.sdc.
+#
+# write_timing_model also keeps the set_load of an output in the arrival at
+# the port, and then tabulates the output driver's delay over the load index
+# on top of it, so a top that puts its own load on the pin counts the 5 fF of
+# common.sdc twice: every clock-to-output arc read 9.7 to 15.4 ps slow at SS in
+# signoff-4's views. The mode constraints set a load only on the outputs, and
+# here set_load is skipped, so that the tables alone carry the load.
 rename set_driving_cell set_driving_cell_of_inputs
 proc set_driving_cell {args} {
   set clock_ports {}
@@ -20,7 +27,12 @@ proc set_driving_cell {args} {
   set_driving_cell_of_inputs {*}[lrange $args 0 end-1] $inputs
 }
 
+rename set_load set_load_of_outputs
+proc set_load {args} {}
+
 source flow/constraints/$::env(VIEW_MODE).sdc
 
 rename set_driving_cell {}
 rename set_driving_cell_of_inputs set_driving_cell
+rename set_load {}
+rename set_load_of_outputs set_load
