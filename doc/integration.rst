@@ -49,7 +49,10 @@ loaded, every model took the slow clock-to-output delays, which hides hold misse
 functional mode with propagated clocks (flow/constraints/views.sdc, which reads func.sdc), except that the clock
 pins have no driving cell: ``write_timing_model`` counts a clock pin's driver into every arc of that clock, which in
 the layout of ``signoff-3`` added about 7 ps to each ``ck_dev`` and ``ck_bs`` arc at SS and 15 ps to each ``pclk``
-arc. The top therefore times its own clock drivers up to the block's pins.
+arc. The top therefore times its own clock drivers up to the block's pins. The outputs get no load in the session
+either: ``write_timing_model`` keeps a load that the session puts on an output in every point of the output's table,
+so a top that adds its own load counts it twice, and with the budgets' 5 fF every clock-to-output arc read about 13 ps
+slow at SS (runs/views-load.rst).
 
 The SRAMs have typical timing views only, and the same files are read at every corner. Every arc of the models whose
 path passes through an SRAM, the block's own slack on paths to and from the SRAMs, and the static drop below are
@@ -78,13 +81,16 @@ How the models are built
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each model is written by ``write_timing_model`` in an OpenROAD session that loads one corner, the extracted SPEF and
-the mode's SDC, with propagated clocks, no driving cell on the clock ports and a source latency of 0. For each data
+the mode's SDC, with propagated clocks, no driving cell on the clock ports, no load on the outputs and a source
+latency of 0. For each data
 input and clock edge, it writes one setup and one hold value for a rising and a falling input. Each is the largest,
 over the paths from the pin, of the data delay minus the capture clock latency plus the register's setup time (for
 hold, the latency minus the data delay plus the hold time), counted from the clock pin and without uncertainty. These
 are scalars, taken at the slews of the writing session. For each output, it writes one clock-to-output arc per clock
 edge: delay and slew against the output load, on the load axis of the cell that drives the pin. Each point is the
-latest path delay, with the driver's delay at its routed load replaced by its delay at that point. Each clock pin gets
+latest path delay, with the driver's delay at its routed load replaced by its delay at that point; the load on the
+output in the session stays in every point, which is why the session sets none. The whole load sits at the driver,
+so the delay of the block's output wire into the top's load is not in the arc. Each clock pin gets
 its earliest and latest insertion delay, which the checks do not compare.
 
 Three things are not in the model. The arcs do not change with the slew at a data or clock pin. There is only one
@@ -140,29 +146,30 @@ setup or hold path in one of the two runs only, when no port has a path, or when
 Results
 ~~~~~~~
 
-Both checks ran in ``make signoff`` of run ``signoff-4`` on the views that its ``make hand-off`` wrote, the ones
+Both checks ran on ``signoff-4``'s layout with the views of run ``views-2``: ``make hand-off`` and ``make
+check-views`` on that build, with the views written with no output load (runs/views-load.rst). These are the views
 committed in views/. ``make check-abstract`` passed 23 items: every pin of the LEF matches the GDS, the final
 database and doc/pin_order.rst, the obstructions cover every routed shape on M1 to M7, and M8 and M9 hold only the
 40 supply pin shapes.
 
-``make check-model`` failed at every corner, on clock-to-output figures only. Every setup and hold figure lies within
-the tolerance of the nominal layout, and every clock-to-output figure lies outside it, on the slow side:
+``make check-model`` failed at every corner on a few clock-to-output figures. Every setup and hold figure lies within
+the tolerance of the nominal layout, and so do all but 12 of the clock-to-output figures:
 
-======  ===================  ==========================  ==========================================  ======
-Corner  Figures              Outside, all clock-to-out   Model against layout                        Result
-======  ===================  ==========================  ==========================================  ======
-SS      2,988 on 985 ports   948                         +9.7 to +15.4 ps, median +12.9 ps           FAIL
-TT      2,988 on 985 ports   948                         +6.9 to +10.1 ps                            FAIL
-FF      2,988 on 985 ports   948                         +5.2 to +7.3 ps, median +6.4 ps             FAIL
-======  ===================  ==========================  ==========================================  ======
+======  ===================  ========  ====================================================  ======
+Corner  Figures              Outside   Largest difference, model against layout              Result
+======  ===================  ========  ====================================================  ======
+SS      2,988 on 985 ports   1         -4.91 ps (``bl_fill_ready``, ``ck_bs`` rising, fall)  FAIL
+TT      2,988 on 985 ports   2         -5.92 ps (same arc)                                   FAIL
+FF      2,988 on 985 ports   9         -6.65 ps (same arc)                                   FAIL
+======  ===================  ========  ====================================================  ======
 
-Each output arc is a table on the total output net capacitance, and the model gives each output pin the
-capacitance of the block's own net behind it (14.3 fF on ``bl_fill_ready``). A timer adds that capacitance to the
-port's load: OpenSTA timed the model's ``bl_fill_ready`` arc at 19.3 fF with the budgets' 5 fF on the port. The check
-first read the tables at 5 fF alone, which gave differences of both signs (+14.7 to -23.9 ps at SS); it now reads
-them at the port's load plus the pin's capacitance, as a timer does, and the differences all lie on the slow side.
-Their cause inside ``write_timing_model`` was not traced. The bias is pessimistic for setup at the top and, since
-hold at an output is timed with the same late arc, optimistic for hold there. It stays in signoff/pending.
+The outliers are on ``bl_fill_ready`` and five ``bl_wb_data`` outputs, whose port buffers stand 36 to 117 um from
+their pins (the median output buffer stands 3.8 um from its pin), and they read fast. In the layout the top's load
+sits behind that wire (a pi model of 2.9 fF, 2.0 kohm and 16.4 fF on ``bl_fill_ready`` at SS), while the model's arc
+puts it at the driver. The top should allow up to 5 ps at SS and 7 ps at FF on those six outputs' setup; the cure,
+port buffers at their pins, is for the next layout, and the item stays in signoff/pending. With the views of
+``signoff-4``, written with the budgets' load in the session, every clock-to-output figure had read 9.7 to 15.4 ps
+slow at SS.
 
 The models hold no OCV derate. A top must apply its own to the block's arcs, as flow/top/pickaxe_mdm_top.sdc does
 with the block's 5%.
@@ -176,18 +183,20 @@ Mode     Corner  Setup, layout  Setup, views   Hold, layout   Hold, views    Res
 func     SS      +41.0 ps       +53.9 ps       +26.5 ps       +43.5 ps       PASS
 func     FF      +184.4 ps      +197.6 ps      +5.8 ps        +16.3 ps       PASS
 shift    SS      +639.2 ps      +646.1 ps      +38.2 ps       +68.4 ps       PASS
-shift    FF      +717.2 ps      +729.1 ps      +15.9 ps       +34.6 ps       PASS
+shift    FF      +717.2 ps      +729.1 ps      +15.9 ps       +28.9 ps       PASS
 capture  SS      +40.3 ps       +53.1 ps       +23.1 ps       +37.5 ps       PASS
 capture  FF      +183.7 ps      +196.9 ps      +5.1 ps        +13.8 ps       PASS
 =======  ======  =============  =============  =============  =============  ======
 
-The views read more slack than the layout at almost every port, by up to 76 ps of hold (``scan_in[26]`` in shift at
-SS) and 131 ps of setup (``scan_out[9]`` in capture at SS). The causes found with the development views of run
-``signoff-3`` still hold: the derates that the top applies to the model's delays do not reach its setup and hold
-arcs, the single clock-to-output arc is the late one, so an output's hold is timed with its late delay, and paths
-under a bound that ignores clock latency differ by the block's latency, which the model's arcs already hold. A top
-timed on these views therefore gets the block's port slacks only to within those amounts, and it must not rely on
-them for hold at the block's ports; this stays in signoff/pending.
+The views read more hold slack than the layout at every port, by 12.9 to 76.2 ps at SS (``bl_wb_data[175]`` in
+``func``, ``scan_in[26]`` in shift) and 6.0 to 42.4 ps at FF, and their setup slack differs by -34.9 to +144.8 ps at
+SS (``scan_in[26]`` and ``scan_out[8]``, both in capture). The causes found with the development views of run ``signoff-3`` still hold: the
+derates that the top applies to the model's delays do not reach its setup and hold arcs, the single clock-to-output
+arc is the late one, so an output's hold is timed with its late delay (58.7 ps of the excess at ``bl_fill_ready`` in
+capture at SS), and paths under a bound that ignores clock latency differ by the block's latency, which the model's
+arcs already hold. A top timed on these views therefore gets the block's port slacks only to within those amounts.
+It must not rely on them for hold at the block's ports: it times hold there flat, with the hand-off's netlist and
+SPEF, or keeps those margins. This stays in signoff/pending.
 
 Seen to fail
 ~~~~~~~~~~~~

@@ -64,7 +64,8 @@ judged ``signoff-3``'s build with the scan port constraints of runs/scan-ports.r
 corner; the capture-mode port paths passed and the chain-head hold paths still missed). ``signoff-4``, the fourth
 ``make signoff``, gives the flow's own slacks after global routing; with extracted parasitics, signoff found setup
 +14.5 ps and hold +1.0 ps in every mode and corner (runs/signoff-4.rst). ``record-4`` is the sign-off run on the
-same build after the views and the shift bound were committed: SIGNOFF PASS. The
+same build after the views and the shift bound were committed: SIGNOFF PASS. ``views-2`` wrote the hand-off views
+of ``signoff-4``'s build again with no output load and ran the view checks on them (runs/views-load.rst). The
 5% targets after placement are -44 ps on ``ck_dev`` and -50 ps on ``ck_bs``.
 
 Records
@@ -92,6 +93,7 @@ clock-leaves.rst              registers that a macro separates from their leaf b
 slew-classes.rst              slew margin 25% and a fanout limit of 40 before detailed routing
 signoff-4.rst                 fourth make signoff: every miss of signoff-3 closed; constrained, rebuilt, record failed
 release-1.0.rst               release 1.0 from signoff-4's build
+views-load.rst                views written with no output load: clock-to-output outliers from 948 to 1, 2 and 9
 eco-vt.rst                    threshold swaps on the filled database become the ECO stage of make signoff
 signoff-3.rst                 third make signoff: functional setup and hold met, slew misses from 639 to 54, clocks slew new
 ============================  ===================================================================
