@@ -34,6 +34,7 @@ signoff-3  commit 5be1ce2             route      -4.3 ps     -4.3 ps            
 sdc-1      signoff-3, new SDC         sign-off   +10.8 ps    +10.8 ps              -10.7 ps  n/a       n/a
 signoff-4  commit 2a49194             route      +0.8 ps     +0.8 ps               +10.0 ps  0         0
 record-4   signoff-4 build, 0d83ab1   sign-off   +14.5 ps    +14.5 ps              +1.0 ps   n/a       0
+grt-3      signoff-4, port buffers    route      +18.8 ps    +18.8 ps              +10.0 ps  0         n/a
 =========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -65,7 +66,8 @@ corner; the capture-mode port paths passed and the chain-head hold paths still m
 ``make signoff``, gives the flow's own slacks after global routing; with extracted parasitics, signoff found setup
 +14.5 ps and hold +1.0 ps in every mode and corner (runs/signoff-4.rst). ``record-4`` is the sign-off run on the
 same build after the views and the shift bound were committed: SIGNOFF PASS. ``views-2`` wrote the hand-off views
-of ``signoff-4``'s build again with no output load and ran the view checks on them (runs/views-load.rst). The
+of ``signoff-4``'s build again with no output load and ran the view checks on them (runs/views-load.rst). ``grt-3``
+ran ``signoff-4``'s placement inputs to global routing with every port buffer moved to its pin (runs/port-buffers.rst). The
 5% targets after placement are -44 ps on ``ck_dev`` and -50 ps on ``ck_bs``.
 
 Records
@@ -94,6 +96,7 @@ slew-classes.rst              slew margin 25% and a fanout limit of 40 before de
 signoff-4.rst                 fourth make signoff: every miss of signoff-3 closed; constrained, rebuilt, record failed
 release-1.0.rst               release 1.0 from signoff-4's build
 views-load.rst                views written with no output load: clock-to-output outliers from 948 to 1, 2 and 9
+port-buffers.rst              port buffers at their pins, judged at global routing; kept for the next layout
 eco-vt.rst                    threshold swaps on the filled database become the ECO stage of make signoff
 signoff-3.rst                 third make signoff: functional setup and hold met, slew misses from 639 to 54, clocks slew new
 ============================  ===================================================================
