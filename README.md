@@ -113,8 +113,8 @@ sign-off command, and each was seen to fail on a bad input.
 | Clock controllers, RTL | `make test-occ` | PASS |
 | Clock controllers on the final netlist with SS and FF delays | `make test-occ-netlist` | PASS at both corners: two full-width pulses in each of 12 captures per controller, no runt over 49 switches, 200 of 200 shift pulses |
 | Abstract against the GDS and the database | `make check-abstract` (in `make check-views`) | PASS, 23 items: pins in name, layer, edge, position and order; obstructions over every routed shape on M1 to M7 |
-| Timing models against the nominal layout, port by port | `make check-model` (in `make check-views`) | FAIL, listed in signoff/pending: setup and hold within 1% or 2 ps at every corner; every clock-to-output figure reads slow, by 9.7 to 15.4 ps at SS and 5.2 to 7.3 ps at FF (rerun on `signoff-4`'s figures after the check was corrected to add each output pin's own capacitance, as a timer does) |
-| One-instance top on the LEF and models, in every mode at SS and FF | `make check-top` (in `make check-views`) | PASS in every mode at SS and FF, no negative port slack on the views; the views read up to 76 ps more hold slack than the layout (pending) |
+| Timing models against the nominal layout, port by port | `make check-model` (in `make check-views`) | FAIL, listed in signoff/pending: every setup and hold figure and all but 1, 2 and 9 of the 948 clock-to-output figures at SS, TT and FF within 1% or 2 ps; the 12 left read up to 4.9, 5.9 and 6.7 ps fast on six outputs whose port buffers stand 36 to 117 um from their pins (runs/views-load.rst). With `signoff-4`'s views, written with the budgets' load in the session, all 948 had read 9.7 to 15.4 ps slow at SS |
+| One-instance top on the LEF and models, in every mode at SS and FF | `make check-top` (in `make check-views`) | PASS in every mode at SS and FF, no negative port slack on the views; the views read 6 to 76 ps more hold slack than the layout at every port (pending) |
 | Read latency at the pins | not needed | `signoff` holds `bench_read_latency_cycles` to 12 as a goal, on the RTL and the netlist |
 
 ## Documents
