@@ -2,9 +2,11 @@ Pickaxe-MDM integration notes
 =============================
 
 ``pickaxe_mdm`` is delivered as a flat hard block. The chip top places it, joins its supplies from above, drives its
-clocks and ports within the budgets below, and times it with its Liberty models. These notes describe release 1.0,
-the layout of run ``signoff-4``, which the sign-off command passed (runs/release-1.0.rst). signoff/pending gives each
-item still open with its figure.
+clocks and ports within the budgets below, and times it with its Liberty models. These notes describe release 1.1,
+the layout of run ``signoff-5``, which the sign-off command passed in one ``make signoff`` (runs/signoff-5.rst). That
+layout is the same as release 1.0's (run ``signoff-4``), so the figures below that name ``signoff-4`` hold for it
+unchanged; release 1.1 changes the timing models (runs/views-load.rst). signoff/pending gives each item still open
+with its figure.
 
 Views
 -----

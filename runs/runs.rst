@@ -35,6 +35,7 @@ sdc-1      signoff-3, new SDC         sign-off   +10.8 ps    +10.8 ps           
 signoff-4  commit 2a49194             route      +0.8 ps     +0.8 ps               +10.0 ps  0         0
 record-4   signoff-4 build, 0d83ab1   sign-off   +14.5 ps    +14.5 ps              +1.0 ps   n/a       0
 grt-3      signoff-4, port buffers    route      +18.8 ps    +18.8 ps              +10.0 ps  0         n/a
+signoff-5  commit c15d406             route      +0.8 ps     +0.8 ps               +10.0 ps  0         0
 =========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -67,7 +68,9 @@ corner; the capture-mode port paths passed and the chain-head hold paths still m
 +14.5 ps and hold +1.0 ps in every mode and corner (runs/signoff-4.rst). ``record-4`` is the sign-off run on the
 same build after the views and the shift bound were committed: SIGNOFF PASS. ``views-2`` wrote the hand-off views
 of ``signoff-4``'s build again with no output load and ran the view checks on them (runs/views-load.rst). ``grt-3``
-ran ``signoff-4``'s placement inputs to global routing with every port buffer moved to its pin (runs/port-buffers.rst). The
+ran ``signoff-4``'s placement inputs to global routing with every port buffer moved to its pin (runs/port-buffers.rst).
+``signoff-5``, the fifth ``make signoff``, repeated ``signoff-4``'s layout exactly and gave SIGNOFF PASS in one go
+(runs/signoff-5.rst). The
 5% targets after placement are -44 ps on ``ck_dev`` and -50 ps on ``ck_bs``.
 
 Records
@@ -95,6 +98,7 @@ clock-leaves.rst              registers that a macro separates from their leaf b
 slew-classes.rst              slew margin 25% and a fanout limit of 40 before detailed routing
 signoff-4.rst                 fourth make signoff: every miss of signoff-3 closed; constrained, rebuilt, record failed
 release-1.0.rst               release 1.0 from signoff-4's build
+signoff-5.rst                 fifth make signoff: SIGNOFF PASS in one go, release 1.1
 views-load.rst                views written with no output load: clock-to-output outliers from 948 to 1, 2 and 9
 port-buffers.rst              port buffers at their pins, judged at global routing; kept for the next layout
 eco-vt.rst                    threshold swaps on the filled database become the ECO stage of make signoff

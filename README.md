@@ -9,7 +9,7 @@ flat in ASAP7 and timed at the slow corner (SS, 0.63 V, 100 C).
 
 ![pickaxe_mdm routed: data macro pairs along the north edge, check macros in the centre, pins on the south and west edges](runs/routed.png)
 
-The picture is the routed layout of run `signoff-4` (runs/runs.rst), the build behind release 1.0, drawn by the
+The picture is the routed layout of run `signoff-5` (runs/runs.rst), the build of release 1.1, drawn by the
 flow's final report and reduced by `make layout-picture`. The eight data macros stand in four pairs along the north
 edge, with each pair's registers in the channel between its two macros. The check macros sit in the centre above the
 read path. The PHY and link pins fill the south edge, and APB, scan, test and reset pins sit on the west edge below
@@ -18,35 +18,36 @@ next to the PHY pins, and the FIFOs and fill engine lie south and east next to t
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`, whose layout is the build of run `signoff-4`: one `make signoff` from a
-clean checkout of commit 2a49194, whose clone was moved forward to commit 0d83ab1 during the run by commits that
-change no flow input (runs/signoff-4.rst, runs/release-1.0.rst). The sign-off run inside that `make signoff` gave
-SIGNOFF FAIL on three checks, fixed since in files that no flow step reads (below). `signoff run` on the same build
-after those fixes (run `record-4`) gave **SIGNOFF PASS**: 28 checks passed, and it wrote runs/signoff.csv. A `make
-signoff` of the release commit in one go, which would show the same verdict without the second sign-off run, has not
-been run yet; it takes about 4 hours.
+Release 1.1 is the commit tagged `v1.1`. Its layout is the build of run `signoff-5`: one `make signoff` from a clean
+checkout of commit c15d406, whose clone was moved forward during the flow to commit cbcdab7 by commits that change
+no flow input (runs/signoff-5.rst). The sign-off run inside that `make signoff` gave **SIGNOFF PASS**: 29 checks
+passed, with `rebuilt` holding the committed views equal to the run's own and `record` holding runs/signoff.csv equal
+to the run's figures. That closes what release 1.0 left open, which had its verdict only from a second sign-off run
+on its build (`record-4`, runs/release-1.0.rst).
+
+`signoff-5` repeated `signoff-4`'s layout exactly: every stage's log gives the same figures, and the final netlist
+and extracted parasitics are the same files. What changed is the hand-off: the timing models are now written with no
+output load, since `write_timing_model` had counted the budgets' 5 fF twice in every clock-to-output arc, 9.7 to 15.4
+ps at SS (runs/views-load.rst). `make signoff` still ended with status 2, from `make check-views`: `make
+check-model` leaves 12 clock-to-output figures on six outputs whose port buffers stand far from their pins, and the
+one-instance top on the views reads the block's port hold slacks optimistically (both in signoff/pending). Every
+other own check passed. A flow change that puts every port buffer at its pin was judged at global routing (run
+`grt-3`, runs/port-buffers.rst) and is kept on branch `h-portbuf` for the next layout; it is not in this release.
 
 The RTL is frozen at commit b98e975: later RTL changes need a reason from a report, a review or a failing test, and
 none was made. The outline and pin order of the RTL freeze (doc/outline.rst, doc/pin_order.rst) are unchanged, and
 doc/integration.rst gives the notes for the chip top.
 
-In `signoff-4` the layout closed every miss of `signoff-3`, each with a short record under runs/:
+In `signoff-4`, which `signoff-5` repeats, the layout closed every miss of `signoff-3`, each with a short record
+under runs/:
 
-| Class | `signoff-3` | `signoff-4` | Record |
+| Class | `signoff-3` | `signoff-4` and `signoff-5` | Record |
 |---|---|---|---|
 | Capture-mode scan port paths | -4.45 to -4.77 ns on 27 inputs and 27 outputs | bounded by one `scan_clk` period, met | runs/scan-ports.rst |
 | Hold from `scan_in` into the `pclk` and `ck_bs` chain heads | -10.7 ps (capture, FF), -0.5 ps (shift, FF) | met; each port timed against its chain's clock | runs/scan-ports.rst, runs/port-budgets.rst |
 | Clock pin slew at TT | 3 pins at 122.45 ps, limit 60 ps | 47.3 ps at worst | runs/clock-leaves.rst |
 | Slew at SS, TT and FF | 54, 22 and 47 pins over 320 ps | none, worst 288 ps at SS | runs/slew-classes.rst |
-| Record | moved from `signoff-2` | written again from this build by `record-4` | runs/signoff-4.rst |
-
-The sign-off run inside `make signoff` failed three checks, all fixed since in files that no flow step reads:
-`constrained` (481 ports whose hold the new shift-mode exception cut without a bound, commit 0d83ab1), `rebuilt`
-(the committed Liberty views were `signoff-3`'s three, and the run built seven, commit ca1846f) and `record`
-(runs/signoff.csv held `signoff-3`'s figures). Of the own checks, all passed but `make check-model`, whose
-clock-to-output figures of the timing models stand in signoff/pending. `make check-top` passes, but the
-views read up to 76 ps more hold slack at the block's ports than the flat layout, which also stands in
-signoff/pending.
+| Record | moved from `signoff-2` | written from `signoff-4`'s build by `record-4`, and equal to `signoff-5`'s figures | runs/signoff-4.rst, runs/signoff-5.rst |
 
 | Work | State |
 |---|---|
@@ -55,11 +56,11 @@ signoff/pending.
 | Self-checking testbench (12 runs) and test-mode bench (5 runs), coverage and mutants | done, in CI |
 | Constraints for `func`, `shift` and `capture`, flow through placement on the designed floorplan | done, in CI |
 | Scan chains stitched per domain (28 chains of 92 to 589 flops), chain checks | done, in CI |
-| Clock tree with fixed controllers, pin buffers, a buffered `scan_clk` trunk, macro clock buffers and no leaf across a macro | done (`signoff-4`): insertion, skew and clock pin slew met |
-| Global and detailed routing, antenna repair, fill, GDS | done (`signoff-4`): no overflow, no router or antenna violation |
-| `make signoff` in every mode and corner from a clean checkout | done (`signoff-4`), see above |
-| ECO stage on the routed database | threshold swaps for setup in `make signoff`; none needed in `signoff-4`; ECOs that add cells (`make eco-route`, runs/eco-trial.rst) do not route within the machine's memory |
-| Hand-off views (`make hand-off`) and their acceptance checks | done (`signoff-4`): LEF and seven Liberty models committed in views/ and held by `rebuilt`; abstract check passes; model check fails on clock-to-output, 10 to 15 ps slow at SS (pending); one-instance top passes in every mode at SS and FF but reads the port slacks optimistically (pending) |
+| Clock tree with fixed controllers, pin buffers, a buffered `scan_clk` trunk, macro clock buffers and no leaf across a macro | done (`signoff-5`): insertion, skew and clock pin slew met |
+| Global and detailed routing, antenna repair, fill, GDS | done (`signoff-5`): no overflow, no router or antenna violation |
+| `make signoff` in every mode and corner from a clean checkout | done: SIGNOFF PASS in one go (`signoff-5`), see above |
+| ECO stage on the routed database | threshold swaps for setup in `make signoff`; none needed in `signoff-5`; ECOs that add cells (`make eco-route`, runs/eco-trial.rst) do not route within the machine's memory |
+| Hand-off views (`make hand-off`) and their acceptance checks | done (`signoff-5`): LEF and seven Liberty models committed in views/ and held by `rebuilt`; abstract check passes; model check leaves 12 clock-to-output figures on six outputs, up to 6.7 ps fast (pending); one-instance top passes in every mode at SS and FF but reads the port hold slacks optimistically (pending) |
 | Own scripts for skew, insertion, SLVT share, utilisation, scan shift, four-state reset and the clock controllers on the final netlist | done, results below |
 
 Open items with their figures are listed in signoff/pending.
@@ -67,32 +68,32 @@ Open items with their figures are listed in signoff/pending.
 ## Targets
 
 Figures name the run that made them. Runs are listed in runs/runs.rst. The layout figures come from run
-`signoff-4` (flow inputs of commit 2a49194, RTL of commit b98e975). Figures from layout rest on the SRAMs'
-typical-only timing views, derated by 10%, and are estimates.
+`signoff-5` (flow inputs of commit c15d406, run as commit cbcdab7, RTL of commit b98e975), which gave the same layout
+as `signoff-4`. Figures from layout rest on the SRAMs' typical-only timing views, derated by 10%, and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Row-hit throughput | at least 16 bytes a `ck_dev` cycle (18 GB/s) | 16.0 | `signoff-4`, signoff `bench` |
+| Row-hit throughput | at least 16 bytes a `ck_dev` cycle (18 GB/s) | 16.0 | `signoff-5`, signoff `bench` |
 | Read latency, command to first beat at the pins | at most 12 cycles | 12 at `RL` = 12, 8 at `RL` = 8 | same run |
 | Row fill | at most 64 `ck_bs` cycles | 64 | same run |
-| Line and branch coverage | at least 90% | 100.0% and 98.2% | `signoff-4`, signoff `coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%), by the main testbench alone | `signoff-4`, signoff `mutants` |
-| Placed cells | about 48,000 in the requirements; about 80,000 as planned since trial synthesis | 77,525 placed without taps, 85,721 in the routed layout | `signoff-4`, `make report-cells` |
-| Die area | at most 45,539 um2 (260.280 x 174.960 um at 54% starting utilisation) | 45,539 um2 | `signoff-4`, signoff `goals` |
+| Line and branch coverage | at least 90% | 100.0% and 98.2% | `signoff-5`, signoff `coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%), by the main testbench alone | `signoff-5`, signoff `mutants` |
+| Placed cells | about 48,000 in the requirements; about 80,000 as planned since trial synthesis | 77,525 placed without taps, 85,721 in the routed layout | `signoff-5`, `make report-cells` |
+| Die area | at most 45,539 um2 (260.280 x 174.960 um at 54% starting utilisation) | 45,539 um2 | `signoff-5`, signoff `goals` |
 | Setup at SS after placement | within 5% of each period | +1.8 ps, no failing endpoint | `place-4` |
-| Utilisation at floorplan | 54% | 54.1% (cells, taps and macros over the core) | `signoff-4`, `make report-cells` |
-| SLVT share | at most 35% of cells | 12.3% of 85,721 cells in the routed layout (11.5% placed) | `signoff-4`, `make report-cells` |
-| Skew within `ck_dev` and `ck_bs` | at most 80 ps | routed: `ck_dev` 60.7 ps at SS, 55.8 at TT; `ck_bs` 19.4 and 20.2 ps | `signoff-4`, `make report-clocks` with the extracted SPEF |
+| Utilisation at floorplan | 54% | 54.1% (cells, taps and macros over the core) | `signoff-5`, `make report-cells` |
+| SLVT share | at most 35% of cells | 12.3% of 85,721 cells in the routed layout (11.5% placed) | `signoff-5`, `make report-cells` |
+| Skew within `ck_dev` and `ck_bs` | at most 80 ps | routed: `ck_dev` 60.7 ps at SS, 55.8 at TT; `ck_bs` 19.4 and 20.2 ps | `signoff-5`, `make report-clocks` with the extracted SPEF |
 | Insertion delay, pin to flop | at most 350 ps | routed: `ck_dev` 296.1 ps mean, 327.2 ps at most at SS; `ck_bs` 210.7 and 220.6 ps | same |
-| Setup and hold in every mode at SS, TT and FF with OCV | met | met: setup +14.5 ps (`func` and `capture`, SS), hold +1.0 ps (FF, into a data macro's write data, an estimate) | `signoff-4`, signoff `slack` |
-| Slew, capacitance and clock pin slew | met | met: 0 pins over, worst 288 ps at SS; clock pins 47.3 ps at TT | `signoff-4`, signoff `electrical` and `clocks` |
-| Static IR drop per rail | at most 3% | 2.12% on VDD, 1.78% on VSS, estimate (typical SRAM power) | `signoff-4`, signoff `ir` |
-| Power | not bounded | 112.9 mW at TT with the workload's activity, estimate | `signoff-4`, signoff `power` |
-| No chain crosses a domain | met | each of 28 chains on one clock domain | `signoff-4`, `make check-final` |
-| Two full pulses per capture, no runt | met | met on the RTL and on the final netlist at SS and FF | `make test-occ`, `make test-occ-netlist` in `signoff-4` |
+| Setup and hold in every mode at SS, TT and FF with OCV | met | met: setup +14.5 ps (`func` and `capture`, SS), hold +1.0 ps (FF, into a data macro's write data, an estimate) | `signoff-5`, signoff `slack` |
+| Slew, capacitance and clock pin slew | met | met: 0 pins over, worst 288 ps at SS; clock pins 47.3 ps at TT | `signoff-5`, signoff `electrical` and `clocks` |
+| Static IR drop per rail | at most 3% | 2.12% on VDD, 1.78% on VSS, estimate (typical SRAM power) | `signoff-5`, signoff `ir` |
+| Power | not bounded | 112.9 mW at TT with the workload's activity, estimate | `signoff-5`, signoff `power` |
+| No chain crosses a domain | met | each of 28 chains on one clock domain | `signoff-5`, `make check-final` |
+| Two full pulses per capture, no runt | met | met on the RTL and on the final netlist at SS and FF | `make test-occ`, `make test-occ-netlist` in `signoff-5` |
 
 `FIFO_DEPTH` is 7, the smallest depth that sustains one fill beat per `ck_bs` cycle (Pickaxe-MDM specification,
-section FIFO depth). At that depth the design synthesises to 77,140 cells (`signoff-4`) against the 44,000 estimated
+section FIFO depth). At that depth the design synthesises to 77,140 cells (`signoff-5`) against the 44,000 estimated
 in the plan, mainly because the per-pair fill queues, the pair channel registers and the FIFO storage hold 15,840
 flops. The planned size was therefore corrected to about 80,000 placed cells at trial synthesis
 (runs/trial-netlist.rst), which the specification and the size limit now state; the requirements' 48,000 stays in
@@ -103,7 +104,7 @@ the table beside it.
 `signoff` does not measure these, so the project's own scripts do. `make signoff` runs each of them after the
 sign-off command, and each was seen to fail on a bad input.
 
-| Check | Command | Result in `signoff-4` |
+| Check | Command | Result in `signoff-5` |
 |---|---|---|
 | Insertion and skew at SS, TT and FF in func, shift and capture | `make report-clocks` | PASS: `ck_dev` 327.2 ps and 60.7 ps at SS; `ck_bs` 220.6 and 19.4 ps; macro clock pins 15.6 ps ahead of their registers' mean |
 | SLVT share and utilisation | `make report-cells` | PASS, 12.3% SLVT, 56.6% utilisation after routing (cells, taps and macros over the core) |
@@ -113,7 +114,7 @@ sign-off command, and each was seen to fail on a bad input.
 | Clock controllers, RTL | `make test-occ` | PASS |
 | Clock controllers on the final netlist with SS and FF delays | `make test-occ-netlist` | PASS at both corners: two full-width pulses in each of 12 captures per controller, no runt over 49 switches, 200 of 200 shift pulses |
 | Abstract against the GDS and the database | `make check-abstract` (in `make check-views`) | PASS, 23 items: pins in name, layer, edge, position and order; obstructions over every routed shape on M1 to M7 |
-| Timing models against the nominal layout, port by port | `make check-model` (in `make check-views`) | FAIL, listed in signoff/pending: every setup and hold figure and all but 1, 2 and 9 of the 948 clock-to-output figures at SS, TT and FF within 1% or 2 ps; the 12 left read up to 4.9, 5.9 and 6.7 ps fast on six outputs whose port buffers stand 36 to 117 um from their pins (runs/views-load.rst). With `signoff-4`'s views, written with the budgets' load in the session, all 948 had read 9.7 to 15.4 ps slow at SS |
+| Timing models against the nominal layout, port by port | `make check-model` (in `make check-views`) | FAIL, listed in signoff/pending: every setup and hold figure and all but 1, 2 and 9 of the 948 clock-to-output figures at SS, TT and FF within 1% or 2 ps; the 12 left read up to 4.9, 5.9 and 6.7 ps fast on six outputs whose port buffers stand 36 to 117 um from their pins (runs/views-load.rst). With `signoff-5`'s views, written with the budgets' load in the session, all 948 had read 9.7 to 15.4 ps slow at SS |
 | One-instance top on the LEF and models, in every mode at SS and FF | `make check-top` (in `make check-views`) | PASS in every mode at SS and FF, no negative port slack on the views; the views read 6 to 76 ps more hold slack than the layout at every port (pending) |
 | Read latency at the pins | not needed | `signoff` holds `bench_read_latency_cycles` to 12 as a goal, on the RTL and the netlist |
 
@@ -156,7 +157,8 @@ Before the parts ran side by side, CI took 22 to 37 minutes in its earlier runs.
 25 minutes on 7 cores beside other work (run `ci-10`). The critical path is synthesis (4 minutes), the floorplan
 (1.5 minutes), global placement of the 77,000 cells (10.5 minutes) and then `signoff run --early` on the placed
 design (6 minutes, most of it in its `constrained` check); the sign-off function checks and the own tests finish
-beside the flow. That is 3.5 minutes over the 20 minutes aimed at.
+beside the flow. That is 3.5 minutes over the 20 minutes aimed at. On commit 3cee4f7 it passed in 28 minutes on 7 cores
+(run `ci-12`, 1,678 s), while `signoff-5` held the other 8.
 
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
 FF, then every own check; `make hand-off` writes the LEF, the Liberty models, GDS, netlist, SPEF and SDCs from the
