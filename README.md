@@ -26,7 +26,7 @@ to the run's figures. That closes what release 1.0 left open, which had its verd
 on its build (`record-4`, runs/release-1.0.rst).
 
 `signoff-5` repeated `signoff-4`'s layout exactly: every stage's log gives the same figures, and the final netlist
-and extracted parasitics are the same files. What changed is the hand-off: the timing models are now written with no
+and extracted parasitics are the same files (the SPEF apart from its date line). What changed is the hand-off: the timing models are now written with no
 output load, since `write_timing_model` had counted the budgets' 5 fF twice in every clock-to-output arc, 9.7 to 15.4
 ps at SS (runs/views-load.rst). `make signoff` still ended with status 2, from `make check-views`: `make
 check-model` leaves 12 clock-to-output figures on six outputs whose port buffers stand far from their pins, and the
