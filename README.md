@@ -157,8 +157,9 @@ Before the parts ran side by side, CI took 22 to 37 minutes in its earlier runs.
 25 minutes on 7 cores beside other work (run `ci-10`). The critical path is synthesis (4 minutes), the floorplan
 (1.5 minutes), global placement of the 77,000 cells (10.5 minutes) and then `signoff run --early` on the placed
 design (6 minutes, most of it in its `constrained` check); the sign-off function checks and the own tests finish
-beside the flow. That is 3.5 minutes over the 20 minutes aimed at. On commit 3cee4f7 it passed in 28 minutes on 7 cores
-(run `ci-12`, 1,678 s), while `signoff-5` held the other 8.
+beside the flow. On commit 3cee4f7 it passed in 28 minutes on 7 cores (run `ci-12`, 1,678 s), while `signoff-5` held
+the other 8, and on commit 9dae1bb in 20.7 minutes on all 15 cores with an empty HOME (run `ci-13`, 1,241 s), still
+0.7 minutes over the 20 minutes aimed at.
 
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
 FF, then every own check; `make hand-off` writes the LEF, the Liberty models, GDS, netlist, SPEF and SDCs from the
