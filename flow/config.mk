@@ -47,7 +47,7 @@ export MAX_ROUTING_LAYER = M7
 # The chains are stitched by location once the cells have a first place.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/port_buffers.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
