@@ -29,6 +29,7 @@ File                                    Contents
 ``pickaxe_mdm_shift_FF.lib``
 ``pickaxe_mdm_capture_SS.lib``,         timing models of the capture mode at SS and FF (in views/)
 ``pickaxe_mdm_capture_FF.lib``
+``pickaxe_mdm_*_early.lib``             early twin of each model above, read for minimum delays (in views/)
 ``pickaxe_mdm.gds``                     layout, with the standard cells merged in and the SRAMs as references
 ``pickaxe_mdm.v``                       netlist after the ECO stage
 ``pickaxe_mdm_SS.spef``, ``_TT``,       parasitics of the block's nets at each corner, as sign-off extracted them

@@ -8,29 +8,27 @@ HAND_OFF_INPUTS = $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.gds $(FI
 
 # The sessions run in the flow's environment for its library lists, with a
 # work folder of their own.
-HAND_OFF_MAKE = $(FLOW_MAKE) run WORK_HOME=$(ROOT)/$(BUILD)/hand-off-work HAND_OFF_OUT=$(ROOT)/$(HAND_OFF) \
-	VIEW_ODB=$(FINAL_RESULTS)/6_final.odb VIEW_PARASITICS=$(HAND_OFF_PARASITICS)
+HAND_OFF_SESSION = $(FLOW_MAKE) run WORK_HOME=$(ROOT)/$(BUILD)/hand-off-work/$(1) NUM_CORES=1 \
+	HAND_OFF_OUT=$(ROOT)/$(HAND_OFF) VIEW_ODB=$(FINAL_RESULTS)/6_final.odb VIEW_PARASITICS=$(HAND_OFF_PARASITICS)
+
+# Each timing model is written in a session of its own, and the sessions run
+# side by side. They take up to half an hour and about 4 GB each.
+HAND_OFF_MODELS := $(foreach corner,$(HAND_OFF_CORNERS),func_$(corner)) \
+	$(foreach mode,shift capture,$(foreach corner,$(HAND_OFF_TEST_CORNERS),$(mode)_$(corner)))
+HAND_OFF_JOBS ?= 7
+model_name = pickaxe_mdm_$(if $(filter func,$(1)),,$(1)_)$(2)
 
 # make signoff calls this after the ECO stage and the sign-off run's
 # extraction, so it builds nothing itself.
-.PHONY: hand-off check-abstract
+.PHONY: hand-off hand-off-models check-abstract
 hand-off:
 	for input in $(HAND_OFF_INPUTS); do \
 		test -f $$input || { echo "hand-off: missing $$input"; exit 1; }; \
 	done
 	mkdir -p $(HAND_OFF)
 
-	$(HAND_OFF_MAKE) RUN_SCRIPT=$(ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract
-	for corner in $(HAND_OFF_CORNERS); do \
-		$(HAND_OFF_MAKE) RUN_SCRIPT=$(ROOT)/flow/scripts/write_timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$corner \
-			VIEW_CORNER=$$corner VIEW_MODE=func || exit 1; \
-	done
-	for mode in shift capture; do \
-		for corner in $(HAND_OFF_TEST_CORNERS); do \
-			$(HAND_OFF_MAKE) RUN_SCRIPT=$(ROOT)/flow/scripts/write_timing_model.tcl \
-				RUN_LOG_NAME_STEM=timing_model_$${mode}_$$corner VIEW_CORNER=$$corner VIEW_MODE=$$mode || exit 1; \
-		done; \
-	done
+	$(call HAND_OFF_SESSION,abstract) RUN_SCRIPT=$(ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract
+	$(MAKE) --no-print-directory -k -j $(HAND_OFF_JOBS) hand-off-models
 
 	cp $(FINAL_RESULTS)/6_final.gds $(HAND_OFF)/pickaxe_mdm.gds
 	cp $(FINAL_RESULTS)/6_final.v $(HAND_OFF)/pickaxe_mdm.v
@@ -46,6 +44,20 @@ hand-off:
 		sed 's|^source flow/constraints/common.sdc$$|source [file join [file dirname [info script]] common.sdc]|' \
 			flow/constraints/$$mode.sdc > $(HAND_OFF)/$$mode.sdc || exit 1; \
 	done
+
+hand-off-models: $(addprefix hand-off-model-,$(HAND_OFF_MODELS))
+
+# Each model is write_timing_model's, with the derated setup and hold of the
+# port figures, and has an early twin with the earliest clock-to-output delays.
+hand-off-model-%: view_mode = $(word 1,$(subst _, ,$*))
+hand-off-model-%: view_corner = $(word 2,$(subst _, ,$*))
+hand-off-model-%: model = $(HAND_OFF)/$(call model_name,$(view_mode),$(view_corner))
+hand-off-model-%:
+	$(call HAND_OFF_SESSION,$*) RUN_SCRIPT=$(ROOT)/flow/scripts/write_timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$* \
+		VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner)
+	$(PYTHON) scripts/write_views.py --mode $(view_mode) --corner $(view_corner) \
+		--raw $(dir $(model))figures/$(notdir $(model)).raw --figures $(dir $(model))figures/$(notdir $(model)).ports \
+		--late $(model).lib --early $(model)_early.lib
 
 # pins and obstructions of the abstract against the GDS and the final database
 check-abstract:

@@ -5,6 +5,7 @@ LAYOUT_SPEF ?= $(BUILD)/signoff/pickaxe_mdm/parasitics/CORNER.spef
 VIEWS_OUT ?= $(ROOT)/$(BUILD)/views
 MODEL_CORNERS := SS TT FF
 TOP_CORNERS := SS FF
+TOP_TOLERANCE ?= 5
 
 # Each flat session runs on one thread, in the flow's environment for its
 # library lists, with a work folder of its own so that sessions can run side
@@ -28,7 +29,7 @@ flat-figures:
 # model figures of the flat layout
 define flat_figures
 $(VIEWS_OUT)/flat/func_$(1).ports: $(LAYOUT_ODB) $(call corner_spef,$(1)) flow/scripts/model_ports.tcl \
-		flow/constraints/func.sdc flow/constraints/common.sdc
+		flow/scripts/port_figures.tcl flow/constraints/views.sdc flow/constraints/func.sdc flow/constraints/common.sdc
 	mkdir -p $$(@D)
 	$$(VIEWS_MAKE) $$(call views_work,model_ports_$(1)) RUN_SCRIPT=$(ROOT)/flow/scripts/model_ports.tcl RUN_LOG_NAME_STEM=model_ports_$(1) \
 		PORTS_CORNER=$(1) PORTS_SPEF=$(call corner_spef,$(1)) PORTS_OUT=$$@
@@ -68,5 +69,5 @@ check-top:
 		done; \
 	done; \
 	$(PYTHON) scripts/check_top.py --flat $(VIEWS_OUT)/flat --top $(VIEWS_OUT)/top \
-		--modes "$(FLOW_MODES)" --corners "$(TOP_CORNERS)" || status=1; \
+		--modes "$(FLOW_MODES)" --corners "$(TOP_CORNERS)" --tolerance $(TOP_TOLERANCE) || status=1; \
 	exit $$status

@@ -134,16 +134,18 @@ def model_figures(path, load):
 def flat_figures(path, corner):
     figures = {}
     lines = path.read_text().splitlines()
-    if not lines or lines[0] != f'corner {corner}':
-        raise ValueError(f'{path}: not the figures of {corner}')
+    if not lines or lines[0] != f'mode func corner {corner}':
+        raise ValueError(f'{path}: not the functional figures of {corner}')
     if lines[-1] != 'end':
         raise ValueError(f'{path}: truncated')
     for number, line in enumerate(lines[1:-1], 2):
         fields = line.split()
-        if fields[0] in ('setup', 'hold') and len(fields) == 6:
+        if fields[0] in ('setup', 'hold') and len(fields) == 7:
             figures[tuple(fields[:5])] = float(fields[5])
+            figures[('early ' + fields[0], *fields[1:5])] = float(fields[5])
         elif fields[0] == 'output' and len(fields) == 7:
             figures[tuple(fields[:5])] = float(fields[5])
+            figures[('early output', *fields[1:5])] = float(fields[6])
         elif fields[0] == 'combinational' and len(fields) == 5:
             figures[tuple(fields[:4])] = float(fields[4])
         else:
@@ -164,9 +166,12 @@ def main():
     failed = False
     for corner in arguments.corners.split():
         model_path = arguments.views / f'pickaxe_mdm_{corner}.lib'
+        early_path = arguments.views / f'pickaxe_mdm_{corner}_early.lib'
         flat_path = arguments.flat / f'func_{corner}.ports'
         try:
             model = model_figures(model_path, arguments.load)
+            for key, value in model_figures(early_path, arguments.load).items():
+                model[('early ' + key[0], *key[1:])] = value
             flat = flat_figures(flat_path, corner)
         except (OSError, ValueError, KeyError, IndexError) as error:
             print(f'MODEL {corner} FAIL: {type(error).__name__}: {error}')

@@ -21,7 +21,7 @@ def read_slacks(path, mode, corner):
         fields = line.split()
         if fields[0] == 'port' and len(fields) == 4:
             ports[fields[1]] = (slack(fields[2]), slack(fields[3]))
-        elif fields[0] != 'insertion' or len(fields) != 5:
+        elif (fields[0], len(fields)) not in (('insertion', 5), ('latency', 4)):
             raise ValueError(f'{path}:{number}: unparsed line: {line}')
     if not ports:
         raise ValueError(f'{path}: no ports')
@@ -43,6 +43,9 @@ def main():
     parser.add_argument('--top', type=Path, required=True)
     parser.add_argument('--modes', default='func shift capture')
     parser.add_argument('--corners', default='SS FF')
+    parser.add_argument('--tolerance', type=float, required=True,
+                        help='largest difference of a port slack on the views from the layout, ps')
+    parser.add_argument('--listed', type=int, default=20, help='ports listed outside the tolerance')
     arguments = parser.parse_args()
 
     failed = False
@@ -68,6 +71,7 @@ def main():
                     problems.append(f'negative {check} slack on the views')
                 largest = None
                 untimed = []
+                outside = []
                 for port in sorted(set(flat) | set(top)):
                     flat_slack = flat.get(port, (None, None))[side]
                     top_slack = top.get(port, (None, None))[side]
@@ -79,8 +83,16 @@ def main():
                     difference = top_slack - flat_slack
                     if largest is None or abs(difference) > abs(largest[0]):
                         largest = (difference, port)
+                    if abs(difference) > arguments.tolerance:
+                        outside.append((difference, port, flat_slack, top_slack))
                 lines.append(f'TOP {mode} {corner} {check}: layout {figure(flat_worst)}, views {figure(top_worst)}, '
                              f'largest difference {figure(largest)}')
+                if outside:
+                    problems.append(f'{len(outside)} {check} slacks outside {arguments.tolerance:g} ps')
+                    outside.sort(key=lambda item: -abs(item[0]))
+                    for difference, port, flat_slack, top_slack in outside[:arguments.listed]:
+                        lines.append(f'TOP {mode} {corner} {check} outside: {port} layout {flat_slack:+.1f} ps, '
+                                     f'views {top_slack:+.1f} ps, {difference:+.1f} ps')
                 if untimed:
                     problems.append(f'{len(untimed)} ports with a {check} path on one side only')
                     lines.append(f'TOP {mode} {corner} {check}: timed on one side only: ' + ', '.join(untimed))

@@ -9,7 +9,11 @@
 # on top of it, so a top that puts its own load on the pin counts the 5 fF of
 # common.sdc twice: every clock-to-output arc read 9.7 to 15.4 ps slow at SS in
 # signoff-4's views. The mode constraints set a load only on the outputs, and
-# here set_load is skipped, so that the tables alone carry the load.
+# here set_load is kept aside for flow/scripts/port_figures.tcl, so that the
+# tables alone carry the load.
+#
+# The models count from the clock pins, so the port budgets are skipped as
+# well. OpenSTA can't safely remove an input delay with a reference pin.
 rename set_driving_cell set_driving_cell_of_inputs
 proc set_driving_cell {args} {
   set clock_ports {}
@@ -28,11 +32,23 @@ proc set_driving_cell {args} {
 }
 
 rename set_load set_load_of_outputs
-proc set_load {args} {}
+proc set_load {args} {
+  lappend ::output_loads $args
+}
+set ::output_loads {}
 
-source flow/constraints/$::env(VIEW_MODE).sdc
+rename set_input_delay set_input_delay_of_budgets
+rename set_output_delay set_output_delay_of_budgets
+proc set_input_delay {args} {}
+proc set_output_delay {args} {}
+
+source flow/constraints/$::view_mode.sdc
 
 rename set_driving_cell {}
 rename set_driving_cell_of_inputs set_driving_cell
 rename set_load {}
 rename set_load_of_outputs set_load
+rename set_input_delay {}
+rename set_input_delay_of_budgets set_input_delay
+rename set_output_delay {}
+rename set_output_delay_of_budgets set_output_delay

@@ -18,30 +18,49 @@ set_propagated_clock [all_clocks]
 set file [open $out.part w]
 puts $file "mode $mode corner $corner"
 
+# clock arrival at a register's clock pin, from the clock's edge at its source
+proc clock_arrival {pin clock side} {
+  set name [get_name $clock]
+  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+  set arrival {}
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \^(?:min|max) (\S+) \^ \(clock prop\)} [$path tag] -> source] && $source eq $name} {
+      set arrival [expr {$arrival eq "" ? [$path arrival] : [tcl::mathfunc::$side [$path arrival] $arrival]}]
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    error "no arrival of $name at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [expr {$arrival - [$clock time rise]}]]
+}
+
 # reference of the port budgets
 # Each budget counts from the register that at_mean_arrival picks. Its
 # early and late clock arrival, with the derates, are what the flat timing
 # adds to the minimum and maximum delays.
 foreach clock [all_clocks] {
-  set name [get_name $clock]
-  if {[catch {at_mean_arrival $name} reference] || ![dict exists $reference -reference_pin]} {
+  if {[catch {at_mean_arrival [get_name $clock]} reference] || ![dict exists $reference -reference_pin]} {
     continue
   }
-  set vertex [lindex [[dict get $reference -reference_pin] vertices] 0]
-  set arrival {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ \S+ \^(?:min|max) (\S+) \^ \(clock prop\)} [$path tag] -> source] && $source eq $name} {
-        dict set arrival $side [expr {[dict exists $arrival $side] ? [tcl::mathfunc::$side [$path arrival] [dict get $arrival $side]] : [$path arrival]}]
-      }
+  set pin [dict get $reference -reference_pin]
+  puts $file [format "insertion %s %s %.3f %.3f" [get_name $clock] [get_full_name $pin] \
+                [clock_arrival $pin $clock min] [clock_arrival $pin $clock max]]
+}
+
+# capture clock under the reset bounds
+# The resets' bound ignores clock latency, while a model's setup arc already
+# subtracts the capture register's early clock arrival, so a top on the
+# models needs that arrival of the worst path to keep the bound.
+foreach port [get_ports {rst_dev_n rst_bs_n}] {
+  foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 1] {
+    if {[$path_end is_path_delay]} {
+      set clock_pin [get_pins [get_full_name [get_cells -of_objects [$path_end pin]]]/CLK]
+      puts $file [format "latency %s %s %.3f" [get_full_name $port] [get_name [$path_end target_clk]] \
+                    [clock_arrival $clock_pin [$path_end target_clk] min]]
     }
-    $paths finish
   }
-  puts $file [format "insertion %s %s %.3f %.3f" $name [get_full_name [dict get $reference -reference_pin]] \
-                [sta::time_sta_ui [expr {[dict get $arrival min] - [$clock time rise]}]] \
-                [sta::time_sta_ui [expr {[dict get $arrival max] - [$clock time rise]}]]]
 }
 
 # worst slack at each data port

@@ -1,7 +1,9 @@
-# The session sets top_mode (func, shift or capture) and clock_insertion
-# before it reads this file. clock_insertion gives, for each clock, the
-# block's reference register and its early and late clock arrival in
-# picoseconds, from the integration notes.
+# The session sets top_mode (func, shift or capture), clock_insertion and
+# bound_latency before it reads this file. clock_insertion gives, for each
+# clock, the block's reference register and its early and late clock arrival
+# in picoseconds, and bound_latency, for each reset input, its capture clock
+# and that clock's early arrival at the register of its worst path, from the
+# integration notes.
 
 # clocks
 create_clock -name ck_dev -period 889 [get_ports ck_dev]
@@ -41,9 +43,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # on-chip variation
-# write_timing_model leaves the block's derates out of its arcs, so the top
-# applies them to the model's delays, as to any cell. Setup and hold arcs
-# are not derated.
+# The models' clock-to-output arcs carry no derate, so the top applies the
+# block's to them, as to any cell. Their setup and hold arcs hold the block's
+# derates already, and a timer does not derate check arcs.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
@@ -105,7 +107,12 @@ if {$top_mode eq "shift"} {
   set_max_delay 889 -from [get_ports {rst_dev_n rst_bs_n test_occ_sel}]
   set_false_path -hold -from [get_ports {rst_dev_n rst_bs_n test_occ_sel}]
 } else {
-  set_max_delay -ignore_clock_latency 889 -from [get_ports {rst_dev_n rst_bs_n}]
+  # The models' setup arcs subtract the capture register's early clock
+  # arrival, which this bound ignores, so the bound is shortened by it.
+  foreach port {rst_dev_n rst_bs_n} {
+    lassign [dict get $::bound_latency $port] clock latency
+    set_max_delay -ignore_clock_latency [expr {889 - $latency}] -from [get_ports $port]
+  }
   set_false_path -hold -from [get_ports {rst_dev_n rst_bs_n}]
 }
 
