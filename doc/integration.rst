@@ -46,16 +46,21 @@ the die outline on M1 to M7. ``make check-abstract`` holds every pin of the LEF 
 doc/pin_order.rst in name, layer, edge, position and order, checks that the obstructions cover every routed wire and
 via on M1 to M7 to within 0.001 um, and checks that M8 and M9 hold nothing but the supply pins.
 
-Each timing model is written by ``write_timing_model`` in an OpenROAD session of its own, which loads only its
-corner's standard-cell libraries and the two SRAM libraries and reads that corner's parasitics. With several corners
-loaded, every model took the slow clock-to-output delays, which hides hold misses at the top. The session times the
-functional mode with propagated clocks (flow/constraints/views.sdc, which reads func.sdc), except that the clock
-pins have no driving cell: ``write_timing_model`` counts a clock pin's driver into every arc of that clock, which in
-the layout of ``signoff-3`` added about 7 ps to each ``ck_dev`` and ``ck_bs`` arc at SS and 15 ps to each ``pclk``
-arc. The top therefore times its own clock drivers up to the block's pins. The outputs get no load in the session
-either: ``write_timing_model`` keeps a load that the session puts on an output in every point of the output's table,
-so a top that adds its own load counts it twice, and with the budgets' 5 fF every clock-to-output arc read about 13 ps
-slow at SS (runs/views-load.rst).
+Each timing model is written in an OpenROAD session of its own, which loads only its corner's standard-cell
+libraries and the two SRAM libraries and reads that corner's parasitics. With several corners loaded, every model
+took the slow clock-to-output delays, which hides hold misses at the top. The session times the model's mode with
+propagated clocks (flow/constraints/views.sdc, which reads the mode's SDC), except that the clock pins have no
+driving cell: ``write_timing_model`` counts a clock pin's driver into every arc of that clock, which in the layout of
+``signoff-3`` added about 7 ps to each ``ck_dev`` and ``ck_bs`` arc at SS and 15 ps to each ``pclk`` arc. The top
+therefore times its own clock drivers up to the block's pins. The outputs get no load while the model is written:
+``write_timing_model`` keeps a load that the session puts on an output in every point of the output's table, so a
+top that adds its own load counts it twice, and with the budgets' 5 fF every clock-to-output arc read about 13 ps
+slow at SS (runs/views-load.rst). The port budgets are left out as well, since every arc counts from the block's
+pins. The clock ports still get the slew of the budgets' driver, since the first cell of each clock tree sees it: a
+first model gives each clock pin's capacitance, scripts/clock_slews.py looks up the slew of a BUFx4 RVT into it in the
+corner's library (about 18 ps at SS and 9 ps at FF), and the model is written again with those slews. With ideal
+clock edges at the pins, the top's port slacks had moved by 2 to 4 ps at SS. ``make hand-off`` runs the seven
+sessions side by side, and each takes about half an hour.
 
 The SRAMs have typical timing views only, and the same files are read at every corner. Every arc of the models whose
 path passes through an SRAM, the block's own slack on paths to and from the SRAMs, and the static drop below are
@@ -83,23 +88,44 @@ A model holds the case analysis of the mode that it was written in. The function
 How the models are built
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each model is written by ``write_timing_model`` in an OpenROAD session that loads one corner, the extracted SPEF and
-the mode's SDC, with propagated clocks, no driving cell on the clock ports, no load on the outputs and a source
-latency of 0. For each data
-input and clock edge, it writes one setup and one hold value for a rising and a falling input. Each is the largest,
-over the paths from the pin, of the data delay minus the capture clock latency plus the register's setup time (for
-hold, the latency minus the data delay plus the hold time), counted from the clock pin and without uncertainty. These
-are scalars, taken at the slews of the writing session. For each output, it writes one clock-to-output arc per clock
-edge: delay and slew against the output load, on the load axis of the cell that drives the pin. Each point is the
-latest path delay, with the driver's delay at its routed load replaced by its delay at that point; the load on the
-output in the session stays in every point, which is why the session sets none. The whole load sits at the driver,
-so the delay of the block's output wire into the top's load is not in the arc. Each clock pin gets
-its earliest and latest insertion delay, which the checks do not compare.
+``write_timing_model`` writes the model first. For each data input and clock edge, it writes one setup and one hold
+value for a rising and a falling input. Each is the largest, over the paths from the pin, of the data delay minus the
+capture clock latency plus the register's setup time (for hold, the latency minus the data delay plus the hold time),
+counted from the clock pin and without uncertainty. These are scalars, taken at the slews of the session. For each
+output, it writes one clock-to-output arc per clock edge: delay and slew against the output load, on the load axis of
+the cell that drives the pin. Each point is the latest path delay, with the driver's delay at its routed load replaced
+by its delay at that point. The whole load sits at the driver, so the delay of the block's output wire into the top's
+load is not in the arc. Each clock pin gets its earliest and latest insertion delay, which the checks do not compare.
 
-Three things are not in the model. The arcs do not change with the slew at a data or clock pin. There is only one
-clock-to-output arc, so the top's hold checks on outputs use a late delay. And ``write_timing_model`` leaves out the
-SDC's ``set_timing_derate``: a session with the 5% derates writes the same model as one without them, so every
-figure is at nominal delay.
+That model lacks three things that the block's port timing needs. ``write_timing_model`` leaves out the SDC's
+``set_timing_derate``, so its setup and hold are nominal, and a timer does not derate check arcs. It counts an input's
+data delay from the driving cell in front of the pin, which the top then adds again with its own driver (about 25 ps
+at SS on a 11 fF input net). And it writes late clock-to-output arcs only, so a top's hold checks on outputs use late
+delays. The same session therefore times every port (flow/scripts/port_figures.tcl) after writing the model, with the
+budgets' 5 fF on the outputs, and scripts/write_views.py merges the figures into it:
+
+==========================  ========================================================================================
+Arc                         Value in the views
+==========================  ========================================================================================
+setup, hold                 ``write_timing_model``'s value plus the difference between the figure with the SDC's
+                            derates, counted from the arrival at the port's load, and the same figure as
+                            ``write_timing_model`` takes it
+clock-to-output, late       ``write_timing_model``'s table, without derates
+clock-to-output, early      the late table moved by the earliest minus the latest arrival at the pin from that clock
+                            edge at 5 fF, without derates, in the early twin
+==========================  ========================================================================================
+
+Each model therefore has an early twin, ``pickaxe_mdm_SS_early.lib`` beside ``pickaxe_mdm_SS.lib`` and so on, with the
+same pins, setup and hold and the earliest clock-to-output delays. It keeps the late output slews. A timer reads the
+twin for the minimum delays, OpenSTA for example with ``read_liberty -max pickaxe_mdm_SS.lib`` and ``read_liberty
+-min pickaxe_mdm_SS_early.lib``. The derates in the setup and hold arcs are the 5% of common.sdc and the SRAMs' 10%,
+on the data path and on the capture clock. The clock-to-output arcs carry none, so the top applies its own to them,
+as to any cell's delay.
+
+Two things remain outside the models. The arcs do not change with the slew at a data or clock pin. And an input's
+figure counts from the arrival at the first cell behind the pin, so the block's wire between the pin and that cell
+counts as the top's, as lumped capacitance on the pin. The port buffers stand at their pins, so that wire is a few
+micrometres long.
 
 Tolerance
 ~~~~~~~~~
@@ -107,20 +133,26 @@ Tolerance
 A model figure is accepted when it lies within 1% of the flat figure or 2 ps, whichever is larger. Setup and hold are
 taken from the same paths as the flat figures, at the session's slews, and without derates they reproduced them to the
 0.01 ps that the model prints. The clock-to-output table is linear between two load points, as the driver's NLDM table
-that it was taken from. What the top changes is the slew of the port driver into the model's pin capacitance instead
-of the routed net, and the load on an output, which at the slews and loads of the budgets is expected to move a figure
-by no more than a few picoseconds. A derate that the model leaves out is not part of the tolerance.
+that it was taken from. A port's setup or hold slack on the views is accepted within 5 ps of the flat layout's, which
+is 1% of the longest clock-to-output arc at SS. What the top changes is the slew of the port driver into the model's
+pin capacitance instead of the routed net, and the load on an output, which at the slews and loads of the budgets is
+expected to move a slack by no more than a few picoseconds.
 
 Model against layout
 ~~~~~~~~~~~~~~~~~~~~
 
-``make check-model`` reads the flat layout at SS, TT and FF in ``func`` (flow/scripts/model_ports.tcl). Port budgets
-are left out, so that every figure counts from the clock pin, the clock ports get no driving cell, as in the
-session that writes the model, and the derates are removed, because the models are nominal views. For every data input, rising and falling, and every capture clock edge, it takes the
-setup and hold figures as defined above. For every output, it takes the latest arrival from each clock edge, with the
-5 fF load of the budgets. A combinational path from an input to an output would be compared as well, but the block has
-none in ``func``. scripts/check_model.py then compares these figures with the model's arcs, evaluated at 5 fF. A
-figure that is on one side only is an outlier too.
+``make check-model`` reads the flat layout at SS, TT and FF in ``func`` (flow/scripts/model_ports.tcl), with the
+constraints of the sessions that write the models (flow/constraints/views.sdc), and takes the port figures with
+flow/scripts/port_figures.tcl. For every data input, rising and falling, and every capture clock edge, it takes the
+setup and hold figures with the derates, counted from the port's load. For every output, it takes the latest and
+the earliest arrival from each clock edge, with the 5 fF load of the budgets and without derates. A combinational
+path from an input to an output would be compared as well, but the block has none in ``func``. scripts/check_model.py
+then compares these figures with the arcs of the model and of its early twin, evaluated at 5 fF. A figure that is on
+one side only is an outlier too.
+
+The session that writes a model takes the same figures with the same script, so for setup, hold and the early arcs
+the comparison holds what ``write_timing_model`` wrote, against the nominal figures of the layout, together with the
+merge of scripts/write_views.py. ``make check-top`` holds the views against the committed constraints from outside.
 
 It prints one line per corner, PASS or FAIL with the count of figures and outliers and the largest difference, and
 one line per outlier. A missing or truncated file, a line it can't parse, a table that is not on the output load and
@@ -130,21 +162,28 @@ Top on the views
 ~~~~~~~~~~~~~~~~
 
 ``make check-top`` builds a top, flow/top/pickaxe_mdm_top.v, that connects every port of one ``pickaxe_mdm`` to a top
-port of the same name. flow/scripts/top_slacks.tcl reads the platform's technology LEF, the block's LEF and the model
-of the mode and corner, and the RVT buffer library for the port driver, and times the top with
-flow/top/pickaxe_mdm_top.sdc in ``func``, ``shift`` and ``capture`` at SS and FF. The SDC drives the ports with the
-budgets of the integration notes, with the same clocks, uncertainties, case analysis, port driver, load, asynchronous
-inputs, clock crossings and scan port bounds as the block's own constraints. It applies the block's 5% derates to the
-models' delays, as a chip top would, since the models carry none; their setup and hold arcs are not derated.
+port of the same name. flow/scripts/top_slacks.tcl reads the platform's technology LEF, the block's LEF, the model of
+the mode and corner for the maximum delays and its early twin for the minimum ones, and the RVT buffer library for the
+port driver, and times the top with flow/top/pickaxe_mdm_top.sdc in ``func``, ``shift`` and ``capture`` at SS and FF.
+The SDC drives the ports with the budgets of the integration notes, with the same clocks, uncertainties, case
+analysis, port driver, load, asynchronous inputs, clock crossings and scan port bounds as the block's own
+constraints. It applies the block's 5% derates to the clock-to-output arcs, as a chip top would.
 
 A budget counts from the block's reference register, the one nearest the mean clock arrival, while the top's
 reference is the block's clock pin. The SDC therefore adds that register's arrival to each delay, the late arrival
 to the maximum delays and the early one to the minimum delays, as the flat timing of the block does with its derates.
-These arrivals come from the flat session of the same mode and corner (flow/scripts/flat_slacks.tcl), which also
-reads the worst setup and hold slack of every data port with the committed SDC. scripts/check_top.py reports, for
-each mode and corner, the worst port setup and hold slack of the layout and of the views, and the largest difference
-at one port. It fails when a session can't run, when a view or a file is missing or truncated, when a port has a
-setup or hold path in one of the two runs only, when no port has a path, or when a slack on the views is negative.
+The resets' bound of one ``ck_dev`` period ignores clock latency, while a setup arc of the model already subtracts the
+capture register's early clock arrival, so the top's bound on ``rst_dev_n`` and ``rst_bs_n`` is the period less that
+arrival at the register of the worst path. The constraints carry this, not the model, whose setup arc then stays
+right for a top that times the resets against a clock. These arrivals come from the flat session of the same mode and
+corner (flow/scripts/flat_slacks.tcl), which also reads the worst setup and hold slack of every data port with the
+committed SDC.
+
+scripts/check_top.py reports, for each mode and corner, the worst port setup and hold slack of the layout and of the
+views, and the largest difference at one port, and lists the ports whose slack on the views lies outside the
+tolerance (``TOP_TOLERANCE``, 5 ps). It fails on such a port, when a session can't run, when a view or a file is
+missing or truncated, when a port has a setup or hold path in one of the two runs only, when no port has a path, or
+when a slack on the views is negative.
 
 Results
 ~~~~~~~

@@ -28,11 +28,13 @@ flat-figures:
 
 # model figures of the flat layout
 define flat_figures
-$(VIEWS_OUT)/flat/func_$(1).ports: $(LAYOUT_ODB) $(call corner_spef,$(1)) flow/scripts/model_ports.tcl \
-		flow/scripts/port_figures.tcl flow/constraints/views.sdc flow/constraints/func.sdc flow/constraints/common.sdc
+$(VIEWS_OUT)/flat/func_$(1).ports: $(LAYOUT_ODB) $(call corner_spef,$(1)) $(VIEWS)/figures/pickaxe_mdm_$(1).clock_slews.tcl \
+		flow/scripts/model_ports.tcl flow/scripts/port_figures.tcl flow/constraints/views.sdc \
+		flow/constraints/func.sdc flow/constraints/common.sdc
 	mkdir -p $$(@D)
 	$$(VIEWS_MAKE) $$(call views_work,model_ports_$(1)) RUN_SCRIPT=$(ROOT)/flow/scripts/model_ports.tcl RUN_LOG_NAME_STEM=model_ports_$(1) \
-		PORTS_CORNER=$(1) PORTS_SPEF=$(call corner_spef,$(1)) PORTS_OUT=$$@
+		PORTS_CORNER=$(1) PORTS_SPEF=$(call corner_spef,$(1)) PORTS_OUT=$$@ \
+		PORTS_CLOCK_SLEWS=$(abspath $(VIEWS))/figures/pickaxe_mdm_$(1).clock_slews.tcl
 endef
 $(foreach corner,$(MODEL_CORNERS),$(eval $(call flat_figures,$(corner))))
 

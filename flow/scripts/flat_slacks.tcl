@@ -51,15 +51,26 @@ foreach clock [all_clocks] {
 
 # capture clock under the reset bounds
 # The resets' bound ignores clock latency, while a model's setup arc already
-# subtracts the capture register's early clock arrival, so a top on the
-# models needs that arrival of the worst path to keep the bound.
+# subtracts the capture register's early clock arrival. A top on the models
+# keeps the bound less the worst requirement without latency minus the worst
+# one with it, over the paths from the reset.
 foreach port [get_ports {rst_dev_n rst_bs_n}] {
-  foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 1] {
-    if {[$path_end is_path_delay]} {
-      set clock_pin [get_pins [get_full_name [get_cells -of_objects [$path_end pin]]]/CLK]
-      puts $file [format "latency %s %s %.3f" [get_full_name $port] [get_name [$path_end target_clk]] \
-                    [clock_arrival $clock_pin [$path_end target_clk] min]]
+  set without {}
+  set with {}
+  foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    if {![$path_end is_path_delay]} {
+      continue
     }
+    set clock [$path_end target_clk]
+    set clock_pin [get_pins [get_full_name [get_cells -of_objects [$path_end pin]]]/CLK]
+    set required [expr {[sta::time_sta_ui [[$path_end path] arrival]] + [sta::time_sta_ui [$path_end margin]]}]
+    set name [get_name $clock]
+    dict set without $name [expr {[dict exists $without $name] ? max([dict get $without $name], $required) : $required}]
+    set required [expr {$required - [clock_arrival $clock_pin $clock min]}]
+    dict set with $name [expr {[dict exists $with $name] ? max([dict get $with $name], $required) : $required}]
+  }
+  dict for {name required} $without {
+    puts $file [format "latency %s %s %.3f" [get_full_name $port] $name [expr {$required - [dict get $with $name]}]]
   }
 }
 

@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 set view_mode func
 read_sdc flow/constraints/views.sdc
 set_propagated_clock [all_clocks]
+source $::env(PORTS_CLOCK_SLEWS)
 
 set figures_out $::env(PORTS_OUT)
 set figures_mode func

@@ -36,7 +36,7 @@ foreach line [split [read $file] \n] {
       dict set clock_insertion [lindex $fields 1] [lrange $fields 2 4]
     }
     latency {
-      dict set bound_latency [lindex $fields 1] [lrange $fields 2 3]
+      dict set bound_latency [lindex $fields 1] [lindex $fields 2] [lindex $fields 3]
     }
   }
 }

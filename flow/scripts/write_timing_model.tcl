@@ -22,6 +22,18 @@ set_propagated_clock [all_clocks]
 # modes' models, which the chip top needs to time shift and capture, the mode too.
 set name [expr {$mode eq "func" ? "pickaxe_mdm_$corner" : "pickaxe_mdm_${mode}_$corner"}]
 file mkdir $out/figures
+
+# clock pin slews
+# The clock ports have no driving cell here, but the budgets' driver still
+# sets the slew that the first cell of each tree sees, about 18 ps at SS,
+# which moves every arc by up to 3 ps. A first model gives the clock pins'
+# capacitance, and the driver's slew into it is set before the model is
+# written again.
+write_timing_model -library_name $name -cell_name pickaxe_mdm $out/figures/$name.clocks.raw
+set clock_ports [lsort -unique [lmap clock [all_clocks] { get_full_name [lindex [$clock sources] 0] }]]
+exec python3 scripts/clock_slews.py --liberty [lsearch -inline -glob $::env($libraries) *INVBUF_RVT*] \
+  --model $out/figures/$name.clocks.raw --ports $clock_ports --out $out/figures/$name.clock_slews.tcl
+source $out/figures/$name.clock_slews.tcl
 write_timing_model -library_name $name -cell_name pickaxe_mdm $out/figures/$name.raw
 
 # port figures for scripts/write_views.py

@@ -1,9 +1,8 @@
 # The session sets top_mode (func, shift or capture), clock_insertion and
 # bound_latency before it reads this file. clock_insertion gives, for each
 # clock, the block's reference register and its early and late clock arrival
-# in picoseconds, and bound_latency, for each reset input, its capture clock
-# and that clock's early arrival at the register of its worst path, from the
-# integration notes.
+# in picoseconds, and bound_latency, for each reset input and capture clock,
+# the clock arrival that its bound must leave out, from the integration notes.
 
 # clocks
 create_clock -name ck_dev -period 889 [get_ports ck_dev]
@@ -108,10 +107,12 @@ if {$top_mode eq "shift"} {
   set_false_path -hold -from [get_ports {rst_dev_n rst_bs_n test_occ_sel}]
 } else {
   # The models' setup arcs subtract the capture register's early clock
-  # arrival, which this bound ignores, so the bound is shortened by it.
+  # arrival, which this bound ignores, so the bound is shortened by the
+  # arrival that the integration notes give for each reset.
   foreach port {rst_dev_n rst_bs_n} {
-    lassign [dict get $::bound_latency $port] clock latency
-    set_max_delay -ignore_clock_latency [expr {889 - $latency}] -from [get_ports $port]
+    dict for {clock latency} [dict get $::bound_latency $port] {
+      set_max_delay -ignore_clock_latency [expr {889 - $latency}] -from [get_ports $port] -to [get_clocks $clock]
+    }
   }
   set_false_path -hold -from [get_ports {rst_dev_n rst_bs_n}]
 }
