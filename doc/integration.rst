@@ -172,12 +172,23 @@ constraints. It applies the block's 5% derates to the clock-to-output arcs, as a
 A budget counts from the block's reference register, the one nearest the mean clock arrival, while the top's
 reference is the block's clock pin. The SDC therefore adds that register's arrival to each delay, the late arrival
 to the maximum delays and the early one to the minimum delays, as the flat timing of the block does with its derates.
-The resets' bound of one ``ck_dev`` period ignores clock latency, while a setup arc of the model already subtracts the
-capture register's early clock arrival, so the top's bound on ``rst_dev_n`` and ``rst_bs_n`` is the period less that
-arrival at the register of the worst path. The constraints carry this, not the model, whose setup arc then stays
-right for a top that times the resets against a clock. These arrivals come from the flat session of the same mode and
-corner (flow/scripts/flat_slacks.tcl), which also reads the worst setup and hold slack of every data port with the
-committed SDC.
+Two bounds need a figure that the models cannot carry, and the top's constraints give it:
+
+======================================  ===========================================================================
+Bound                                   Top's bound
+======================================  ===========================================================================
+``rst_dev_n``, ``rst_bs_n``, one        the period less the clock arrival that the block's worst path leaves out:
+``ck_dev`` period without clock         the largest requirement without latency minus the largest with the capture
+latency (``func``, ``capture``)         register's early arrival, over the reset's paths to each clock
+``ck_dev`` and ``ck_bs`` to             10 ns less the late arrival of the ``scan_clk`` reference register, because
+``scan_out``, 10 ns (``capture``)       under the bound the block counts the ``scan_out`` budget from the clock edge
+======================================  ===========================================================================
+
+The setup arcs then stay right for a top that times the resets against a clock. Both figures and the reference
+arrivals come from the flat session of the same mode and corner (flow/scripts/flat_slacks.tcl), which also reads the
+worst setup and hold slack of every data port with the committed SDC. The resets' figure was 46.2 ps for
+``rst_dev_n`` and 22.5 ps for ``rst_bs_n`` at SS in ``func`` on the layout of ``signoff-5``; the Results below give
+the release's.
 
 scripts/check_top.py reports, for each mode and corner, the worst port setup and hold slack of the layout and of the
 views, and the largest difference at one port, and lists the ports whose slack on the views lies outside the

@@ -124,7 +124,12 @@ if {$top_mode eq "shift"} {
 if {$top_mode eq "capture"} {
   set_max_delay 10000 -from [get_ports {scan_in[*]}] -to [get_clocks {ck_dev ck_bs}]
   set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks {ck_dev ck_bs}]
-  set_max_delay 10000 -from [get_clocks {ck_dev ck_bs}] -to [get_ports {scan_out[*]}]
+
+  # Under this bound the block's own timing takes the scan_out budget from
+  # the scan_clk edge, without the reference register's late arrival that
+  # port_budget adds here, so the bound is shortened by that arrival.
+  lassign [dict get $::clock_insertion scan_clk] reference early late
+  set_max_delay [expr {10000 - $late}] -from [get_clocks {ck_dev ck_bs}] -to [get_ports {scan_out[*]}]
   set_false_path -hold -from [get_clocks {ck_dev ck_bs}] -to [get_ports {scan_out[*]}]
   set_max_delay 889 -from [get_ports test_occ_sel]
   set_false_path -hold -from [get_ports test_occ_sel]
