@@ -2,19 +2,18 @@ Pickaxe-MDM integration notes
 =============================
 
 ``pickaxe_mdm`` is delivered as a flat hard block. The chip top places it, joins its supplies from above, drives its
-clocks and ports within the budgets below, and times it with its Liberty models. These notes describe release 1.1,
-the layout of run ``signoff-5``, which the sign-off command passed in one ``make signoff`` (runs/signoff-5.rst). That
-layout is the same as release 1.0's (run ``signoff-4``), so the figures below that name ``signoff-4`` hold for it
-unchanged; release 1.1 changes the timing models (runs/views-load.rst). signoff/pending gives each item still open
-with its figure.
+clocks and ports within the budgets below, and times it with its Liberty models. These notes describe release 1.2,
+the layout of run ``signoff-6``, whose port buffers stand at their pins (runs/port-buffers.rst), and its timing
+models, which carry the block's port timing (runs/views-ports.rst). runs/signoff-6.rst gives the run and its
+sign-off verdict. signoff/pending gives each item still open with its figure.
 
 Views
 -----
 
 ``make hand-off`` writes the views into build/hand-off. It reads the final database (flow variant ``eco``) and the
 parasitics that the sign-off run extracted at SS, TT and FF, and runs no stage of the flow. ``make signoff`` runs it
-between the sign-off extraction and the full sign-off run. The abstract and the seven timing models change only with
-the layout, so a copy of each is committed in views/, and the sign-off check ``rebuilt`` holds the copies equal to
+between the sign-off extraction and the full sign-off run. The abstract, the seven timing models and their early
+twins change only with the layout, so a copy of each is committed in views/, and the sign-off check ``rebuilt`` holds the copies equal to
 the views written from the run's own layout. The GDS, netlist and parasitics
 are not committed.
 
@@ -199,62 +198,52 @@ when a slack on the views is negative.
 Results
 ~~~~~~~
 
-Both checks ran on ``signoff-4``'s layout with the views of run ``views-2``: ``make hand-off`` and ``make
-check-views`` on that build, with the views written with no output load (runs/views-load.rst). These are the views
-committed in views/. ``make check-abstract`` passed 23 items: every pin of the LEF matches the GDS, the final
-database and doc/pin_order.rst, the obstructions cover every routed shape on M1 to M7, and M8 and M9 hold only the
-40 supply pin shapes.
+Both checks ran on the layout of release 1.2 (run ``signoff-6``) with its views, the ones committed in views/, after
+``make hand-off`` in that run (runs/signoff-6.rst). ``make check-abstract`` passed 23 items: every pin of the LEF
+matches the GDS, the final database and doc/pin_order.rst, the obstructions cover every routed shape on M1 to M7,
+and M8 and M9 hold only the 40 supply pin shapes.
 
-``make check-model`` failed at every corner on a few clock-to-output figures. Every setup and hold figure lies within
-the tolerance of the nominal layout, and so do all but 12 of the clock-to-output figures:
+``make check-model`` passed at every corner. Every figure of the models and their early twins lies within the
+tolerance of the nominal layout:
 
-======  ===================  ========  ====================================================  ======
-Corner  Figures              Outside   Largest difference, model against layout              Result
-======  ===================  ========  ====================================================  ======
-SS      2,988 on 985 ports   1         -4.91 ps (``bl_fill_ready``, ``ck_bs`` rising, fall)  FAIL
-TT      2,988 on 985 ports   2         -5.92 ps (same arc)                                   FAIL
-FF      2,988 on 985 ports   9         -6.65 ps (same arc)                                   FAIL
-======  ===================  ========  ====================================================  ======
+======  ===================  ========  ============================================================  ======
+Corner  Figures              Outside   Largest difference, model against layout                      Result
+======  ===================  ========  ============================================================  ======
+SS      5,976 on 985 ports   0         -0.94 ps (``apb_prdata[26]``, ``pclk`` rising, rise)          PASS
+TT      5,976 on 985 ports   0         -0.92 ps (same arc, early)                                    PASS
+FF      5,976 on 985 ports   0         -0.90 ps (same arc, early)                                    PASS
+======  ===================  ========  ============================================================  ======
 
-The outliers are on ``bl_fill_ready`` and five ``bl_wb_data`` outputs, whose port buffers stand 36 to 117 um from
-their pins (the median output buffer stands 3.8 um from its pin), and they read fast. In the layout the top's load
-sits behind that wire (a pi model of 2.9 fF, 2.0 kohm and 16.4 fF on ``bl_fill_ready`` at SS), while the model's arc
-puts it at the driver. The top should allow up to 5 ps at SS and 7 ps at FF on those six outputs' setup; the cure,
-port buffers at their pins, is for the next layout, and the item stays in signoff/pending. With the views of
-``signoff-4``, written with the budgets' load in the session, every clock-to-output figure had read 9.7 to 15.4 ps
-slow at SS.
+The 12 clock-to-output outliers of release 1.1 are gone with the port buffers at their pins.
 
-The models hold no OCV derate. A top must apply its own to the block's arcs, as flow/top/pickaxe_mdm_top.sdc does
-with the block's 5%.
+``make check-top`` timed the one-instance top on the views in every mode at SS and FF. No port slack on the views
+was negative, and every port's setup and hold slack lay within 5 ps of the layout's but one:
 
-``make check-top`` timed the one-instance top on the views in every mode at SS and FF, and no port slack on the views
-was negative. Its worst port slacks against the flat layout's were:
+=======  ======  =============  =============  =============  =============  ============================
+Mode     Corner  Setup, layout  Setup, views   Hold, layout   Hold, views    Outside 5 ps
+=======  ======  =============  =============  =============  =============  ============================
+func     SS      +24.3 ps       +25.2 ps       +18.2 ps       +18.3 ps       ``scan_in[26]``, both
+func     FF      +183.9 ps      +184.4 ps      +3.9 ps        +3.9 ps        ``scan_in[26]``, both
+shift    SS      +640.7 ps      +641.7 ps      +26.7 ps       +26.8 ps       ``scan_in[26]``, both
+shift    FF      +721.4 ps      +721.8 ps      +15.5 ps       +15.4 ps       ``scan_in[26]``, both
+capture  SS      +23.5 ps       +24.5 ps       +17.5 ps       +17.6 ps       ``scan_in[26]``, setup
+capture  FF      +182.9 ps      +183.5 ps      +3.3 ps        +3.2 ps        ``scan_in[26]``, setup
+=======  ======  =============  =============  =============  =============  ============================
 
-=======  ======  =============  =============  =============  =============  ======
-Mode     Corner  Setup, layout  Setup, views   Hold, layout   Hold, views    Result
-=======  ======  =============  =============  =============  =============  ======
-func     SS      +41.0 ps       +53.9 ps       +26.5 ps       +43.5 ps       PASS
-func     FF      +184.4 ps      +197.6 ps      +5.8 ps        +16.3 ps       PASS
-shift    SS      +639.2 ps      +646.1 ps      +38.2 ps       +68.4 ps       PASS
-shift    FF      +717.2 ps      +729.1 ps      +15.9 ps       +28.9 ps       PASS
-capture  SS      +40.3 ps       +53.1 ps       +23.1 ps       +37.5 ps       PASS
-capture  FF      +183.7 ps      +196.9 ps      +5.1 ps        +13.8 ps       PASS
-=======  ======  =============  =============  =============  =============  ======
-
-The views read more hold slack than the layout at every port, by 12.9 to 76.2 ps at SS (``bl_wb_data[175]`` in
-``func``, ``scan_in[26]`` in shift) and 6.0 to 42.4 ps at FF, and their setup slack differs by -34.9 to +144.8 ps at
-SS (``scan_in[26]`` and ``scan_out[8]``, both in capture). The causes found with the development views of run ``signoff-3`` still hold: the
-derates that the top applies to the model's delays do not reach its setup and hold arcs, the single clock-to-output
-arc is the late one, so an output's hold is timed with its late delay (58.7 ps of the excess at ``bl_fill_ready`` in
-capture at SS), and paths under a bound that ignores clock latency differ by the block's latency, which the model's
-arcs already hold. A top timed on these views therefore gets the block's port slacks only to within those amounts.
-It must not rely on them for hold at the block's ports: it times hold there flat, with the hand-off's netlist and
-SPEF, or keeps those margins. This stays in signoff/pending.
+``scan_in[26]`` reads +18.3 ps of setup and -15.6 ps of hold against the layout at SS, and +21.5 and -18.7 ps at
+FF. It is the one port without a buffer at its pin: it drives 27.9 fF of wire straight into a repeater, and a Liberty
+pin can only hold that wire as lumped capacitance, so its delay and slew belong to the top's driver in the view. The
+views are therefore optimistic on that port's setup by up to 22 ps and pessimistic on its hold. A top must keep
+22 ps of setup margin at ``scan_in[26]`` or time it flat. The item stays in signoff/pending (``check-top``), and the
+cure, a port buffer at that pin, is for the next layout. The resets' bounds in the top's constraints were 889 ps less
+45.0 ps on ``rst_dev_n`` and 22.1 ps on ``rst_bs_n`` at SS in ``func`` and ``capture`` (29.5 and 13.5 ps at FF).
 
 Seen to fail
 ~~~~~~~~~~~~
 
-Each check was run once on a bad input, on development views and flat results of run ``signoff-3``:
+Each check was run once on a bad input. The first four rows ran on development views and flat results of run
+``signoff-3``, the next two on the views of run ``views-3`` (runs/views-ports.rst) and the last on those of
+``signoff-6``:
 
 ==============  =====================================================  ============================================
 Check           Input                                                  Result
@@ -265,6 +254,11 @@ check-model     SS model with one ``values`` line cut short            ``MODEL S
 check-model     TT model removed                                       ``MODEL TT FAIL``, file not found
 check-top       copy of the top SDC with the ``phy_*`` budget in       ``TOP func SS FAIL``, negative setup slack,
                 ``func`` raised from 355 to 600 ps                     -45.8 ps on ``phy_rdata[0]``
+check-model     SS early twin removed                                  ``MODEL SS FAIL``, file not found
+check-model     SS early twin with the ``cell_rise`` table of          FAIL, 4 outliers instead of 3, among them
+                ``bl_wb_data[137]`` scaled by 1.1                      that early arc at +30.5 ps against 3.1 ps
+check-top       SS model with the setup arcs of ``phy_cmd[3]``         ``TOP func SS FAIL``, 2 setup slacks outside
+                raised by 10 ps                                        5 ps instead of 1, ``phy_cmd[3]`` at -9.1 ps
 ==============  =====================================================  ============================================
 
 Placement and routing
@@ -279,19 +273,19 @@ Supplies
 --------
 
 The static drop inside the block, from its M9 pins to the cells, was read by sign-off at TT (0.70 V) with the
-workload's activity in run ``signoff-4``. It is an estimate, because the SRAMs' power is typical only. The chip top's
+workload's activity in run ``record-6``. It is an estimate, because the SRAMs' power is typical only. The chip top's
 grid, from its bumps to the block's M8 and M9 pins, adds its own drop, and the two together must stay within 3% of
 the supply.
 
 ========  =============================  ==================================  ==================================
 Rail      Drop inside the block          Left for the top's grid             Worst point
 ========  =============================  ==================================  ==================================
-VDD       2.12% (14.8 mV)                0.88% (6.2 mV)                      (135.5, 61.8) um, a buffer beside
+VDD       2.14% (15.0 mV)                0.86% (6.0 mV)                      (135.5, 61.8) um, a buffer beside
                                                                              check macro 1
 VSS       1.78% (12.5 mV)                1.22% (8.5 mV)                      check macro 1, (142.3, 57.8) um
 ========  =============================  ==================================  ==================================
 
-The block drew 112.9 mW at TT in the same run (sign-off's ``power``, an estimate), so each copy takes about 161 mA
+The block drew 113.0 mW at TT in the same run (sign-off's ``power``, an estimate), so each copy takes about 161 mA
 from VDD and returns it on VSS, and the eight copies about 1.29 A. The top's grid must carry that current to each
 copy's twelve M9 pin shapes of each rail within the remaining drop.
 
@@ -301,17 +295,17 @@ Clocks
 =============  ========  ==================================  ========================================================
 Pin            Period    Insertion at SS, pin to flop        Note
 =============  ========  ==================================  ========================================================
-``ck_dev``     0.889 ns  267 to 327 ps, mean 296 ps          through the ``ck_dev`` clock controller
-``ck_bs``      1.000 ns  201 to 221 ps, mean 211 ps          through the ``ck_bs`` clock controller
-``pclk``       10 ns     97 to 98 ps                         through the ``pclk`` test multiplexer
-``scan_clk``   10 ns     128 ps to the ``pclk`` registers,   test modes only
-                         349 to 410 ps to the ``ck_dev``
-                         registers in shift
+``ck_dev``     0.889 ns  265 to 331 ps, mean 293 ps          through the ``ck_dev`` clock controller
+``ck_bs``      1.000 ns  200 to 227 ps, mean 211 ps          through the ``ck_bs`` clock controller
+``pclk``       10 ns     98 to 99 ps                         through the ``pclk`` test multiplexer
+``scan_clk``   10 ns     125 to 126 ps to the ``pclk``       test modes only
+                         registers, 342 to 409 ps to the
+                         ``ck_dev`` registers in shift
 =============  ========  ==================================  ========================================================
 
-The insertion figures are those of run ``signoff-4`` with extracted parasitics (``make report-clocks``). The skew
-that the top sees among the port registers, against the mean arrival that every budget counts from, was 23.3 ps on
-``ck_dev``, 10.9 ps on ``ck_bs`` and 0.8 ps on ``pclk`` at SS (sign-off's ``clocks``). The timing models carry each
+The insertion figures are those of run ``signoff-6`` with extracted parasitics (``make report-clocks``). The skew
+that the top sees among the port registers, against the mean arrival that every budget counts from, was 23.8 ps on
+``ck_dev``, 16.5 ps on ``ck_bs`` and 0.8 ps on ``pclk`` at SS (sign-off's ``clocks`` in ``record-6``). The timing models carry each
 clock pin's earliest and latest insertion. The functional clocks are asynchronous to each other, and every crossing
 inside the block is synchronised.
 
@@ -361,7 +355,7 @@ Chains     Domain      Flops in each           Output
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Every scan flop passes its data on inverted, because the kit's
 SDFH flop has only QN, so a chain with an odd number of flops inverts. ``make scan-shift`` traces each chain on the
-final netlist and reports its length and inversion (figures of run ``signoff-4``). ``scan_out`` is 0 while
+final netlist and reports its length and inversion (figures of run ``signoff-6``). ``scan_out`` is 0 while
 ``test_mode`` is low.
 
 ``make test-occ-netlist`` simulates both clock controllers on the final netlist with extracted delays.
@@ -380,15 +374,15 @@ the check. Icarus does not evaluate timing checks, so the synchronisers never go
 the clock tree after each multiplexer is not simulated. With ``OCC_CORNERS`` empty the same testbench runs without
 delays.
 
-On the netlist of run ``signoff-4`` every check passed at both corners:
+On the netlist of run ``signoff-6`` every check passed at both corners:
 
 ======  ============  ===================  ================  ===================  ===================
 Corner  Controller    Pin to output, rise  Burst high phase  Narrowest low phase  Shift pulses passed
 ======  ============  ===================  ================  ===================  ===================
-SS      ``ck_dev``    61.6 ps              450.0 ps          439.0 ps             200 of 200
-SS      ``ck_bs``     61.2 ps              505.3 ps          494.7 ps             200 of 200
-FF      ``ck_dev``    36.7 ps              446.4 ps          442.6 ps             200 of 200
-FF      ``ck_bs``     36.3 ps              501.8 ps          498.2 ps             200 of 200
+SS      ``ck_dev``    60.7 ps              449.9 ps          439.1 ps             200 of 200
+SS      ``ck_bs``     60.6 ps              505.3 ps          494.7 ps             200 of 200
+FF      ``ck_dev``    35.9 ps              446.3 ps          442.7 ps             200 of 200
+FF      ``ck_bs``     36.0 ps              501.8 ps          498.2 ps             200 of 200
 ======  ============  ===================  ================  ===================  ===================
 
 The check fails with ``OCC_PULSES=3``, which asks for three pulses in each capture, and on a copy of the netlist in

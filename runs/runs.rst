@@ -36,6 +36,9 @@ signoff-4  commit 2a49194             route      +0.8 ps     +0.8 ps            
 record-4   signoff-4 build, 0d83ab1   sign-off   +14.5 ps    +14.5 ps              +1.0 ps   n/a       0
 grt-3      signoff-4, port buffers    route      +18.8 ps    +18.8 ps              +10.0 ps  0         n/a
 signoff-5  commit c15d406             route      +0.8 ps     +0.8 ps               +10.0 ps  0         0
+views-3    signoff-5 build, views     views                                                  n/a       n/a
+signoff-6  commit 93e49bc             route      +18.8 ps    +18.8 ps              +10.0 ps  0         0    86,137
+record-6   signoff-6 build, d2af19b   sign-off   +10.1 ps    +10.1 ps              +1.0 ps   n/a       0
 =========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -70,7 +73,10 @@ same build after the views and the shift bound were committed: SIGNOFF PASS. ``v
 of ``signoff-4``'s build again with no output load and ran the view checks on them (runs/views-load.rst). ``grt-3``
 ran ``signoff-4``'s placement inputs to global routing with every port buffer moved to its pin (runs/port-buffers.rst).
 ``signoff-5``, the fifth ``make signoff``, repeated ``signoff-4``'s layout exactly and gave SIGNOFF PASS in one go
-(runs/signoff-5.rst). The
+(runs/signoff-5.rst). ``views-3`` rebuilt the views of ``signoff-5``'s build with the block's port timing and timed the
+one-instance top on them (runs/views-ports.rst). ``signoff-6``, the sixth ``make signoff``, took the port buffers at
+their pins and was stopped after its hand-off; ``record-6`` is the sign-off run on its build with its views committed
+(runs/signoff-6.rst). The
 5% targets after placement are -44 ps on ``ck_dev`` and -50 ps on ``ck_bs``.
 
 Records
@@ -100,7 +106,9 @@ signoff-4.rst                 fourth make signoff: every miss of signoff-3 close
 release-1.0.rst               release 1.0 from signoff-4's build
 signoff-5.rst                 fifth make signoff: SIGNOFF PASS in one go, release 1.1
 views-load.rst                views written with no output load: clock-to-output outliers from 948 to 1, 2 and 9
-port-buffers.rst              port buffers at their pins, judged at global routing; kept for the next layout
+port-buffers.rst              port buffers at their pins; the extra hold buffers traced to the macro clock feed
+views-ports.rst               timing models with derated setup and hold, early twins and clock pin slews
+signoff-6.rst                 sixth make signoff and record-6: release 1.2, macro pin hold margin kept
 eco-vt.rst                    threshold swaps on the filled database become the ECO stage of make signoff
 signoff-3.rst                 third make signoff: functional setup and hold met, slew misses from 639 to 54, clocks slew new
 ============================  ===================================================================

@@ -9,7 +9,7 @@ flat in ASAP7 and timed at the slow corner (SS, 0.63 V, 100 C).
 
 ![pickaxe_mdm routed: data macro pairs along the north edge, check macros in the centre, pins on the south and west edges](runs/routed.png)
 
-The picture is the routed layout of run `signoff-5` (runs/runs.rst), the build of release 1.1, drawn by the
+The picture is the routed layout of run `signoff-6` (runs/runs.rst), the build of release 1.2, drawn by the
 flow's final report and reduced by `make layout-picture`. The eight data macros stand in four pairs along the north
 edge, with each pair's registers in the channel between its two macros. The check macros sit in the centre above the
 read path. The PHY and link pins fill the south edge, and APB, scan, test and reset pins sit on the west edge below
@@ -18,21 +18,28 @@ next to the PHY pins, and the FIFOs and fill engine lie south and east next to t
 
 ## Status
 
-Release 1.1 is the commit tagged `v1.1`. Its layout is the build of run `signoff-5`: one `make signoff` from a clean
-checkout of commit c15d406, whose clone was moved forward during the flow to commit cbcdab7 by commits that change
-no flow input (runs/signoff-5.rst). The sign-off run inside that `make signoff` gave **SIGNOFF PASS**: 29 checks
-passed, with `rebuilt` holding the committed views equal to the run's own and `record` holding runs/signoff.csv equal
-to the run's figures. That closes what release 1.0 left open, which had its verdict only from a second sign-off run
-on its build (`record-4`, runs/release-1.0.rst).
+Release 1.2 is commit d2af19b, whose `make signoff` rebuilds its layout and views; the commits after it add records
+and documents only. Its layout is the build of run `signoff-6`: `make signoff` of a clean checkout of commit
+93e49bc, cloned beside the project's folder so that `signoff`'s `lock` check applies, with the clone moved forward to
+commit 4afa5ea before the hand-off by commits that change no flow input (runs/signoff-6.rst). The layout is new: every
+port buffer now stands at its pin (runs/port-buffers.rst). Its views and its figures for `record` could therefore be
+committed only after the run, so `make signoff` was stopped once its hand-off was written, the views were committed
+(commit d2af19b), and one sign-off run with `--record` on the same build (`record-6`) gave **SIGNOFF PASS**: 29
+checks passed, `lock` and `rebuilt` among them, and `record` wrote runs/signoff.csv. A clean `make signoff` of release 1.2's commit, which should give the
+same layout, as `signoff-5` did for `signoff-4`, has not been run yet, so release 1.2 does not yet have its verdict
+from one `make signoff` of a clean checkout.
 
-`signoff-5` repeated `signoff-4`'s layout exactly: every stage's log gives the same figures, and the final netlist
-and extracted parasitics are the same files (the SPEF apart from its date line). What changed is the hand-off: the timing models are now written with no
-output load, since `write_timing_model` had counted the budgets' 5 fF twice in every clock-to-output arc, 9.7 to 15.4
-ps at SS (runs/views-load.rst). `make signoff` still ended with status 2, from `make check-views`: `make
-check-model` leaves 12 clock-to-output figures on six outputs whose port buffers stand far from their pins, and the
-one-instance top on the views reads the block's port hold slacks optimistically (both in signoff/pending). Every
-other own check passed. A flow change that puts every port buffer at its pin was judged at global routing (run
-`grt-3`, runs/port-buffers.rst) and is kept on branch `h-portbuf` for the next layout; it is not in this release.
+The timing models now carry the block's port timing (runs/views-ports.rst): setup and hold with the block's 5%
+derates, counted from the first cell behind each pin, an early twin of each model with the earliest clock-to-output
+delays, and the budgets' driver slew on the clock pins while they are written. The top's constraints give the two
+bounds that a model cannot hold (doc/integration.rst, Top on the views). `make check-model` now passes at SS, TT and
+FF with the early arcs included, and the one-instance top on the views reads every port's setup and hold slack
+within 5 ps of the flat layout in every mode at SS and FF but one, `scan_in[26]`, the one input without a buffer at
+its pin (+21.5 ps setup and -18.7 ps hold at FF, in signoff/pending).
+
+Earlier releases are named by their commits, since tags are not in the repository. Release 1.1 is commit d98e884,
+whose `make signoff` rebuilds its layout (run `signoff-5`, the same layout as `signoff-4`) and its views; release 1.0
+is commit c15d406, with the views of `signoff-4` (runs/release-1.0.rst).
 
 The RTL is frozen at commit b98e975: later RTL changes need a reason from a report, a review or a failing test, and
 none was made. The outline and pin order of the RTL freeze (doc/outline.rst, doc/pin_order.rst) are unchanged, and
@@ -56,11 +63,12 @@ under runs/:
 | Self-checking testbench (12 runs) and test-mode bench (5 runs), coverage and mutants | done, in CI |
 | Constraints for `func`, `shift` and `capture`, flow through placement on the designed floorplan | done, in CI |
 | Scan chains stitched per domain (28 chains of 92 to 589 flops), chain checks | done, in CI |
-| Clock tree with fixed controllers, pin buffers, a buffered `scan_clk` trunk, macro clock buffers and no leaf across a macro | done (`signoff-5`): insertion, skew and clock pin slew met |
-| Global and detailed routing, antenna repair, fill, GDS | done (`signoff-5`): no overflow, no router or antenna violation |
-| `make signoff` in every mode and corner from a clean checkout | done: SIGNOFF PASS in one go (`signoff-5`), see above |
-| ECO stage on the routed database | threshold swaps for setup in `make signoff`; none needed in `signoff-5`; ECOs that add cells (`make eco-route`, runs/eco-trial.rst) do not route within the machine's memory |
-| Hand-off views (`make hand-off`) and their acceptance checks | done (`signoff-5`): LEF and seven Liberty models committed in views/ and held by `rebuilt`; abstract check passes; model check leaves 12 clock-to-output figures on six outputs, up to 6.7 ps fast (pending); one-instance top passes in every mode at SS and FF but reads the port hold slacks optimistically (pending) |
+| Clock tree with fixed controllers, pin buffers, a buffered `scan_clk` trunk, macro clock buffers and no leaf across a macro | done (`signoff-6`): insertion, skew and clock pin slew met; the macro clock feed is chosen at SS only (runs/port-buffers.rst) |
+| Port buffers at their pins | done (`signoff-6`): 1,014 moved after global placement; `scan_in[26]` has none (pending) |
+| Global and detailed routing, antenna repair, fill, GDS | done (`signoff-6`): no overflow, no router or antenna violation |
+| `make signoff` in every mode and corner from a clean checkout | `signoff-6` stopped after its hand-off for the new layout's views; SIGNOFF PASS on its build (`record-6`); a clean run of release 1.2 is open |
+| ECO stage on the routed database | threshold swaps for setup in `make signoff`; 4 cells in `signoff-6`; ECOs that add cells (`make eco-route`, runs/eco-trial.rst) do not route within the machine's memory |
+| Hand-off views (`make hand-off`) and their acceptance checks | done (`signoff-6`): LEF, seven Liberty models and their early twins committed in views/ and held by `rebuilt`; abstract and model checks pass; the one-instance top reads every port within 5 ps of the layout but `scan_in[26]` (pending) |
 | Own scripts for skew, insertion, SLVT share, utilisation, scan shift, four-state reset and the clock controllers on the final netlist | done, results below |
 
 Open items with their figures are listed in signoff/pending.
@@ -68,29 +76,33 @@ Open items with their figures are listed in signoff/pending.
 ## Targets
 
 Figures name the run that made them. Runs are listed in runs/runs.rst. The layout figures come from run
-`signoff-5` (flow inputs of commit c15d406, run as commit cbcdab7, RTL of commit b98e975), which gave the same layout
-as `signoff-4`. Figures from layout rest on the SRAMs' typical-only timing views, derated by 10%, and are estimates.
+`signoff-6` (flow inputs of commit 93e49bc, RTL of commit b98e975) and its sign-off run `record-6`. Figures from
+layout rest on the SRAMs' typical-only timing views, derated by 10%, and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Row-hit throughput | at least 16 bytes a `ck_dev` cycle (18 GB/s) | 16.0 | `signoff-5`, signoff `bench` |
+| Row-hit throughput | at least 16 bytes a `ck_dev` cycle (18 GB/s) | 16.0 | `record-6`, signoff `bench` |
 | Read latency, command to first beat at the pins | at most 12 cycles | 12 at `RL` = 12, 8 at `RL` = 8 | same run |
 | Row fill | at most 64 `ck_bs` cycles | 64 | same run |
-| Line and branch coverage | at least 90% | 100.0% and 98.2% | `signoff-5`, signoff `coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%), by the main testbench alone | `signoff-5`, signoff `mutants` |
-| Placed cells | about 48,000 in the requirements; about 80,000 as planned since trial synthesis | 77,525 placed without taps, 85,721 in the routed layout | `signoff-5`, `make report-cells` |
-| Die area | at most 45,539 um2 (260.280 x 174.960 um at 54% starting utilisation) | 45,539 um2 | `signoff-5`, signoff `goals` |
+| Line and branch coverage | at least 90% | 100.0% and 98.2% | `record-6`, signoff `coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%), by the main testbench alone | `record-6`, signoff `mutants` |
+| Placed cells | about 48,000 in the requirements; about 80,000 as planned since trial synthesis | 77,525 placed without taps, 86,137 in the routed layout | `signoff-6`, `make report-cells` |
+| Die area | at most 45,539 um2 (260.280 x 174.960 um at 54% starting utilisation) | 45,539 um2 | `record-6`, signoff `goals` |
 | Setup at SS after placement | within 5% of each period | +1.8 ps, no failing endpoint | `place-4` |
-| Utilisation at floorplan | 54% | 54.1% (cells, taps and macros over the core) | `signoff-5`, `make report-cells` |
-| SLVT share | at most 35% of cells | 12.3% of 85,721 cells in the routed layout (11.5% placed) | `signoff-5`, `make report-cells` |
-| Skew within `ck_dev` and `ck_bs` | at most 80 ps | routed: `ck_dev` 60.7 ps at SS, 55.8 at TT; `ck_bs` 19.4 and 20.2 ps | `signoff-5`, `make report-clocks` with the extracted SPEF |
-| Insertion delay, pin to flop | at most 350 ps | routed: `ck_dev` 296.1 ps mean, 327.2 ps at most at SS; `ck_bs` 210.7 and 220.6 ps | same |
-| Setup and hold in every mode at SS, TT and FF with OCV | met | met: setup +14.5 ps (`func` and `capture`, SS), hold +1.0 ps (FF, into a data macro's write data, an estimate) | `signoff-5`, signoff `slack` |
-| Slew, capacitance and clock pin slew | met | met: 0 pins over, worst 288 ps at SS; clock pins 47.3 ps at TT | `signoff-5`, signoff `electrical` and `clocks` |
-| Static IR drop per rail | at most 3% | 2.12% on VDD, 1.78% on VSS, estimate (typical SRAM power) | `signoff-5`, signoff `ir` |
-| Power | not bounded | 112.9 mW at TT with the workload's activity, estimate | `signoff-5`, signoff `power` |
-| No chain crosses a domain | met | each of 28 chains on one clock domain | `signoff-5`, `make check-final` |
-| Two full pulses per capture, no runt | met | met on the RTL and on the final netlist at SS and FF | `make test-occ`, `make test-occ-netlist` in `signoff-5` |
+| Utilisation at floorplan | 54% | 54.1% (cells, taps and macros over the core) | `signoff-6`, `make report-cells` |
+| SLVT share | at most 35% of cells | 12.2% of 86,137 cells in the routed layout (11.5% placed) | `signoff-6`, `make report-cells` |
+| Skew within `ck_dev` and `ck_bs` | at most 80 ps | routed: `ck_dev` 66.7 ps at SS, 62.4 at TT; `ck_bs` 26.4 and 26.0 ps | `signoff-6`, `make report-clocks` with the extracted SPEF |
+| Insertion delay, pin to flop | at most 350 ps | routed: `ck_dev` 293.2 ps mean, 331.2 ps at most at SS; `ck_bs` 211.2 and 226.7 ps | same |
+| Setup and hold in every mode at SS, TT and FF with OCV | met | met: setup +10.1 ps (`func` and `capture`, SS), hold +1.0 ps (FF, into a scan flop's SI) | `record-6`, signoff `slack` |
+| Slew, capacitance and clock pin slew | met | met: 0 pins over, worst 305 ps at SS; clock pins 47.3 ps at TT | `record-6`, signoff `electrical` and `clocks` |
+| Static IR drop per rail | at most 3% | 2.14% on VDD, 1.78% on VSS, estimate (typical SRAM power) | `record-6`, signoff `ir` |
+| Power | not bounded | 113.0 mW at TT with the workload's activity, estimate | `record-6`, signoff `power` |
+| No chain crosses a domain | met | each of 28 chains on one clock domain | `signoff-6`, `make check-final` |
+| Two full pulses per capture, no runt | met | met on the RTL and on the final netlist at SS and FF | `make test-occ`, `make test-occ-netlist` in `signoff-6` |
+
+Skew and insertion keep at least 10 ps of margin (13.3 ps of skew and 18.8 ps of insertion on `ck_dev` at SS).
+Against release 1.1, setup lost 4.4 ps and `ck_dev`'s skew grew by 6.0 ps, while the hold at the data macros' write
+data went from +1.0 to +11.5 ps at FF (runs/signoff-6.rst).
 
 `FIFO_DEPTH` is 7, the smallest depth that sustains one fill beat per `ck_bs` cycle (Pickaxe-MDM specification,
 section FIFO depth). At that depth the design synthesises to 77,140 cells (`signoff-5`) against the 44,000 estimated
@@ -104,19 +116,22 @@ the table beside it.
 `signoff` does not measure these, so the project's own scripts do. `make signoff` runs each of them after the
 sign-off command, and each was seen to fail on a bad input.
 
-| Check | Command | Result in `signoff-5` |
+| Check | Command | Result in `signoff-6` |
 |---|---|---|
-| Insertion and skew at SS, TT and FF in func, shift and capture | `make report-clocks` | PASS: `ck_dev` 327.2 ps and 60.7 ps at SS; `ck_bs` 220.6 and 19.4 ps; macro clock pins 15.6 ps ahead of their registers' mean |
-| SLVT share and utilisation | `make report-cells` | PASS, 12.3% SLVT, 56.6% utilisation after routing (cells, taps and macros over the core) |
+| Insertion and skew at SS, TT and FF in func, shift and capture | `make report-clocks` | PASS: `ck_dev` 331.2 ps and 66.7 ps at SS; `ck_bs` 226.7 and 26.4 ps; macro clock pins 15.5 ps ahead of their registers' mean |
+| SLVT share and utilisation | `make report-cells` | PASS, 12.2% SLVT, 56.6% utilisation after routing (cells, taps and macros over the core) |
 | Scan shift through every chain | `make scan-shift` | PASS, 28 chains of 92 to 589 flops, 15,818 flops, on the final netlist |
 | Four-state reset, no unknown control output | `make reset-x` | PASS, 0 unknown values in 3,782 checks (RTL) |
 | Floorplan, pins, chains | `make check-final`, and in CI on the placed design | PASS, 128 items |
 | Clock controllers, RTL | `make test-occ` | PASS |
 | Clock controllers on the final netlist with SS and FF delays | `make test-occ-netlist` | PASS at both corners: two full-width pulses in each of 12 captures per controller, no runt over 49 switches, 200 of 200 shift pulses |
 | Abstract against the GDS and the database | `make check-abstract` (in `make check-views`) | PASS, 23 items: pins in name, layer, edge, position and order; obstructions over every routed shape on M1 to M7 |
-| Timing models against the nominal layout, port by port | `make check-model` (in `make check-views`) | FAIL, listed in signoff/pending: every setup and hold figure and all but 1, 2 and 9 of the 948 clock-to-output figures at SS, TT and FF within 1% or 2 ps; the 12 left read up to 4.9, 5.9 and 6.7 ps fast on six outputs whose port buffers stand 36 to 117 um from their pins (runs/views-load.rst). With `signoff-5`'s views, written with the budgets' load in the session, all 948 had read 9.7 to 15.4 ps slow at SS |
-| One-instance top on the LEF and models, in every mode at SS and FF | `make check-top` (in `make check-views`) | PASS in every mode at SS and FF, no negative port slack on the views; the views read 6 to 76 ps more hold slack than the layout at every port (pending) |
+| Timing models and early twins against the nominal layout, port by port | `make check-model` (in `make check-views`) | PASS at SS, TT and FF: 5,976 figures each, none outside 1% or 2 ps, largest difference -0.94 ps |
+| One-instance top on the LEF and models, in every mode at SS and FF | `make check-top` (in `make check-views`) | FAIL, listed in signoff/pending: every port's setup and hold slack within 5 ps of the layout's but `scan_in[26]`, +21.5 ps setup and -18.7 ps hold at FF, the one input without a buffer at its pin; no negative slack on the views |
 | Read latency at the pins | not needed | `signoff` holds `bench_read_latency_cycles` to 12 as a goal, on the RTL and the netlist |
+
+The own checks ran with `make` on `signoff-6`'s build, after `make signoff` was stopped at its full sign-off run
+(runs/signoff-6.rst).
 
 ## Documents
 
@@ -159,7 +174,8 @@ Before the parts ran side by side, CI took 22 to 37 minutes in its earlier runs.
 design (6 minutes, most of it in its `constrained` check); the sign-off function checks and the own tests finish
 beside the flow. On commit 3cee4f7 it passed in 28 minutes on 7 cores (run `ci-12`, 1,678 s), while `signoff-5` held
 the other 8, and on commit 9dae1bb in 20.7 minutes on all 15 cores with an empty HOME (run `ci-13`, 1,241 s), still
-0.7 minutes over the 20 minutes aimed at.
+0.7 minutes over the 20 minutes aimed at. On commit d2af19b it passed in 29.6 minutes on 7 cores with an empty HOME,
+beside the sign-off run `record-6` on the other 8 (run `ci-14`, 1,775 s).
 
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
 FF, then every own check; `make hand-off` writes the LEF, the Liberty models, GDS, netlist, SPEF and SDCs from the
