@@ -107,7 +107,7 @@ budgets' 5 fF on the outputs, and scripts/write_views.py merges the figures into
 Arc                         Value in the views
 ==========================  ========================================================================================
 setup, hold                 ``write_timing_model``'s value plus the difference between the figure with the SDC's
-                            derates, counted from the arrival at the port's load, and the same figure as
+                            derates, less the budgets' driver delay into the model's pin, and the same figure as
                             ``write_timing_model`` takes it
 clock-to-output, late       ``write_timing_model``'s table, without derates
 clock-to-output, early      the late table moved by the earliest minus the latest arrival at the pin from that clock
@@ -121,10 +121,21 @@ twin for the minimum delays, OpenSTA for example with ``read_liberty -max pickax
 on the data path and on the capture clock. The clock-to-output arcs carry none, so the top applies its own to them,
 as to any cell's delay.
 
-Two things remain outside the models. The arcs do not change with the slew at a data or clock pin. And an input's
-figure counts from the arrival at the first cell behind the pin, so the block's wire between the pin and that cell
-counts as the top's, as lumped capacitance on the pin. The port buffers stand at their pins, so that wire is a few
-micrometres long.
+The derated figure of an input counts from the budgets' driver (common.sdc) on the block's extracted net, so the
+driver's delay into the net's resistance, the wire from the pin to the first cell and the slew it leaves there are
+all in it. A top on the model adds its own driver in front of the pin, into the pin's capacitance lumped, so
+flow/scripts/port_drive.tcl times that driver into each input pin of the model, in a one-instance top with the
+block's derates, and scripts/write_views.py takes the latest of that delay off each setup figure and adds the
+earliest to each hold figure. With the budgets' driver, the top then reads the layout's arrival at the first cell.
+Until commit d2af19b the figures counted from the first cell instead, which left the wire to the top as lumped
+capacitance: on ``scan_in[26]``, whose 27.9 fF net runs to a repeater with no buffer at its pin, the budgets'
+driver takes 69.1 ps into the extracted net and 51.6 ps into the lumped pin at SS, both late and derated, and those
+views read up to 21.5 ps of setup too much there.
+
+Two things remain outside the models. The arcs do not change with the slew at a data or clock pin. And the arcs
+hold the difference between the extracted net and the lumped pin for the budgets' driver only: another driver has
+its own delay into the net's resistance. Every input but ``scan_in[26]`` has its port buffer within a few
+micrometres of its pin, where the difference is under 0.3 ps.
 
 Tolerance
 ~~~~~~~~~
@@ -143,7 +154,8 @@ Model against layout
 ``make check-model`` reads the flat layout at SS, TT and FF in ``func`` (flow/scripts/model_ports.tcl), with the
 constraints of the sessions that write the models (flow/constraints/views.sdc), and takes the port figures with
 flow/scripts/port_figures.tcl. For every data input, rising and falling, and every capture clock edge, it takes the
-setup and hold figures with the derates, counted from the port's load. For every output, it takes the latest and
+setup and hold figures with the derates, less the driver delays that the hand-off's session wrote for the
+model (``figures/pickaxe_mdm_CORNER.drive`` beside the views). For every output, it takes the latest and
 the earliest arrival from each clock edge, with the 5 fF load of the budgets and without derates. A combinational
 path from an input to an output would be compared as well, but the block has none in ``func``. scripts/check_model.py
 then compares these figures with the arcs of the model and of its early twin, evaluated at 5 fF. A figure that is on
@@ -198,10 +210,12 @@ when a slack on the views is negative.
 Results
 ~~~~~~~
 
-Both checks ran on the layout of release 1.2 (run ``signoff-6``) with its views, the ones committed in views/, after
-``make hand-off`` in that run (runs/signoff-6.rst). ``make check-abstract`` passed 23 items: every pin of the LEF
-matches the GDS, the final database and doc/pin_order.rst, the obstructions cover every routed shape on M1 to M7,
-and M8 and M9 hold only the 40 supply pin shapes.
+Both checks ran on the layout of release 1.2 (run ``signoff-6``), ``make check-model`` and ``make check-top`` with
+the views committed in views/, which ``make hand-off`` wrote from that layout with the driver delays of
+flow/scripts/port_drive.tcl (run ``views-4``, runs/views-drive.rst). ``make check-abstract`` passed 23 items on the
+abstract of ``signoff-6``, which is unchanged: every pin of the LEF matches the GDS, the final database and
+doc/pin_order.rst, the obstructions cover every routed shape on M1 to M7, and M8 and M9 hold only the 40 supply pin
+shapes.
 
 ``make check-model`` passed at every corner. Every figure of the models and their early twins lies within the
 tolerance of the nominal layout:
@@ -216,34 +230,34 @@ FF      5,976 on 985 ports   0         -0.90 ps (same arc, early)               
 
 The 12 clock-to-output outliers of release 1.1 are gone with the port buffers at their pins.
 
-``make check-top`` timed the one-instance top on the views in every mode at SS and FF. No port slack on the views
-was negative, and every port's setup and hold slack lay within 5 ps of the layout's but one:
+``make check-top`` timed the one-instance top on the views in every mode at SS and FF, and passed in each. No port
+slack on the views was negative, and every port's setup and hold slack lay within 5 ps of the layout's:
 
-=======  ======  =============  =============  =============  =============  ============================
-Mode     Corner  Setup, layout  Setup, views   Hold, layout   Hold, views    Outside 5 ps
-=======  ======  =============  =============  =============  =============  ============================
-func     SS      +24.3 ps       +25.2 ps       +18.2 ps       +18.3 ps       ``scan_in[26]``, both
-func     FF      +183.9 ps      +184.4 ps      +3.9 ps        +3.9 ps        ``scan_in[26]``, both
-shift    SS      +640.7 ps      +641.7 ps      +26.7 ps       +26.8 ps       ``scan_in[26]``, both
-shift    FF      +721.4 ps      +721.8 ps      +15.5 ps       +15.4 ps       ``scan_in[26]``, both
-capture  SS      +23.5 ps       +24.5 ps       +17.5 ps       +17.6 ps       ``scan_in[26]``, setup
-capture  FF      +182.9 ps      +183.5 ps      +3.3 ps        +3.2 ps        ``scan_in[26]``, setup
-=======  ======  =============  =============  =============  =============  ============================
+=======  ======  =============  =============  =============  =============  ====================================
+Mode     Corner  Setup, layout  Setup, views   Hold, layout   Hold, views    Largest difference at a port
+=======  ======  =============  =============  =============  =============  ====================================
+func     SS      +24.3 ps       +25.1 ps       +18.2 ps       +18.1 ps       -2.7 ps setup (``rst_bs_n``)
+func     FF      +183.9 ps      +184.2 ps      +3.9 ps        +3.8 ps        -1.4 ps setup (``rst_bs_n``)
+shift    SS      +640.7 ps      +641.6 ps      +26.7 ps       +26.6 ps       +0.9 ps setup (``apb_prdata[26]``)
+shift    FF      +721.4 ps      +721.7 ps      +15.5 ps       +15.4 ps       +0.8 ps setup (``apb_prdata[26]``)
+capture  SS      +23.5 ps       +24.4 ps       +17.5 ps       +17.4 ps       -2.7 ps setup (``rst_bs_n``)
+capture  FF      +182.9 ps      +183.3 ps      +3.3 ps        +3.2 ps        -1.4 ps setup (``rst_bs_n``)
+=======  ======  =============  =============  =============  =============  ====================================
 
-``scan_in[26]`` reads +18.3 ps of setup and -15.6 ps of hold against the layout at SS, and +21.5 and -18.7 ps at
-FF. It is the one port without a buffer at its pin: it drives 27.9 fF of wire straight into a repeater, and a Liberty
-pin can only hold that wire as lumped capacitance, so its delay and slew belong to the top's driver in the view. The
-views are therefore optimistic on that port's setup by up to 22 ps and pessimistic on its hold. A top must keep
-22 ps of setup margin at ``scan_in[26]`` or time it flat. The item stays in signoff/pending (``check-top``), and the
-cure, a port buffer at that pin, is for the next layout. The resets' bounds in the top's constraints were 889 ps less
-45.0 ps on ``rst_dev_n`` and 22.1 ps on ``rst_bs_n`` at SS in ``func`` and ``capture`` (29.5 and 13.5 ps at FF).
+``scan_in[26]``, the one input without a buffer at its pin, now reads +0.8 ps of setup and -0.1 ps of hold against
+the layout at SS, and +0.3 and -0.1 ps at FF, where the views of release 1.2's first commit, d2af19b, read +21.5
+and -18.7 ps. The arcs hold the block's wire for the budgets' driver: a top that drives ``scan_in[26]`` with a
+weaker cell than ``BUFx4_ASAP7_75t_R`` should time that port flat or keep margin there, since its driver's delay
+into the 27.9 fF net with its resistance exceeds its delay into the lumped pin by more than the budgets' driver's
+17.5 ps (SS). The resets' bounds in the top's constraints were 889 ps less 45.0 ps on ``rst_dev_n`` and 22.1 ps on
+``rst_bs_n`` at SS in ``func`` and ``capture`` (29.5 and 13.5 ps at FF).
 
 Seen to fail
 ~~~~~~~~~~~~
 
 Each check was run once on a bad input. The first four rows ran on development views and flat results of run
-``signoff-3``, the next two on the views of run ``views-3`` (runs/views-ports.rst) and the last on those of
-``signoff-6``:
+``signoff-3``, the next two on the views of run ``views-3`` (runs/views-ports.rst), the next two on those of
+``signoff-6`` and the last two on those of ``views-4``:
 
 ==============  =====================================================  ============================================
 Check           Input                                                  Result
@@ -259,6 +273,11 @@ check-model     SS early twin with the ``cell_rise`` table of          FAIL, 4 o
                 ``bl_wb_data[137]`` scaled by 1.1                      that early arc at +30.5 ps against 3.1 ps
 check-top       SS model with the setup arcs of ``phy_cmd[3]``         ``TOP func SS FAIL``, 2 setup slacks outside
                 raised by 10 ps                                        5 ps instead of 1, ``phy_cmd[3]`` at -9.1 ps
+check-top       views of commit d2af19b, counted from the first cell   ``TOP func SS FAIL`` and in every other mode
+                behind each pin                                        and corner, ``scan_in[26]`` outside 5 ps
+check-model     SS driver delay of ``scan_in[26]`` (rise, latest)      ``MODEL SS FAIL``, 2 outliers, that setup
+                raised by 10 ps                                        arc and its early twin at +10.00 ps
+check-model     TT driver delays removed                               ``MODEL TT FAIL``, file not found
 ==============  =====================================================  ============================================
 
 Placement and routing

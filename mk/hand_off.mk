@@ -48,15 +48,20 @@ hand-off:
 hand-off-models: $(addprefix hand-off-model-,$(HAND_OFF_MODELS))
 
 # Each model is write_timing_model's, with the derated setup and hold of the
-# port figures, and has an early twin with the earliest clock-to-output delays.
+# port figures less the budgets' driver delay into the model's pins, and has an
+# early twin with the earliest clock-to-output delays. The driver session
+# reads the abstract, so it runs after make hand-off has written it.
 hand-off-model-%: view_mode = $(word 1,$(subst _, ,$*))
 hand-off-model-%: view_corner = $(word 2,$(subst _, ,$*))
 hand-off-model-%: model = $(HAND_OFF)/$(call model_name,$(view_mode),$(view_corner))
+hand-off-model-%: figures = $(dir $(model))figures/$(notdir $(model))
 hand-off-model-%:
 	$(call HAND_OFF_SESSION,$*) RUN_SCRIPT=$(ROOT)/flow/scripts/write_timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$* \
 		VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner)
+	$(call HAND_OFF_SESSION,$*) RUN_SCRIPT=$(ROOT)/flow/scripts/port_drive.tcl RUN_LOG_NAME_STEM=port_drive_$* \
+		VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner)
 	$(PYTHON) scripts/write_views.py --mode $(view_mode) --corner $(view_corner) \
-		--raw $(dir $(model))figures/$(notdir $(model)).raw --figures $(dir $(model))figures/$(notdir $(model)).ports \
+		--raw $(figures).raw --figures $(figures).ports --drive $(figures).drive \
 		--late $(model).lib --early $(model)_early.lib
 
 # pins and obstructions of the abstract against the GDS and the final database

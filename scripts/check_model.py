@@ -5,6 +5,8 @@ import re
 import sys
 from pathlib import Path
 
+from write_views import driven, read_drives
+
 GROUP = re.compile(r'^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$')
 SIMPLE = re.compile(r'^(\w+)\s*:\s*"?([^";]*?)"?\s*;?$')
 COMPLEX = re.compile(r'^(\w+)\s*\((.*)\)\s*;$')
@@ -131,7 +133,7 @@ def model_figures(path, load):
     return figures
 
 
-def flat_figures(path, corner):
+def flat_figures(path, corner, drives):
     figures = {}
     lines = path.read_text().splitlines()
     if not lines or lines[0] != f'mode func corner {corner}':
@@ -141,8 +143,9 @@ def flat_figures(path, corner):
     for number, line in enumerate(lines[1:-1], 2):
         fields = line.split()
         if fields[0] in ('setup', 'hold') and len(fields) == 7:
-            figures[tuple(fields[:5])] = float(fields[5])
-            figures[('early ' + fields[0], *fields[1:5])] = float(fields[5])
+            figure = driven(fields[0], fields[1], fields[4], float(fields[5]), drives)
+            figures[tuple(fields[:5])] = figure
+            figures[('early ' + fields[0], *fields[1:5])] = figure
         elif fields[0] == 'output' and len(fields) == 7:
             figures[tuple(fields[:5])] = float(fields[5])
             figures[('early output', *fields[1:5])] = float(fields[6])
@@ -168,11 +171,12 @@ def main():
         model_path = arguments.views / f'pickaxe_mdm_{corner}.lib'
         early_path = arguments.views / f'pickaxe_mdm_{corner}_early.lib'
         flat_path = arguments.flat / f'func_{corner}.ports'
+        drive_path = arguments.views / 'figures' / f'pickaxe_mdm_{corner}.drive'
         try:
             model = model_figures(model_path, arguments.load)
             for key, value in model_figures(early_path, arguments.load).items():
                 model[('early ' + key[0], *key[1:])] = value
-            flat = flat_figures(flat_path, corner)
+            flat = flat_figures(flat_path, corner, read_drives(drive_path, 'func', corner))
         except (OSError, ValueError, KeyError, IndexError) as error:
             print(f'MODEL {corner} FAIL: {type(error).__name__}: {error}')
             failed = True

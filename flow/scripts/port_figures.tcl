@@ -1,6 +1,6 @@
 # Port figures of the timing models, after flow/constraints/views.sdc: setup
-# and hold of every data input with the constraints' derates from the port's
-# load, and as write_timing_model takes them, and the latest and earliest
+# and hold of every data input with the constraints' derates, and as
+# write_timing_model takes them, and the latest and earliest
 # arrival at every output without derates.
 # The session sets figures_out, figures_mode, figures_corner and figures_spef.
 
@@ -29,24 +29,14 @@ set to_ps 1e12
 # Setup is the data delay minus the capture clock latency plus the register's
 # setup time, and hold the latency minus the data delay plus the hold time,
 # both from the clock pin and without uncertainty, worst over the paths.
-# write_timing_model counts the data delay from the input's driving cell, and
-# the top adds its own driver in front of the model, so the derated figures
-# count from the arrival at the port's load instead.
-proc port_load_arrival {pin edge side} {
-  set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
-  set arrival {}
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ \S+ [v^](?:min|max) port_reference } [$path tag]]} {
-      set arrival [$path arrival]
-      break
-    }
-  }
-  $paths finish
-  return $arrival
-}
-
-proc input_figures {from_load} {
+# Both count from the input's driving cell, which the top adds again with its
+# own driver in front of the model: scripts/write_views.py takes the top's
+# driver delay into the model's pin (flow/scripts/port_drive.tcl) off the
+# derated figures. The block's wire from the pin to its first cell, and the
+# driver's delay and slew into its resistance, then stay in the arcs, which
+# counted from the first cell in release 1.2 read up to 21.5 ps of setup too
+# much at scan_in[26], the one input whose first cell stands far from its pin.
+proc input_figures {} {
   global clock_pins to_ps
   set worst {}
   foreach port [all_inputs -no_clocks] {
@@ -59,16 +49,7 @@ proc input_figures {from_load} {
             continue
           }
           set path [$path_end path]
-          set arrival [$path arrival]
-          if {$from_load} {
-            set pins [$path pins]
-            set drive [port_load_arrival [lindex $pins end-1] $input_edge $side]
-            if {[get_full_name [lindex $pins end]] ne $name || $drive eq ""} {
-              error "no arrival at the load of $name"
-            }
-            set arrival [expr {$arrival - $drive}]
-          }
-          set arrival [expr {$arrival * $to_ps}]
+          set arrival [expr {[$path arrival] * $to_ps}]
           set clock [get_name [$path_end target_clk]]
           if {$clock eq "port_reference"} {
             if {$side ne "max"} {
@@ -94,9 +75,9 @@ proc input_figures {from_load} {
   return $worst
 }
 
-set derated [input_figures 1]
+set derated [input_figures]
 unset_timing_derate
-set nominal [input_figures 0]
+set nominal [input_figures]
 
 set file [open $figures_out.part w]
 puts $file "mode $figures_mode corner $figures_corner"

@@ -18,8 +18,8 @@ next to the PHY pins, and the FIFOs and fill engine lie south and east next to t
 
 ## Status
 
-Release 1.2 is commit d2af19b, whose `make signoff` rebuilds its layout and views; the commits after it add records
-and documents only. Its layout is the build of run `signoff-6`: `make signoff` of a clean checkout of commit
+Release 1.2 is commit d2af19b, whose `make signoff` rebuilds its layout and views; the commits after it add records,
+documents, and the views of the same layout with corrected setup and hold below, which change no flow input. Its layout is the build of run `signoff-6`: `make signoff` of a clean checkout of commit
 93e49bc, cloned beside the project's folder so that `signoff`'s `lock` check applies, with the clone moved forward to
 commit 4afa5ea before the hand-off by commits that change no flow input (runs/signoff-6.rst). The layout is new: every
 port buffer now stands at its pin (runs/port-buffers.rst). Its views and its figures for `record` could therefore be
@@ -29,13 +29,16 @@ checks passed, `lock` and `rebuilt` among them, and `record` wrote runs/signoff.
 same layout, as `signoff-5` did for `signoff-4`, has not been run yet, so release 1.2 does not yet have its verdict
 from one `make signoff` of a clean checkout.
 
-The timing models now carry the block's port timing (runs/views-ports.rst): setup and hold with the block's 5%
-derates, counted from the first cell behind each pin, an early twin of each model with the earliest clock-to-output
-delays, and the budgets' driver slew on the clock pins while they are written. The top's constraints give the two
-bounds that a model cannot hold (doc/integration.rst, Top on the views). `make check-model` now passes at SS, TT and
-FF with the early arcs included, and the one-instance top on the views reads every port's setup and hold slack
-within 5 ps of the flat layout in every mode at SS and FF but one, `scan_in[26]`, the one input without a buffer at
-its pin (+21.5 ps setup and -18.7 ps hold at FF, in signoff/pending).
+The timing models carry the block's port timing (runs/views-ports.rst, runs/views-drive.rst): setup and hold with
+the block's 5% derates, counted from the pin behind the budgets' driver, an early twin of each model with the
+earliest clock-to-output delays, and the budgets' driver slew on the clock pins while they are written. The top's
+constraints give the two bounds that a model cannot hold (doc/integration.rst, Top on the views). The views of
+commit d2af19b counted setup and hold from the first cell behind each pin, and the one-instance top on them read
+`scan_in[26]`, the one input without a buffer at its pin, up to 21.5 ps off the layout. The views committed since
+run `views-4` take the budgets' driver delay into each model pin off the figures, which count from that driver on
+the extracted net, and on `signoff-6`'s layout `make check-model` passes at SS, TT and FF with the early arcs, and
+`make check-top` passes in every mode at SS and FF: every port's setup and hold slack lies within 2.7 ps of the
+layout's, `scan_in[26]` within 0.8 ps. Their clean `make signoff` is open.
 
 Earlier releases are named by their commits, since tags are not in the repository. Release 1.1 is commit d98e884,
 whose `make signoff` rebuilds its layout (run `signoff-5`, the same layout as `signoff-4`) and its views; release 1.0
@@ -64,11 +67,11 @@ under runs/:
 | Constraints for `func`, `shift` and `capture`, flow through placement on the designed floorplan | done, in CI |
 | Scan chains stitched per domain (28 chains of 92 to 589 flops), chain checks | done, in CI |
 | Clock tree with fixed controllers, pin buffers, a buffered `scan_clk` trunk, macro clock buffers and no leaf across a macro | done (`signoff-6`): insertion, skew and clock pin slew met; the macro clock feed is chosen at SS only (runs/port-buffers.rst) |
-| Port buffers at their pins | done (`signoff-6`): 1,014 moved after global placement; `scan_in[26]` has none (pending) |
+| Port buffers at their pins | done (`signoff-6`): 1,014 moved after global placement; `scan_in[26]` has none, and the views carry its 27.9 fF wire for the budgets' driver (runs/views-drive.rst) |
 | Global and detailed routing, antenna repair, fill, GDS | done (`signoff-6`): no overflow, no router or antenna violation |
 | `make signoff` in every mode and corner from a clean checkout | `signoff-6` stopped after its hand-off for the new layout's views; SIGNOFF PASS on its build (`record-6`); a clean run of release 1.2 is open |
 | ECO stage on the routed database | threshold swaps for setup in `make signoff`; 4 cells in `signoff-6`; ECOs that add cells (`make eco-route`, runs/eco-trial.rst) do not route within the machine's memory |
-| Hand-off views (`make hand-off`) and their acceptance checks | done (`signoff-6`): LEF, seven Liberty models and their early twins committed in views/ and held by `rebuilt`; abstract and model checks pass; the one-instance top reads every port within 5 ps of the layout but `scan_in[26]` (pending) |
+| Hand-off views (`make hand-off`) and their acceptance checks | done (`signoff-6` layout, views of `views-4`): LEF, seven Liberty models and their early twins committed in views/ and held by `rebuilt`; abstract, model and top checks pass |
 | Own scripts for skew, insertion, SLVT share, utilisation, scan shift, four-state reset and the clock controllers on the final netlist | done, results below |
 
 Open items with their figures are listed in signoff/pending.
@@ -126,12 +129,13 @@ sign-off command, and each was seen to fail on a bad input.
 | Clock controllers, RTL | `make test-occ` | PASS |
 | Clock controllers on the final netlist with SS and FF delays | `make test-occ-netlist` | PASS at both corners: two full-width pulses in each of 12 captures per controller, no runt over 49 switches, 200 of 200 shift pulses |
 | Abstract against the GDS and the database | `make check-abstract` (in `make check-views`) | PASS, 23 items: pins in name, layer, edge, position and order; obstructions over every routed shape on M1 to M7 |
-| Timing models and early twins against the nominal layout, port by port | `make check-model` (in `make check-views`) | PASS at SS, TT and FF: 5,976 figures each, none outside 1% or 2 ps, largest difference -0.94 ps |
-| One-instance top on the LEF and models, in every mode at SS and FF | `make check-top` (in `make check-views`) | FAIL, listed in signoff/pending: every port's setup and hold slack within 5 ps of the layout's but `scan_in[26]`, +21.5 ps setup and -18.7 ps hold at FF, the one input without a buffer at its pin; no negative slack on the views |
+| Timing models and early twins against the nominal layout, port by port | `make check-model` (in `make check-views`) | PASS at SS, TT and FF (`views-4`): 5,976 figures each, none outside 1% or 2 ps, largest difference -0.94 ps |
+| One-instance top on the LEF and models, in every mode at SS and FF | `make check-top` (in `make check-views`) | PASS in every mode at SS and FF (`views-4`): every port's setup and hold slack within 5 ps of the layout's, largest difference -2.7 ps (`rst_bs_n` setup at SS), `scan_in[26]` +0.8 ps; no negative slack on the views |
 | Read latency at the pins | not needed | `signoff` holds `bench_read_latency_cycles` to 12 as a goal, on the RTL and the netlist |
 
 The own checks ran with `make` on `signoff-6`'s build, after `make signoff` was stopped at its full sign-off run
-(runs/signoff-6.rst).
+(runs/signoff-6.rst); `check-model` and `check-top` ran again there on the views of run `views-4`
+(runs/views-drive.rst).
 
 ## Documents
 
