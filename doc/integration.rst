@@ -2,10 +2,11 @@ Pickaxe-MDM integration notes
 =============================
 
 ``pickaxe_mdm`` is delivered as a flat hard block. The chip top places it, joins its supplies from above, drives its
-clocks and ports within the budgets below, and times it with its Liberty models. These notes describe release 1.2,
-the layout of run ``signoff-6``, whose port buffers stand at their pins (runs/port-buffers.rst), and its timing
-models, which carry the block's port timing (runs/views-ports.rst). runs/signoff-6.rst gives the run and its
-sign-off verdict. signoff/pending gives each item still open with its figure.
+clocks and ports within the budgets below, and times it with its Liberty models. These notes describe release 1.2
+(commit c86ddf0): the layout of run ``signoff-6``, whose port buffers stand at their pins (runs/port-buffers.rst),
+which run ``signoff-7`` repeated, and its timing models, which carry the block's port timing (runs/views-ports.rst,
+runs/views-drive.rst). runs/signoff-7.rst gives the release's sign-off verdict, and runs/signoff-6.rst the layout's
+first run. signoff/pending gives each item still open with its figure.
 
 Views
 -----
@@ -245,7 +246,7 @@ capture  FF      +182.9 ps      +183.3 ps      +3.3 ps        +3.2 ps        -1.
 =======  ======  =============  =============  =============  =============  ====================================
 
 ``scan_in[26]``, the one input without a buffer at its pin, now reads +0.8 ps of setup and -0.1 ps of hold against
-the layout at SS, and +0.3 and -0.1 ps at FF, where the views of release 1.2's first commit, d2af19b, read +21.5
+the layout at SS, and +0.3 and -0.1 ps at FF, where the views of commit d2af19b read +21.5
 and -18.7 ps. The arcs hold the block's wire for the budgets' driver: a top that drives ``scan_in[26]`` with a
 weaker cell than ``BUFx4_ASAP7_75t_R`` should time that port flat or keep margin there, since its driver's delay
 into the 27.9 fF net with its resistance exceeds its delay into the lumped pin by more than the budgets' driver's

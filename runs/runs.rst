@@ -40,6 +40,7 @@ views-3    signoff-5 build, views     views                                     
 signoff-6  commit 93e49bc             route      +18.8 ps    +18.8 ps              +10.0 ps  0         0    86,137
 record-6   signoff-6 build, d2af19b   sign-off   +10.1 ps    +10.1 ps              +1.0 ps   n/a       0
 views-4    signoff-6 build, views     views                                                  n/a       n/a
+signoff-7  commit 53e4c62, c86ddf0    route      +18.8 ps    +18.8 ps              +10.0 ps  0         0    86,137
 =========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -78,7 +79,9 @@ ran ``signoff-4``'s placement inputs to global routing with every port buffer mo
 one-instance top on them (runs/views-ports.rst). ``signoff-6``, the sixth ``make signoff``, took the port buffers at
 their pins and was stopped after its hand-off; ``record-6`` is the sign-off run on its build with its views committed
 (runs/signoff-6.rst). ``views-4`` wrote the views of ``signoff-6``'s build again with setup and hold counted from the
-budgets' driver, and timed the one-instance top on them (runs/views-drive.rst). The
+budgets' driver, and timed the one-instance top on them (runs/views-drive.rst). ``signoff-7``, the seventh ``make
+signoff``, started from commit 53e4c62, was moved to c86ddf0 during detailed routing, repeated ``signoff-6``'s layout
+exactly and gave SIGNOFF PASS with ``lock`` in one run (runs/signoff-7.rst). The
 5% targets after placement are -44 ps on ``ck_dev`` and -50 ps on ``ck_bs``.
 
 Records
@@ -111,6 +114,7 @@ views-load.rst                views written with no output load: clock-to-output
 port-buffers.rst              port buffers at their pins; the extra hold buffers traced to the macro clock feed
 views-ports.rst               timing models with derated setup and hold, early twins and clock pin slews
 views-drive.rst               setup and hold counted from the budgets' driver; check-top passes
+signoff-7.rst                 seventh make signoff: SIGNOFF PASS in one run with lock, release 1.2 at c86ddf0
 signoff-6.rst                 sixth make signoff and record-6: release 1.2, macro pin hold margin kept
 eco-vt.rst                    threshold swaps on the filled database become the ECO stage of make signoff
 signoff-3.rst                 third make signoff: functional setup and hold met, slew misses from 639 to 54, clocks slew new

@@ -9,7 +9,7 @@ flat in ASAP7 and timed at the slow corner (SS, 0.63 V, 100 C).
 
 ![pickaxe_mdm routed: data macro pairs along the north edge, check macros in the centre, pins on the south and west edges](runs/routed.png)
 
-The picture is the routed layout of run `signoff-6` (runs/runs.rst), the build of release 1.2, drawn by the
+The picture is the routed layout of run `signoff-6` (runs/runs.rst), which `signoff-7` repeats for release 1.2, drawn by the
 flow's final report and reduced by `make layout-picture`. The eight data macros stand in four pairs along the north
 edge, with each pair's registers in the channel between its two macros. The check macros sit in the centre above the
 read path. The PHY and link pins fill the south edge, and APB, scan, test and reset pins sit on the west edge below
@@ -18,16 +18,16 @@ next to the PHY pins, and the FIFOs and fill engine lie south and east next to t
 
 ## Status
 
-Release 1.2 is commit d2af19b, whose `make signoff` rebuilds its layout and views; the commits after it add records,
-documents, and the views of the same layout with corrected setup and hold below, which change no flow input. Its layout is the build of run `signoff-6`: `make signoff` of a clean checkout of commit
-93e49bc, cloned beside the project's folder so that `signoff`'s `lock` check applies, with the clone moved forward to
-commit 4afa5ea before the hand-off by commits that change no flow input (runs/signoff-6.rst). The layout is new: every
-port buffer now stands at its pin (runs/port-buffers.rst). Its views and its figures for `record` could therefore be
-committed only after the run, so `make signoff` was stopped once its hand-off was written, the views were committed
-(commit d2af19b), and one sign-off run with `--record` on the same build (`record-6`) gave **SIGNOFF PASS**: 29
-checks passed, `lock` and `rebuilt` among them, and `record` wrote runs/signoff.csv. A clean `make signoff` of release 1.2's commit, which should give the
-same layout, as `signoff-5` did for `signoff-4`, has not been run yet, so release 1.2 does not yet have its verdict
-from one `make signoff` of a clean checkout.
+Release 1.2 is commit c86ddf0, whose `make signoff` rebuilds its layout and views; the commits after it add records
+and documents only. Run `signoff-7` gave its verdict (runs/signoff-7.rst): `make signoff` of a clean clone of commit
+53e4c62, beside the project's folder so that `signoff`'s `lock` check applies, moved to commit c86ddf0 during
+detailed routing, ran once to its end and gave **SIGNOFF PASS**: 30 checks passed, `lock`, `rebuilt` and `record`
+among them. Commit c86ddf0 changes no flow input, only the views' scripts, the views and documents, so every step
+after the move read its files. The run repeated the layout of run `signoff-6` exactly: DEF, netlist and extraction
+are equal, and the GDS is equal but for its time stamps. In that layout every port buffer stands at its pin
+(runs/port-buffers.rst). Commit d2af19b, named release 1.2 before, has the same layout with the earlier views, on
+which the one-instance top read `scan_in[26]` up to 21.5 ps off the layout; its verdict came from a second sign-off
+run on `signoff-6`'s build (`record-6`, runs/signoff-6.rst).
 
 The timing models carry the block's port timing (runs/views-ports.rst, runs/views-drive.rst): setup and hold with
 the block's 5% derates, counted from the pin behind the budgets' driver, an early twin of each model with the
@@ -36,9 +36,9 @@ constraints give the two bounds that a model cannot hold (doc/integration.rst, T
 commit d2af19b counted setup and hold from the first cell behind each pin, and the one-instance top on them read
 `scan_in[26]`, the one input without a buffer at its pin, up to 21.5 ps off the layout. The views committed since
 run `views-4` take the budgets' driver delay into each model pin off the figures, which count from that driver on
-the extracted net, and on `signoff-6`'s layout `make check-model` passes at SS, TT and FF with the early arcs, and
+the extracted net, and on the release's layout `make check-model` passes at SS, TT and FF with the early arcs, and
 `make check-top` passes in every mode at SS and FF: every port's setup and hold slack lies within 2.7 ps of the
-layout's, `scan_in[26]` within 0.8 ps. Their clean `make signoff` is open.
+layout's, `scan_in[26]` within 0.8 ps. The hand-off of `signoff-7` wrote every view equal to the committed one.
 
 Earlier releases are named by their commits, since tags are not in the repository. Release 1.1 is commit d98e884,
 whose `make signoff` rebuilds its layout (run `signoff-5`, the same layout as `signoff-4`) and its views; release 1.0
@@ -66,12 +66,12 @@ under runs/:
 | Self-checking testbench (12 runs) and test-mode bench (5 runs), coverage and mutants | done, in CI |
 | Constraints for `func`, `shift` and `capture`, flow through placement on the designed floorplan | done, in CI |
 | Scan chains stitched per domain (28 chains of 92 to 589 flops), chain checks | done, in CI |
-| Clock tree with fixed controllers, pin buffers, a buffered `scan_clk` trunk, macro clock buffers and no leaf across a macro | done (`signoff-6`): insertion, skew and clock pin slew met; the macro clock feed is chosen at SS only (runs/port-buffers.rst) |
-| Port buffers at their pins | done (`signoff-6`): 1,014 moved after global placement; `scan_in[26]` has none, and the views carry its 27.9 fF wire for the budgets' driver (runs/views-drive.rst) |
-| Global and detailed routing, antenna repair, fill, GDS | done (`signoff-6`): no overflow, no router or antenna violation |
-| `make signoff` in every mode and corner from a clean checkout | `signoff-6` stopped after its hand-off for the new layout's views; SIGNOFF PASS on its build (`record-6`); a clean run of release 1.2 is open |
-| ECO stage on the routed database | threshold swaps for setup in `make signoff`; 4 cells in `signoff-6`; ECOs that add cells (`make eco-route`, runs/eco-trial.rst) do not route within the machine's memory |
-| Hand-off views (`make hand-off`) and their acceptance checks | done (`signoff-6` layout, views of `views-4`): LEF, seven Liberty models and their early twins committed in views/ and held by `rebuilt`; abstract, model and top checks pass |
+| Clock tree with fixed controllers, pin buffers, a buffered `scan_clk` trunk, macro clock buffers and no leaf across a macro | done (`signoff-6`, `signoff-7`): insertion, skew and clock pin slew met; the macro clock feed is chosen at SS only (runs/port-buffers.rst) |
+| Port buffers at their pins | done (`signoff-6`, `signoff-7`): 1,014 moved after global placement; `scan_in[26]` has none, and the views carry its 27.9 fF wire for the budgets' driver (runs/views-drive.rst) |
+| Global and detailed routing, antenna repair, fill, GDS | done (`signoff-6`, repeated by `signoff-7`): no overflow, no router or antenna violation |
+| `make signoff` in every mode and corner from a clean checkout | done (`signoff-7`): SIGNOFF PASS with `lock`, `rebuilt` and `record`, in one run of a clean clone moved to the release commit during detailed routing |
+| ECO stage on the routed database | threshold swaps for setup in `make signoff`; 4 cells in `signoff-6` and `signoff-7`; ECOs that add cells (`make eco-route`, runs/eco-trial.rst) do not route within the machine's memory |
+| Hand-off views (`make hand-off`) and their acceptance checks | done (`signoff-7`, views of `views-4`): LEF, seven Liberty models and their early twins committed in views/ and held by `rebuilt`; abstract, model and top checks pass |
 | Own scripts for skew, insertion, SLVT share, utilisation, scan shift, four-state reset and the clock controllers on the final netlist | done, results below |
 
 Open items with their figures are listed in signoff/pending.
@@ -79,27 +79,29 @@ Open items with their figures are listed in signoff/pending.
 ## Targets
 
 Figures name the run that made them. Runs are listed in runs/runs.rst. The layout figures come from run
-`signoff-6` (flow inputs of commit 93e49bc, RTL of commit b98e975) and its sign-off run `record-6`. Figures from
-layout rest on the SRAMs' typical-only timing views, derated by 10%, and are estimates.
+`signoff-7` (release 1.2, commit c86ddf0, whose flow inputs are those of commit 93e49bc; RTL of commit b98e975),
+which repeats the layout of `signoff-6`; its `record` check held the sign-off figures equal to those that `record-6`
+wrote on `signoff-6`'s build. The own scripts' figures marked `signoff-6` ran on that build. Figures from layout rest
+on the SRAMs' typical-only timing views, derated by 10%, and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Row-hit throughput | at least 16 bytes a `ck_dev` cycle (18 GB/s) | 16.0 | `record-6`, signoff `bench` |
+| Row-hit throughput | at least 16 bytes a `ck_dev` cycle (18 GB/s) | 16.0 | `signoff-7`, signoff `bench` |
 | Read latency, command to first beat at the pins | at most 12 cycles | 12 at `RL` = 12, 8 at `RL` = 8 | same run |
 | Row fill | at most 64 `ck_bs` cycles | 64 | same run |
-| Line and branch coverage | at least 90% | 100.0% and 98.2% | `record-6`, signoff `coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%), by the main testbench alone | `record-6`, signoff `mutants` |
+| Line and branch coverage | at least 90% | 100.0% and 98.2% | `signoff-7`, signoff `coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%), by the main testbench alone | `signoff-7`, signoff `mutants` |
 | Placed cells | about 48,000 in the requirements; about 80,000 as planned since trial synthesis | 77,525 placed without taps, 86,137 in the routed layout | `signoff-6`, `make report-cells` |
-| Die area | at most 45,539 um2 (260.280 x 174.960 um at 54% starting utilisation) | 45,539 um2 | `record-6`, signoff `goals` |
+| Die area | at most 45,539 um2 (260.280 x 174.960 um at 54% starting utilisation) | 45,539 um2 | `signoff-7`, signoff `goals` |
 | Setup at SS after placement | within 5% of each period | +1.8 ps, no failing endpoint | `place-4` |
 | Utilisation at floorplan | 54% | 54.1% (cells, taps and macros over the core) | `signoff-6`, `make report-cells` |
 | SLVT share | at most 35% of cells | 12.2% of 86,137 cells in the routed layout (11.5% placed) | `signoff-6`, `make report-cells` |
-| Skew within `ck_dev` and `ck_bs` | at most 80 ps | routed: `ck_dev` 66.7 ps at SS, 62.4 at TT; `ck_bs` 26.4 and 26.0 ps | `signoff-6`, `make report-clocks` with the extracted SPEF |
+| Skew within `ck_dev` and `ck_bs` | at most 80 ps | routed: `ck_dev` 66.7 ps at SS, 62.4 at TT; `ck_bs` 26.4 and 26.0 ps | `signoff-7`, `make report-clocks` with the extracted SPEF |
 | Insertion delay, pin to flop | at most 350 ps | routed: `ck_dev` 293.2 ps mean, 331.2 ps at most at SS; `ck_bs` 211.2 and 226.7 ps | same |
-| Setup and hold in every mode at SS, TT and FF with OCV | met | met: setup +10.1 ps (`func` and `capture`, SS), hold +1.0 ps (FF, into a scan flop's SI) | `record-6`, signoff `slack` |
-| Slew, capacitance and clock pin slew | met | met: 0 pins over, worst 305 ps at SS; clock pins 47.3 ps at TT | `record-6`, signoff `electrical` and `clocks` |
-| Static IR drop per rail | at most 3% | 2.14% on VDD, 1.78% on VSS, estimate (typical SRAM power) | `record-6`, signoff `ir` |
-| Power | not bounded | 113.0 mW at TT with the workload's activity, estimate | `record-6`, signoff `power` |
+| Setup and hold in every mode at SS, TT and FF with OCV | met | met: setup +10.1 ps (`func` and `capture`, SS), hold +1.0 ps (FF, into a scan flop's SI) | `signoff-7`, signoff `slack` |
+| Slew, capacitance and clock pin slew | met | met: 0 pins over, worst 305 ps at SS; clock pins 47.3 ps at TT | `signoff-7`, signoff `electrical` and `clocks` |
+| Static IR drop per rail | at most 3% | 2.14% on VDD, 1.78% on VSS, estimate (typical SRAM power) | `signoff-7`, signoff `ir` |
+| Power | not bounded | 113.0 mW at TT with the workload's activity, estimate | `signoff-7`, signoff `power` |
 | No chain crosses a domain | met | each of 28 chains on one clock domain | `signoff-6`, `make check-final` |
 | Two full pulses per capture, no runt | met | met on the RTL and on the final netlist at SS and FF | `make test-occ`, `make test-occ-netlist` in `signoff-6` |
 
@@ -135,7 +137,9 @@ sign-off command, and each was seen to fail on a bad input.
 
 The own checks ran with `make` on `signoff-6`'s build, after `make signoff` was stopped at its full sign-off run
 (runs/signoff-6.rst); `check-model` and `check-top` ran again there on the views of run `views-4`
-(runs/views-drive.rst).
+(runs/views-drive.rst). `make signoff` of run `signoff-7` runs every own check after its sign-off run, on the same
+layout and extraction: `report-clocks` gave the figures above, and the others had not finished when this was
+written (runs/signoff-7.rst).
 
 ## Documents
 
@@ -179,7 +183,8 @@ design (6 minutes, most of it in its `constrained` check); the sign-off function
 beside the flow. On commit 3cee4f7 it passed in 28 minutes on 7 cores (run `ci-12`, 1,678 s), while `signoff-5` held
 the other 8, and on commit 9dae1bb in 20.7 minutes on all 15 cores with an empty HOME (run `ci-13`, 1,241 s), still
 0.7 minutes over the 20 minutes aimed at. On commit d2af19b it passed in 29.6 minutes on 7 cores with an empty HOME,
-beside the sign-off run `record-6` on the other 8 (run `ci-14`, 1,775 s).
+beside the sign-off run `record-6` on the other 8 (run `ci-14`, 1,775 s), and on commit c86ddf0 in 28.7 minutes on
+7 cores with an empty HOME, beside the sign-off run of `signoff-7` (run `ci-15`, 1,725 s).
 
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
 FF, then every own check; `make hand-off` writes the LEF, the Liberty models, GDS, netlist, SPEF and SDCs from the
