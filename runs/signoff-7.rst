@@ -51,19 +51,26 @@ Views
 -----
 
 ``make hand-off`` wrote the abstract and the seven timing models with their early twins, each model with its driver
-session, seven side by side in 38 minutes. Every file equals the committed one in views/. The checks of the views
-on the same layout are those of ``views-4`` (runs/views-drive.rst): ``check-model`` passes at SS, TT and FF with
-the early arcs (0 of 5,976 figures outside, -0.94 ps at most), and ``check-top`` passes in every mode at SS and FF,
-every port within 2.7 ps of the layout, ``scan_in[26]`` within 0.8 ps.
+session, seven side by side in 40 minutes. Every file equals the committed one in views/. ``make check-views`` then
+gave the figures of ``views-4`` (runs/views-drive.rst): ``check-model`` passes at SS, TT and FF with the early arcs
+(0 of 5,976 figures outside, -0.94 ps at most), and ``check-top`` passes in every mode at SS and FF, every port within
+2.7 ps of the layout, ``scan_in[26]`` within 0.8 ps.
 
 Own checks
 ----------
 
-``make signoff`` runs every own check after its sign-off run. ``report-clocks`` gave ``signoff-6``'s figures at
-every corner: ``ck_dev`` 264.5 to 331.2 ps, mean 293.2, skew 66.7 ps at SS (62.4 ps at TT); ``ck_bs`` 200.3 to
-226.7 ps, skew 26.4 ps; macro clock pins 15.5 ps ahead of their registers' mean. The other own checks had not
-finished when this record was written; on ``signoff-6``'s build, whose DEF, netlist and extraction are the same,
-every one of them passed (runs/signoff-6.rst, runs/views-drive.rst).
+``make signoff`` ran every own check after its sign-off run, and every one passed. The run ended with status 0, 6
+hours 2 minutes after it began.
+
+- ``report-clocks``: ``signoff-6``'s figures at every corner, ``ck_dev`` 264.5 to 331.2 ps, mean 293.2, skew 66.7 ps
+  at SS (62.4 ps at TT); ``ck_bs`` 200.3 to 226.7 ps, skew 26.4 ps; macro clock pins 15.5 ps ahead of their
+  registers' mean.
+- ``report-cells``: 12.2% SLVT of 86,137 cells, 56.6% utilisation with the macros over the core.
+- ``scan-shift`` (28 chains, 15,818 flops, on the final netlist), ``reset-x`` (0 unknown values in 3,782 checks),
+  ``check-final`` (128 items), ``test-occ`` and ``test-occ-netlist`` (both controllers at SS and FF, no runt over 49
+  switches, 200 of 200 shift pulses).
+- ``check-views``: ``check-abstract`` 23 items; ``check-model`` at SS, TT and FF, 0 of 5,976 figures outside,
+  -0.94 ps at most; ``check-top`` in every mode at SS and FF, the figures of ``views-4`` (runs/views-drive.rst).
 
 Against release 1.1
 -------------------
@@ -89,8 +96,7 @@ Die area                                      45,539 um2                      45
 ``check-top`` on the release's views          not run (views-hold pending)    PASS, 2.7 ps
 ============================================  ==============================  ==============================
 
-The skew and insertion figures are those of ``make report-clocks`` on ``signoff-6``'s build, whose layout and SPEF
-this run repeats. Every target that release 1.1 meets stays met, skew and insertion each with at least 10 ps of
+The skew and insertion figures are those of this run's ``make report-clocks``. Every target that release 1.1 meets stays met, skew and insertion each with at least 10 ps of
 margin (13.3 and 18.8 ps on ``ck_dev``). Hold at the data macros' write data keeps the margin that ``signoff-6``
 recovered (runs/signoff-6.rst, Hold at the macro pins): the layout is the same.
 

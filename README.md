@@ -9,7 +9,7 @@ flat in ASAP7 and timed at the slow corner (SS, 0.63 V, 100 C).
 
 ![pickaxe_mdm routed: data macro pairs along the north edge, check macros in the centre, pins on the south and west edges](runs/routed.png)
 
-The picture is the routed layout of run `signoff-6` (runs/runs.rst), which `signoff-7` repeats for release 1.2, drawn by the
+The picture is the routed layout of run `signoff-6` (runs/runs.rst), which `signoff-7` repeats pixel for pixel for release 1.2, drawn by the
 flow's final report and reduced by `make layout-picture`. The eight data macros stand in four pairs along the north
 edge, with each pair's registers in the channel between its two macros. The check macros sit in the centre above the
 read path. The PHY and link pins fill the south edge, and APB, scan, test and reset pins sit on the west edge below
@@ -81,8 +81,8 @@ Open items with their figures are listed in signoff/pending.
 Figures name the run that made them. Runs are listed in runs/runs.rst. The layout figures come from run
 `signoff-7` (release 1.2, commit c86ddf0, whose flow inputs are those of commit 93e49bc; RTL of commit b98e975),
 which repeats the layout of `signoff-6`; its `record` check held the sign-off figures equal to those that `record-6`
-wrote on `signoff-6`'s build. The own scripts' figures marked `signoff-6` ran on that build. Figures from layout rest
-on the SRAMs' typical-only timing views, derated by 10%, and are estimates.
+wrote on `signoff-6`'s build, and its own checks gave `signoff-6`'s figures. Figures from layout rest on the SRAMs'
+typical-only timing views, derated by 10%, and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -91,19 +91,19 @@ on the SRAMs' typical-only timing views, derated by 10%, and are estimates.
 | Row fill | at most 64 `ck_bs` cycles | 64 | same run |
 | Line and branch coverage | at least 90% | 100.0% and 98.2% | `signoff-7`, signoff `coverage` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%), by the main testbench alone | `signoff-7`, signoff `mutants` |
-| Placed cells | about 48,000 in the requirements; about 80,000 as planned since trial synthesis | 77,525 placed without taps, 86,137 in the routed layout | `signoff-6`, `make report-cells` |
+| Placed cells | about 48,000 in the requirements; about 80,000 as planned since trial synthesis | 77,525 placed without taps, 86,137 in the routed layout | `signoff-7`, `make report-cells` |
 | Die area | at most 45,539 um2 (260.280 x 174.960 um at 54% starting utilisation) | 45,539 um2 | `signoff-7`, signoff `goals` |
 | Setup at SS after placement | within 5% of each period | +1.8 ps, no failing endpoint | `place-4` |
-| Utilisation at floorplan | 54% | 54.1% (cells, taps and macros over the core) | `signoff-6`, `make report-cells` |
-| SLVT share | at most 35% of cells | 12.2% of 86,137 cells in the routed layout (11.5% placed) | `signoff-6`, `make report-cells` |
+| Utilisation at floorplan | 54% | 54.1% (cells, taps and macros over the core) | `signoff-7`, `make report-cells` |
+| SLVT share | at most 35% of cells | 12.2% of 86,137 cells in the routed layout (11.5% placed) | `signoff-7`, `make report-cells` |
 | Skew within `ck_dev` and `ck_bs` | at most 80 ps | routed: `ck_dev` 66.7 ps at SS, 62.4 at TT; `ck_bs` 26.4 and 26.0 ps | `signoff-7`, `make report-clocks` with the extracted SPEF |
 | Insertion delay, pin to flop | at most 350 ps | routed: `ck_dev` 293.2 ps mean, 331.2 ps at most at SS; `ck_bs` 211.2 and 226.7 ps | same |
 | Setup and hold in every mode at SS, TT and FF with OCV | met | met: setup +10.1 ps (`func` and `capture`, SS), hold +1.0 ps (FF, into a scan flop's SI) | `signoff-7`, signoff `slack` |
 | Slew, capacitance and clock pin slew | met | met: 0 pins over, worst 305 ps at SS; clock pins 47.3 ps at TT | `signoff-7`, signoff `electrical` and `clocks` |
 | Static IR drop per rail | at most 3% | 2.14% on VDD, 1.78% on VSS, estimate (typical SRAM power) | `signoff-7`, signoff `ir` |
 | Power | not bounded | 113.0 mW at TT with the workload's activity, estimate | `signoff-7`, signoff `power` |
-| No chain crosses a domain | met | each of 28 chains on one clock domain | `signoff-6`, `make check-final` |
-| Two full pulses per capture, no runt | met | met on the RTL and on the final netlist at SS and FF | `make test-occ`, `make test-occ-netlist` in `signoff-6` |
+| No chain crosses a domain | met | each of 28 chains on one clock domain | `signoff-7`, `make check-final` |
+| Two full pulses per capture, no runt | met | met on the RTL and on the final netlist at SS and FF | `make test-occ`, `make test-occ-netlist` in `signoff-7` |
 
 Skew and insertion keep at least 10 ps of margin (13.3 ps of skew and 18.8 ps of insertion on `ck_dev` at SS).
 Against release 1.1, setup lost 4.4 ps and `ck_dev`'s skew grew by 6.0 ps, while the hold at the data macros' write
@@ -121,7 +121,7 @@ the table beside it.
 `signoff` does not measure these, so the project's own scripts do. `make signoff` runs each of them after the
 sign-off command, and each was seen to fail on a bad input.
 
-| Check | Command | Result in `signoff-6` |
+| Check | Command | Result in `signoff-7` |
 |---|---|---|
 | Insertion and skew at SS, TT and FF in func, shift and capture | `make report-clocks` | PASS: `ck_dev` 331.2 ps and 66.7 ps at SS; `ck_bs` 226.7 and 26.4 ps; macro clock pins 15.5 ps ahead of their registers' mean |
 | SLVT share and utilisation | `make report-cells` | PASS, 12.2% SLVT, 56.6% utilisation after routing (cells, taps and macros over the core) |
@@ -131,15 +131,13 @@ sign-off command, and each was seen to fail on a bad input.
 | Clock controllers, RTL | `make test-occ` | PASS |
 | Clock controllers on the final netlist with SS and FF delays | `make test-occ-netlist` | PASS at both corners: two full-width pulses in each of 12 captures per controller, no runt over 49 switches, 200 of 200 shift pulses |
 | Abstract against the GDS and the database | `make check-abstract` (in `make check-views`) | PASS, 23 items: pins in name, layer, edge, position and order; obstructions over every routed shape on M1 to M7 |
-| Timing models and early twins against the nominal layout, port by port | `make check-model` (in `make check-views`) | PASS at SS, TT and FF (`views-4`): 5,976 figures each, none outside 1% or 2 ps, largest difference -0.94 ps |
-| One-instance top on the LEF and models, in every mode at SS and FF | `make check-top` (in `make check-views`) | PASS in every mode at SS and FF (`views-4`): every port's setup and hold slack within 5 ps of the layout's, largest difference -2.7 ps (`rst_bs_n` setup at SS), `scan_in[26]` +0.8 ps; no negative slack on the views |
+| Timing models and early twins against the nominal layout, port by port | `make check-model` (in `make check-views`) | PASS at SS, TT and FF: 5,976 figures each, none outside 1% or 2 ps, largest difference -0.94 ps |
+| One-instance top on the LEF and models, in every mode at SS and FF | `make check-top` (in `make check-views`) | PASS in every mode at SS and FF: every port's setup and hold slack within 5 ps of the layout's, largest difference -2.7 ps (`rst_bs_n` setup at SS), `scan_in[26]` +0.8 ps; no negative slack on the views |
 | Read latency at the pins | not needed | `signoff` holds `bench_read_latency_cycles` to 12 as a goal, on the RTL and the netlist |
 
-The own checks ran with `make` on `signoff-6`'s build, after `make signoff` was stopped at its full sign-off run
-(runs/signoff-6.rst); `check-model` and `check-top` ran again there on the views of run `views-4`
-(runs/views-drive.rst). `make signoff` of run `signoff-7` runs every own check after its sign-off run, on the same
-layout and extraction: `report-clocks` gave the figures above, and the others had not finished when this was
-written (runs/signoff-7.rst).
+`make signoff` of run `signoff-7` ran every own check after its sign-off run, and every one passed, with the
+figures of `signoff-6`'s build and of run `views-4` (runs/signoff-7.rst); the run ended with status 0 after 6 hours
+2 minutes.
 
 ## Documents
 
