@@ -19,6 +19,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 889
 export SYNTH_ARGS = -noabc
 # Arrays become flip-flops word by word before synthesis (see the script).
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_memories.tcl
+# Clock gates are inferred from the registers' load enables (see the script).
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth_gated.tcl
+export CLOCK_GATE_MIN_FLOPS = 8
 
 # macros
 export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeram_256x128.lef \

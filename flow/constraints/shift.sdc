@@ -39,7 +39,7 @@ set_false_path -hold -from [get_ports {rst_dev_n rst_bs_n test_occ_sel}]
 
 # shift domains
 # The registers clocked through one clock controller or test clock
-# multiplexer, found through the buffers and inverters of its tree.
+# multiplexer, found through the buffers, inverters and clock gates of its tree.
 proc shift_domain {root} {
   set registers {}
   set pins [get_pins $root]
@@ -58,6 +58,8 @@ proc shift_domain {root} {
         set cell [get_cells -of_objects $load]
         set ref [get_property $cell ref_name]
         if {[regexp {^(BUF|HB|INV|CKINV)} $ref]} {
+          lappend next [get_pins -of_objects $cell -filter "direction == output"]
+        } elseif {[string match clock_gate_* [get_full_name $cell]] && [get_property $load lib_pin_name] eq "CLK"} {
           lappend next [get_pins -of_objects $cell -filter "direction == output"]
         } elseif {[regexp {^(SDFH|DFF)} $ref]} {
           lappend registers $cell

@@ -5,7 +5,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count [llength [lsearch -all [lmap term [$block getBTerms] {$term getName}] {scan_in*}]]
 
-# The driver at the root of a clock net, through buffers and inverters.
+# The driver at the root of a clock net, through buffers, inverters and the
+# clock gates from synthesis.
 # Roots are kept per net, because a clock net has thousands of pins.
 proc clock_root {net} {
   global clock_roots
@@ -24,6 +25,10 @@ proc find_clock_root {net} {
       return [[lindex [$net getBTerms] 0] getName]
     }
     set inst [$driver getInst]
+    if {[string match clock_gate_* [$inst getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       return [$inst getName]
     }

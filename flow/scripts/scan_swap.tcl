@@ -43,3 +43,18 @@ foreach flop [$block getInsts] {
 }
 
 utl::info FLW 101 "swapped $swapped flops to scan flops"
+
+# The clock gates from synthesis come with SE tied low. On scan_en they pass
+# every shift pulse, so that each gated register shifts, while the RTL and the
+# netlist before this step keep their load enables in shift as well.
+set gates 0
+foreach gate [$block getInsts] {
+  if {![string match clock_gate_* [$gate getName]] || ![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$gate findITerm SE]
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr gates
+}
+utl::info FLW 102 "$gates clock gates take scan_en on SE"
