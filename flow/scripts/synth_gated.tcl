@@ -8,8 +8,16 @@
 # does the scan flops' enables. The RTL is unchanged.
 # The controllers' gates (u_occ_*.u_burst_gate.u_icg) come from the RTL.
 yosys -import
+set reset_enable_map [file join [file dirname [info script]] reset_enable_map.v]
 rename dfflibmap flow_dfflibmap
 proc dfflibmap {args} {
+  # A register whose synchronous reset overrides its enable would lose the
+  # enable in mapping, since the kit has no flop with a synchronous reset.
+  # It becomes a flop that loads on either, with the reset value on D, and
+  # can then be gated too.
+  techmap -map $::reset_enable_map t:\$_SDFFE_*
+  opt_merge
+  opt_clean
   clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE \
     -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
   # The inferred gates are the only ones without a name from the RTL, and
