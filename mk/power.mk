@@ -7,9 +7,33 @@ ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 GATED_NETLIST ?= $(POWER_NETLIST)
 POWER_OUT := $(BUILD)/power
 
-.PHONY: power-split
+.PHONY: power-split power-activity
 
-# ACTIVITY= leaves the load rates out, for a netlist without clock gates.
+# an empty ACTIVITY leaves the load rates out, for a netlist without clock gates
 power-split:
 	$(PYTHON) scripts/power_split.py --table $(POWER_TABLE) --netlist $(POWER_NETLIST) --report $(POWER_REPORT) \
 		$(if $(ACTIVITY),--activity $(ACTIVITY) --gated-netlist $(GATED_NETLIST)) --out $(POWER_OUT)
+
+# workload activity of a synthesised netlist
+# the power check simulates the netlist of files.odb, so the netlist is linked
+# into a database of its own, and the check then fails at the extraction of
+# that unplaced database after the activity is written
+POWER_SYNTH ?= $(FLOW_RESULTS)/1_2_yosys.v
+POWER_ACTIVITY_OUT := $(BUILD)/power-activity
+POWER_ACTIVITY_RESULTS := $(POWER_ACTIVITY_OUT)/flow/results/asap7/pickaxe_mdm
+POWER_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
+
+power-activity:
+	rm -f $(POWER_ACTIVITY_OUT)/activity.tcl
+	mkdir -p $(POWER_ACTIVITY_RESULTS)/base $(POWER_ACTIVITY_RESULTS)/eco
+	cp $(POWER_SYNTH) $(POWER_ACTIVITY_RESULTS)/base/1_2_yosys.v
+
+	{ for lef in $(POWER_LEFS); do echo "read_lef $$lef"; done; \
+		echo "read_verilog $(POWER_ACTIVITY_RESULTS)/base/1_2_yosys.v"; \
+		echo "link_design pickaxe_mdm"; \
+		echo "write_db $(POWER_ACTIVITY_RESULTS)/eco/6_final.odb"; } | openroad -exit -no_splash -threads 1 /dev/stdin
+
+	-signoff run $(SIGNOFF_CONFIG) --only power -D flow=$(POWER_ACTIVITY_OUT)/flow -j 3 --out $(POWER_ACTIVITY_OUT)/signoff
+	grep -qx 'BENCH PASS' $(POWER_ACTIVITY_OUT)/signoff/activity/run.log
+	cp $(POWER_ACTIVITY_OUT)/signoff/activity/activity.tcl $(POWER_ACTIVITY_OUT)/activity.tcl
