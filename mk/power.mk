@@ -11,6 +11,7 @@ POWER_OUT := $(BUILD)/power
 
 # an empty ACTIVITY leaves the load rates out, for a netlist without clock gates
 power-split:
+	rm -rf $(POWER_OUT)
 	$(PYTHON) scripts/power_split.py --table $(POWER_TABLE) --netlist $(POWER_NETLIST) --report $(POWER_REPORT) \
 		$(if $(ACTIVITY),--activity $(ACTIVITY) --gated-netlist $(GATED_NETLIST)) --out $(POWER_OUT)
 
