@@ -200,11 +200,9 @@ class Netlist:
             if direction in ('input', 'output', 'inout'):
                 bits = self.bits(net)
                 (self.inputs if direction == 'input' else self.outputs).update(bits)
-            if header or self.peek() != ',':
+            if self.peek() != ',' or self.peek(1) in ('input', 'output', 'inout'):
                 break
             self.take(',')
-            if self.peek() in ('input', 'output', 'inout'):
-                break
         if not header:
             self.take(';')
 
