@@ -64,7 +64,7 @@ The enable rule first took only the cell that drives a D pin and reads the same 
 inverter. That finds 4,712 cells, but synthesis splits most hold muxes over two to four cells (an ``AO21x1`` into D
 with a ``NOR2x1`` of Q and the enable, for one), so the rule kept is the path rule above. It finds 24,009 cells on the hold paths of 12,353 flops. Of the 11,776 flops
 that synthesis mapped with an enable, 11,744 are among them. The other 609 have no enable (510 of them bank timer
-bits, the rest busy and state flags), and their next-state logic on their own output counts in the same kind.
+bits, the rest valid, busy, wait and state flags), and their next-state logic on their own output counts in the same kind.
 
 The unit is the first part of the instance name, as in rtl/pickaxe_mdm.sv. Of 70,290 cells with generated names
 (``_123588_``, ``hold17731``, ``clkbuf_leaf_3_clk_dev`` and the like), 69,041 take the unit that most of the first
