@@ -62,9 +62,10 @@ fill and taps   fill, decap and tap cells, which are in the table and not in the
 
 The enable rule first took only the cell that drives a D pin and reads the same flop directly or through one
 inverter. That finds 4,712 cells, but synthesis splits most hold muxes over two to four cells (an ``AO21x1`` into D
-with a ``NOR2x1`` of Q and the enable, for one), so the rule kept is the path rule above. It finds 24,009 cells on the hold paths of 12,353 flops. Of the 11,776 flops
-that synthesis mapped with an enable, 11,744 are among them. The other 609 have no enable (510 of them bank timer
-bits, the rest valid, busy, wait and state flags), and their next-state logic on their own output counts in the same kind.
+with a ``NOR2x1`` of Q and the enable, for one), so the rule kept is the path rule above. It finds 24,009 cells on
+the hold paths of 12,353 flops. Of the 11,776 flops that synthesis mapped with an enable, 11,744 are among them. The
+other 609 have no enable (510 of them bank timer bits, the rest valid, busy, wait and state flags), and their
+next-state logic on their own output counts in the same kind.
 
 The unit is the first part of the instance name, as in rtl/pickaxe_mdm.sv. Of 70,290 cells with generated names
 (``_123588_``, ``hold17731``, ``clkbuf_leaf_3_clk_dev`` and the like), 69,041 take the unit that most of the first

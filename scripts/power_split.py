@@ -307,7 +307,8 @@ class Netlist:
                     elif direction == 'input':
                         self.loads[bit].append((instance, pin))
                     else:
-                        raise InputError(f'{self.path}: {instance}/{pin} is {direction}; only inputs and outputs are read')
+                        raise InputError(f'{self.path}: {instance}/{pin} is {direction}, '
+                                         f'and only inputs and outputs are read')
             self.pins[instance] = resolved
 
     def nets(self, instance, direction, pin=None):
@@ -464,8 +465,8 @@ def unit_of(name):
 
 
 def cone_units(netlist, generated):
-    endpoints = sorted((instance for instance in netlist.pins if netlist.is_flop(instance) or netlist.is_macro(instance)),
-                       key=lambda instance: (unit_of(instance), instance))
+    endpoints = [instance for instance in netlist.pins if netlist.is_flop(instance) or netlist.is_macro(instance)]
+    endpoints.sort(key=lambda instance: (unit_of(instance), instance))
     bit = {instance: index for index, instance in enumerate(endpoints)}
     ranges = {}
     for index, instance in enumerate(endpoints):
@@ -582,10 +583,12 @@ def power_split(args, library, clocks, table):
                 continue
             raise InputError(f'{args.table}: instance {instance} ({cell}) is not in {args.netlist}')
         if netlist.cells[instance] != cell:
-            raise InputError(f'{args.table}: instance {instance} is {cell}, but {netlist.cells[instance]} in {args.netlist}')
+            raise InputError(f'{args.table}: instance {instance} is {cell}, '
+                             f'but {netlist.cells[instance]} in {args.netlist}')
     missing = [instance for instance in netlist.cells if instance not in table]
     if missing:
-        raise InputError(f'{args.table}: {len(missing)} instances of the netlist are not in the table, first {missing[0]}')
+        raise InputError(f'{args.table}: {len(missing)} instances of the netlist are not in the table, '
+                         f'first {missing[0]}')
 
     ports = [port for port in clocks if port in netlist.inputs]
     if len(ports) != len(clocks):
@@ -668,7 +671,8 @@ def power_split(args, library, clocks, table):
     lines.append('')
 
     # fill and tap cells get a column only when they draw power
-    columns = [kind for kind in KINDS if kind != 'fill and taps' or any(dynamic[unit, kind] for unit, _ in list(dynamic))]
+    units_seen = {unit for unit, _ in dynamic}
+    columns = [kind for kind in KINDS if kind != 'fill and taps' or any(dynamic[unit, kind] for unit in units_seen)]
     header = ['unit', *columns, 'leakage', 'total']
     unit_names = sorted({unit for unit, _ in dynamic} | set(leakage),
                         key=lambda unit: -(sum(dynamic[unit, kind] for kind in KINDS) + leakage[unit]))
@@ -766,8 +770,8 @@ def load_rates(args, library, clocks, table):
         toggles, duty = activity[enable]
         registers = Counter((unit_of(flop), register_of(flop)) for flop in flops)
         power = sum(table[flop][4] for flop in flops if flop in table) if table else 0.0
-        groups.append((gate, clock, registers, len(flops), duty, toggles / frequency[clock] if frequency[clock] else 0.0,
-                       power))
+        changes = toggles / frequency[clock] if frequency[clock] else 0.0
+        groups.append((gate, clock, registers, len(flops), duty, changes, power))
 
     lines = []
     all_flops = [instance for instance in netlist.cells if netlist.is_flop(instance)]
@@ -847,7 +851,8 @@ def load_rates(args, library, clocks, table):
 
 def main():
     kit = Path(os.environ.get('FLOW_HOME', '/opt/orfs/flow')) / 'platforms/asap7/lef'
-    parser = argparse.ArgumentParser(description='power of a sign-off run by unit and kind, and load rates of gated register groups')
+    parser = argparse.ArgumentParser(description='power of a sign-off run by unit and kind, '
+                                                 'and load rates of gated register groups')
     parser.add_argument('--table', help='instances.tsv of the sign-off power check')
     parser.add_argument('--netlist', help='netlist of the layout that the table was computed on')
     parser.add_argument('--report', help='report.json of the same sign-off run')
