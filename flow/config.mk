@@ -53,7 +53,10 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/port_buffers.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export PLACE_DENSITY = 0.62
-export HOLD_SLACK_MARGIN = 10
+# Sign-off read the worst hold at FF 9 ps under the flow's aim in signoff-7
+# (+1.0 ps against 10), and a top that times the block flat reads hold inside
+# it 4 to 6 ps worse, so the block aims at 18 ps to keep 6 ps at sign-off.
+export HOLD_SLACK_MARGIN = 18
 # Slew margin: signoff-2 found 639 pins over the 320 ps limit at SS after
 # the repairs had met it on the estimates, and signoff-3, with 10%, still 54:
 # long nets from small drivers read up to 24% above the estimate once

@@ -2,6 +2,18 @@
 # wires and not the platform's average clock wire.
 set_wire_rc -clock -layer M5
 
+# At the fast corner, where hold is repaired, the clock wires take 15% more
+# capacitance than M5's figure. Extraction read a data macro's 92 um clock
+# feed 14% above it there (runs/signoff-6.rst), and a capture clock wire that
+# reads slower than its estimate takes hold away, the more so the longer it
+# is against its launch branch.
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_resistance [est::layer_resistance $m5 fast]
+set m5_capacitance [est::layer_capacitance $m5 fast]
+est::set_layer_rc_cmd $m5 fast $m5_resistance [expr {$m5_capacitance * 1.15}]
+set_wire_rc -clock -corner fast -layer M5
+est::set_layer_rc_cmd $m5 fast $m5_resistance $m5_capacitance
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
@@ -214,6 +226,19 @@ set net [[$block findBTerm test_occ_sel] getNet]
 lassign [pin_centre test_occ_sel] px py
 buffer_loads $net [loads_of $net] BUFx4_ASAP7_75t_L test_occ_sel_port_buffer $px $py
 
+# The chains reach the scan inputs after the flow has buffered its ports, so
+# each scan input gets its buffer at the pin here. Without one, scan_in[26]
+# drove 27.9 fF of wire to a repeater, which its timing model holds only for
+# the budgets' driver (runs/views-drive.rst).
+foreach term [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$term getName] -> chain]} {
+    continue
+  }
+  set net [$term getNet]
+  lassign [pin_centre [$term getName]] px py
+  buffer_loads $net [loads_of $net] BUFx4_ASAP7_75t_L scan_in_${chain}_port_buffer $px $py
+}
+
 # macro clock pins
 # The tree builder would give the macros a tree of their own, balanced apart
 # from the registers that drive them. Their clock pins are taken off the clock
@@ -233,6 +258,23 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 156 "[llength $::macro_clock_pins] macro clock pins held back from the tree"
 
+# clock gates
+# Each gate from synthesis drives a net that gets a tree only if it is listed.
+# The gates take the SLVT twin, as the controllers' gates do.
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {![string match clock_gate_* [$inst getName]]} {
+    continue
+  }
+  set twin [$db findMaster [regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
+  if {$twin eq "NULL"} {
+    utl::error FLW 175 "[[$inst getMaster] getName] has no SLVT twin"
+  }
+  $inst swapMaster $twin
+  lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+utl::info FLW 176 "[llength $gate_nets] clock gates, each with a tree of its own"
+
 # tree roots
 # Only the nets after the clock muxes get a tree. The pin nets reach the burst
 # gate and the controller flops beside it, and a tree there would be balanced
@@ -248,6 +290,6 @@ lappend root_nets [[[$pclk_mux findITerm Y] getNet] getName]
 # and an H-tree eight buffers deep, and half the registers came later than
 # 340 ps. BUFx16f leaves of up to 30 sinks within 60 um made 452 clusters, a
 # third of the clock buffers, and 20 ps less mean insertion (run cts-7).
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets $root_nets \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets [concat $root_nets $gate_nets] \
   -sink_clustering_buffer BUFx16f_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 60]
 utl::info FLW 158 "clock trees on [join $root_nets {, }]"

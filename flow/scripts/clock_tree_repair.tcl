@@ -53,25 +53,176 @@ proc channel_registers {inst} {
 # macro clock pins
 # Each macro gets a clock buffer of its own at its clock pins, fed from the
 # register tree ahead of the leaf net that clocks most of its channel
-# registers. The feed is the leaf or one of the four nets above it, whichever
-# brings the pins in closest to 40 ps before the registers' mean arrival at
-# the slow corner. That covers most of the macros' 50 ps input hold at the
-# fast corner and gives the read data the same time back. The buffer keeps
+# registers. The feed is the leaf or one of the four nets above it: of those
+# that bring the pins in at most 40 ps before the registers' mean arrival at
+# the slow corner, the one with the largest lead at the fast corner. That
+# covers most of the macros' 50 ps input hold at the fast corner and gives
+# the read data the same time back. The buffer keeps
 # the pins' 25 fF and their wire off the tree, and the buffer and its wire
 # alone take about 65 ps, so the feed is three or four levels up.
-proc slow_arrival {pin} {
+proc ck_dev_arrival {pin corner} {
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $arrivals ck_dev slow]} {
-    utl::error FLW 163 "[get_full_name $pin] has no ck_dev arrival at the slow corner"
+  if {![dict exists $arrivals ck_dev $corner]} {
+    utl::error FLW 163 "[get_full_name $pin] has no ck_dev arrival at the $corner corner"
   }
-  return [dict get $arrivals ck_dev slow]
+  return [dict get $arrivals ck_dev $corner]
 }
+
+# The macros' clock must never come from behind a clock gate, so a register
+# behind one counts at the net that clocks its gate.
+proc free_clock_net {net} {
+  set leaf $net
+  while {[set driver [driver_of $net]] ne "NULL"} {
+    if {[string match clock_gate_* [$driver getName]]} {
+      return [[$driver findITerm CLK] getNet]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [input_net $driver]
+  }
+  return $leaf
+}
+
 
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only now, so the constraints are read again with the tree in place.
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
+
+# clock gates
+# The tree builder gives each gate's net a tree of its own and hangs the gate
+# on a leaf of its domain's tree like a register, so that its registers come
+# the gate and their own tree later than the rest. Each gate moves up its
+# domain's tree to the net, among its leaf net and the four above it, that
+# brings the mean arrival of its registers at the slow corner nearest to the
+# mean of the domain's ungated registers.
+proc registers_below {net} {
+  set registers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+          continue
+        }
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {[regexp {^S?DFF?H} $master]} {
+          lappend registers $inst
+        }
+      }
+    }
+    set nets $next
+  }
+  return $registers
+}
+
+proc mean_slow_arrival {registers} {
+  set total 0.0
+  foreach register $registers {
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$register getName]/CLK] vertices] 0] rise]
+    if {[dict size $arrivals] != 1} {
+      utl::error FLW 177 "[$register getName] is not reached by exactly one clock"
+    }
+    set corners [lindex [dict values $arrivals] 0]
+    if {![dict exists $corners slow]} {
+      utl::error FLW 178 "[$register getName] has no arrival at the slow corner"
+    }
+    set total [expr {$total + [dict get $corners slow]}]
+  }
+  return [list [lindex [dict keys $arrivals] 0] [expr {$total / [llength $registers]}]]
+}
+
+set gates {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match clock_gate_* [$inst getName]]} {
+    continue
+  }
+  set registers [registers_below [[$inst findITerm GCLK] getNet]]
+  if {![llength $registers]} {
+    utl::error FLW 179 "[$inst getName] clocks no register"
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set path [list $net]
+  while {[llength $path] < 5 && [set driver [driver_of $net]] ne "NULL" && [string match clkbuf_* [$driver getName]]} {
+    set net [input_net $driver]
+    lappend path $net
+  }
+  dict set gates [$inst getName] [list $inst $registers $path]
+  foreach register $registers {
+    dict set gated [$register getName] 1
+  }
+}
+
+set ungated {}
+foreach inst [$block getInsts] {
+  if {[regexp {^S?DFF?H} [[$inst getMaster] getName]] && ![dict exists $gated [$inst getName]]
+      && ![string match u_occ_* [$inst getName]]
+      && [[$inst findITerm CLK] getNet] ne "NULL" && [[[$inst findITerm CLK] getNet] getSigType] eq "CLOCK"} {
+    set clock_pin [get_pins [$inst getName]/CLK]
+    set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+    dict for {clock corners} $arrivals {
+      if {[dict exists $corners slow]} {
+        dict lappend ungated $clock [dict get $corners slow]
+      }
+    }
+  }
+}
+set targets {}
+dict for {clock arrivals} $ungated {
+  dict set targets $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  utl::info FLW 180 [format "%s: %d ungated registers, mean arrival %.1f ps" \
+    $clock [llength $arrivals] [expr {[dict get $targets $clock] * 1e12}]]
+}
+
+set best {}
+for {set level 0} {$level < 5} {incr level} {
+  dict for {name gate} $gates {
+    lassign $gate inst registers path
+    set input [$inst findITerm CLK]
+    $input disconnect
+    $input connect [lindex $path [expr {min($level, [llength $path] - 1)}]]
+  }
+  estimate_parasitics -placement
+  dict for {name gate} $gates {
+    lassign $gate inst registers path
+    if {$level >= [llength $path]} {
+      continue
+    }
+    lassign [mean_slow_arrival $registers] clock mean
+    set late [expr {($mean - [dict get $targets $clock]) * 1e12}]
+    if {![dict exists $best $name] || abs($late) < abs([lindex [dict get $best $name] 1])} {
+      dict set best $name [list $level $late]
+    }
+  }
+}
+
+set lates {}
+dict for {name choice} $best {
+  lassign $choice level late
+  lassign [dict get $gates $name] inst registers path
+  set input [$inst findITerm CLK]
+  $input disconnect
+  $input connect [lindex $path $level]
+  lappend lates $late
+  utl::info FLW 181 [format "%s on %s, %d levels up: its %d registers %+.1f ps from the ungated mean" \
+    $name [[lindex $path $level] getName] $level [llength $registers] $late]
+}
+if {[llength $lates]} {
+  utl::info FLW 182 [format "%d gates placed in their trees, registers' means %+.1f to %+.1f ps from the ungated mean" \
+    [llength $lates] [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates]]
+}
+estimate_parasitics -placement
 
 set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set candidates {}
@@ -84,7 +235,7 @@ foreach entry $::macro_clock_pins {
   set registers [channel_registers $inst]
   set leaves {}
   foreach register $registers {
-    dict incr leaves [[[$register findITerm CLK] getNet] getName]
+    dict incr leaves [[free_clock_net [[$register findITerm CLK] getNet]] getName]
   }
   if {![dict size $leaves]} {
     utl::error FLW 160 "$inst_name has no channel registers"
@@ -113,6 +264,24 @@ foreach entry $::macro_clock_pins {
   dict set candidates $inst_name [list $buffer $registers $path $macro_pin]
 }
 
+# The lead at FF, where hold is repaired, ranks the levels, and the lead at
+# SS bounds them for the read data. Ranked at SS alone, the feed of one data
+# macro flipped between two levels 1.8 ps apart there and 17 ps apart at FF,
+# for 487 more hold buffers (runs/port-buffers.rst).
+proc macro_leads {inst_name macro_pin registers} {
+  set leads {}
+  foreach corner {slow fast} {
+    set macro_at [ck_dev_arrival [get_pins $inst_name/$macro_pin] $corner]
+    set register_at {}
+    foreach register $registers {
+      lappend register_at [ck_dev_arrival [get_pins [$register getName]/CLK] $corner]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$register_at] / [llength $register_at]}]
+    lappend leads [expr {($mean - $macro_at) * 1e12}]
+  }
+  return $leads
+}
+
 set best {}
 for {set level 0} {$level < 5} {incr level} {
   dict for {inst_name candidate} $candidates {
@@ -128,29 +297,34 @@ for {set level 0} {$level < 5} {incr level} {
     if {$level >= [llength $path]} {
       continue
     }
-    set macro_at [slow_arrival [get_pins $inst_name/$macro_pin]]
-    set register_at {}
-    foreach register $registers {
-      lappend register_at [slow_arrival [get_pins [$register getName]/CLK]]
+    lassign [macro_leads $inst_name $macro_pin $registers] slow_lead fast_lead
+    utl::info FLW 162 [format "%s on %s leads its %d channel registers by %.1f ps at SS and %.1f ps at FF" \
+      $inst_name [[lindex $path $level] getName] [llength $registers] $slow_lead $fast_lead]
+    if {![dict exists $best $inst_name]} {
+      dict set best $inst_name [list $level $slow_lead $fast_lead]
+      continue
     }
-    set mean [expr {[tcl::mathop::+ {*}$register_at] / [llength $register_at]}]
-    set lead [expr {($mean - $macro_at) * 1e12}]
-    utl::info FLW 162 [format "%s on %s leads its %d channel registers by %.1f ps" \
-      $inst_name [[lindex $path $level] getName] [llength $register_at] $lead]
-    if {![dict exists $best $inst_name] || abs($lead - 40) < abs([lindex [dict get $best $inst_name] 1] - 40)} {
-      dict set best $inst_name [list $level $lead]
+    lassign [dict get $best $inst_name] best_level best_slow best_fast
+    if {$slow_lead <= 40 ? ($best_slow > 40 || $fast_lead > $best_fast) : ($best_slow > 40 && $slow_lead < $best_slow)} {
+      dict set best $inst_name [list $level $slow_lead $fast_lead]
     }
   }
 }
 
 dict for {inst_name choice} $best {
-  lassign $choice level lead
+  lassign $choice level
   lassign [dict get $candidates $inst_name] buffer registers path macro_pin
   set input [$buffer findITerm A]
   $input disconnect
   $input connect [lindex $path $level]
-  utl::info FLW 161 [format "%s is clocked from %s, %.1f ps ahead of its channel registers" \
-    $inst_name [[lindex $path $level] getName] $lead]
+}
+estimate_parasitics -placement
+dict for {inst_name choice} $best {
+  lassign $choice level
+  lassign [dict get $candidates $inst_name] buffer registers path macro_pin
+  lassign [macro_leads $inst_name $macro_pin $registers] slow_lead fast_lead
+  utl::info FLW 161 [format "%s is clocked from %s, %.1f ps ahead of its channel registers at SS and %.1f ps at FF" \
+    $inst_name [[lindex $path $level] getName] $slow_lead $fast_lead]
 }
 estimate_parasitics -placement
 

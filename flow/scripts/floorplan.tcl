@@ -27,6 +27,18 @@ set site_width 0.054
 set core_area [expr {($cell_area + $macro_area) / ($utilisation - $tap_share)}]
 set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
+
+# The outline was published at the RTL freeze (doc/outline.rst), sized as above
+# from the netlist of that time. The clock gates took 9% off the cell area
+# since, and the published core stays.
+set published_width 255.960
+set published_height 170.640
+utl::info FLW 112 [format "the netlist alone would give a core of %.3f x %.3f um" $core_width $core_height]
+if {$core_width > $published_width || $core_height > $published_height} {
+  utl::error FLW 113 "the cells no longer fit the published core at $::env(CORE_UTILIZATION)% utilisation"
+}
+set core_width $published_width
+set core_height $published_height
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 

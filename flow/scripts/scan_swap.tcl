@@ -14,6 +14,33 @@ if {$scan_enable eq "NULL"} {
   utl::error FLW 100 "scan_en has no net to drive the scan enables"
 }
 
+# gates that never close
+# Synthesis leaves a few gates whose enable its later logic optimisation
+# found constant high (u_row_buffer.check_write loads in every cycle). Their
+# registers take the gate's input clock, and the gate goes.
+set opened 0
+foreach gate [$block getInsts] {
+  if {![string match clock_gate_* [$gate getName]]} {
+    continue
+  }
+  set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIEHI* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set clock [[$gate findITerm CLK] getNet]
+  set gated [[$gate findITerm GCLK] getNet]
+  foreach pin [$gated getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin disconnect
+      $pin connect $clock
+    }
+  }
+  odb::dbInst_destroy $gate
+  odb::dbNet_destroy $gated
+  incr opened
+}
+utl::info FLW 103 "$opened clock gates with an enable tied high removed"
+
 set swapped 0
 foreach flop [$block getInsts] {
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$flop getMaster] getName] -> drive threshold]} {
