@@ -5,6 +5,7 @@
     "rtl/mdm_sync.sv",
     "rtl/mdm_reset_sync.sv",
     "rtl/mdm_clock_gate.sv",
+    "rtl/mdm_tie_cell.sv",
     "rtl/mdm_clock_mux.sv",
     "rtl/mdm_occ.sv",
     "rtl/mdm_sram_256x128.sv",

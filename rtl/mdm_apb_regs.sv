@@ -92,6 +92,7 @@ module mdm_apb_regs (
   logic [4:0]  count_event;
   logic [4:0]  count_clear;
   logic [4:0][31:0] counters;
+  logic [31:0] id_value;
 
   // crossings
   mdm_sync #(
@@ -111,6 +112,19 @@ module mdm_apb_regs (
     .d   ({rst_p, dev_rst_p, request_toggle}),
     .q   ({rst_p_dev, dev_rst_seen, request_dev})
   );
+
+  // ID value
+  // Each bit of the low byte comes from a tie cell of its own, so that a
+  // later revision can change it in metal.
+  assign id_value[31:8] = ID_VALUE[31:8];
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_id_tie
+    mdm_tie_cell #(
+      .VALUE (ID_VALUE[bit_index])
+    ) u_id_tie (
+      .value (id_value[bit_index])
+    );
+  end
 
   // access decode in the setup phase
   assign setup = apb_psel & ~apb_penable;
@@ -171,7 +185,7 @@ module mdm_apb_regs (
       apb_pslverr <= 1'b1;
     end else if (setup && apb_paddr == ADDR_ID) begin
       apb_pready <= 1'b1;
-      apb_prdata <= ID_VALUE;
+      apb_prdata <= id_value;
     end else if (start) begin
       busy <= 1'b1;
     end else if (busy && dev_rst_p) begin

@@ -48,3 +48,19 @@ module AO22x2_ASAP7_75t_R (
   assign Y = (A1 & A2) | (B1 & B2);
 
 endmodule
+
+module TIEHIx1_ASAP7_75t_L (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule
+
+module TIELOx1_ASAP7_75t_L (
+  output logic L
+);
+
+  assign L = 1'b0;
+
+endmodule
