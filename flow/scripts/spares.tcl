@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
@@ -8,7 +7,8 @@ set row_height [$site getHeight]
 
 # group contents
 # The kit has no multiplexer cell, so AO22 with a spare inverter on the
-# select serves as one. Each flop joins one clock domain.
+# select serves as one. Flops 0, 1 and 2 of a group are on ck_dev, ck_bs
+# and pclk.
 set logic_kinds {
   inv   INVx1   2
   buf   BUFx2   1
