@@ -3,7 +3,6 @@ import os
 import re
 import sys
 
-import odb
 from openroad import Design, Tech
 
 kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -47,7 +46,6 @@ if block is None:
     sys.exit(f"FAIL no block in {path}")
 
 sequential = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
-tie_value = {"TIEHI": 1, "TIELO": 0}
 
 
 def master_of(inst):
