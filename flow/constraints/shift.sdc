@@ -59,7 +59,7 @@ proc shift_domain {root} {
         set ref [get_property $cell ref_name]
         if {[regexp {^(BUF|HB|INV|CKINV)} $ref]} {
           lappend next [get_pins -of_objects $cell -filter "direction == output"]
-        } elseif {[string match clock_gate_* [get_full_name $cell]] && [get_property $load lib_pin_name] eq "CLK"} {
+        } elseif {[string match clock_gate_* [get_full_name $cell]] && [string match ICG* $ref] && [get_property $load lib_pin_name] eq "CLK"} {
           lappend next [get_pins -of_objects $cell -filter "direction == output"]
         } elseif {[regexp {^(SDFH|DFF)} $ref]} {
           lappend registers $cell

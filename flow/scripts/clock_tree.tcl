@@ -263,7 +263,7 @@ utl::info FLW 156 "[llength $::macro_clock_pins] macro clock pins held back from
 # The gates take the SLVT twin, as the controllers' gates do.
 set gate_nets {}
 foreach inst [$block getInsts] {
-  if {![string match clock_gate_* [$inst getName]]} {
+  if {![string match clock_gate_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set twin [$db findMaster [regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] _ASAP7_75t_SL]]

@@ -73,7 +73,7 @@ proc ck_dev_arrival {pin corner} {
 proc free_clock_net {net} {
   set leaf $net
   while {[set driver [driver_of $net]] ne "NULL"} {
-    if {[string match clock_gate_* [$driver getName]]} {
+    if {[string match clock_gate_* [$driver getName]] && [string match ICG* [[$driver getMaster] getName]]} {
       return [[$driver findITerm CLK] getNet]
     }
     if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
@@ -131,7 +131,7 @@ proc mean_slow_arrival {registers} {
   foreach register $registers {
     set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$register getName]/CLK] vertices] 0] rise]
     if {[dict size $arrivals] != 1} {
-      utl::error FLW 177 "[$register getName] is not reached by exactly one clock"
+      utl::error FLW 177 "[$register getName] is not reached by exactly one clock: $arrivals"
     }
     set corners [lindex [dict values $arrivals] 0]
     if {![dict exists $corners slow]} {
@@ -145,7 +145,7 @@ proc mean_slow_arrival {registers} {
 set gates {}
 set gated {}
 foreach inst [$block getInsts] {
-  if {![string match clock_gate_* [$inst getName]]} {
+  if {![string match clock_gate_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set registers [registers_below [[$inst findITerm GCLK] getNet]]
@@ -164,6 +164,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+estimate_parasitics -placement
+report_worst_slack -max
 set ungated {}
 foreach inst [$block getInsts] {
   if {[regexp {^S?DFF?H} [[$inst getMaster] getName]] && ![dict exists $gated [$inst getName]]
@@ -194,6 +196,7 @@ for {set level 0} {$level < 5} {incr level} {
     $input connect [lindex $path [expr {min($level, [llength $path] - 1)}]]
   }
   estimate_parasitics -placement
+  report_worst_slack -max
   dict for {name gate} $gates {
     lassign $gate inst registers path
     if {$level >= [llength $path]} {

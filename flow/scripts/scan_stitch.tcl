@@ -25,7 +25,7 @@ proc find_clock_root {net} {
       return [[lindex [$net getBTerms] 0] getName]
     }
     set inst [$driver getInst]
-    if {[string match clock_gate_* [$inst getName]]} {
+    if {[string match clock_gate_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
       set net [[$inst findITerm CLK] getNet]
       continue
     }

@@ -20,7 +20,7 @@ if {$scan_enable eq "NULL"} {
 # registers take the gate's input clock, and the gate goes.
 set opened 0
 foreach gate [$block getInsts] {
-  if {![string match clock_gate_* [$gate getName]]} {
+  if {![string match clock_gate_* [$gate getName]] || ![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
   set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
