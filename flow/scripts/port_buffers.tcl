@@ -34,4 +34,5 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 210 [format "%d port buffers moved to their pins, %.1f um in all" $moved \
   [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
 
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] connect_supplies.tcl]

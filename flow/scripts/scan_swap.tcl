@@ -14,6 +14,20 @@ if {$scan_enable eq "NULL"} {
   utl::error FLW 100 "scan_en has no net to drive the scan enables"
 }
 
+# identification ties
+# The tie fanout repair would replace the ID value's eight tie cells with
+# ones of generated names, and a metal change finds them by their own.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match u_apb_regs.g_id_tie* [$inst getName]] && [string match TIE* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+if {$kept != 8} {
+  utl::error FLW 104 "$kept tie cells of the ID value found, 8 expected"
+}
+
 # gates that never close
 # Synthesis leaves a few gates whose enable its later logic optimisation
 # found constant high (u_row_buffer.check_write loads in every cycle). Their

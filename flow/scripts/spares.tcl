@@ -23,8 +23,7 @@ set logic_kinds {
   mux   AO22x1  1
 }
 set flop_cell DFFHQNx1
-set threshold [lindex $::env(ASAP7_USE_VT) 0]
-set suffix _ASAP7_75t_[dict get {LVT L RVT R SLVT SL} $threshold]
+set suffix _ASAP7_75t_L
 
 proc kit_master {name} {
   set master [[ord::get_db] findMaster $name]
@@ -51,10 +50,11 @@ foreach mux_name {u_occ_dev.u_shift_mux.u_mux u_occ_bs.u_shift_mux.u_mux u_pclk_
 }
 
 # keep-outs
-# Groups stay clear of the macros and their halos, and of the rows along
-# the pin edges, where the port buffers and the clock controllers stand.
-set halo_x [expr {int($::env(MACRO_ROWS_HALO_X) * $dbu)}]
-set halo_y [expr {int($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+# Groups stay clear of the macros and their 2 um halos (MACRO_ROWS_HALO_X and
+# _Y, which the placement steps do not see), and of the rows along the pin
+# edges, where the port buffers and the clock controllers stand.
+set halo_x [expr {int(2.0 * $dbu)}]
+set halo_y [expr {int(2.0 * $dbu)}]
 set keep_outs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
