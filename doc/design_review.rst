@@ -153,3 +153,64 @@ Three further cases were worked through the macro scheduler and the reset rules 
        matches the host's rule of spacing every written bank. After a cancelled write-back the timer runs
        ``tWB`` longer than the link needs.
      - ``test=protocol``, with a confirmed and a cancelled tentative write-back
+
+Review of the release 1.3 work order
+------------------------------------
+
+The work order for clock gating, spare cells and hold margin was read for faults where its parts meet, before the
+flow was changed. The Design review of the architecture plan, section Release 1.3, numbers these cases 13 to 17;
+they are 17 to 21 here, after the cases above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - A gate's test pin on ``scan_en`` changes the RTL's shift behaviour. With the hold multiplexers gone and the
+       gate forced open in shift, every gated register loads on each shift pulse, so the test-mode bench's
+       ``shift`` run (a request on the link 4 to 6 pulses after an activate, ``LATENCY`` read back as 0x0408) and
+       ``macro_hold`` fail.
+     - serious
+     - The gates are inferred in synthesis with their test pin tied low (flow/scripts/synth_gated.tcl), and the
+       scan step connects it to ``scan_en`` with the scan flops' enables (flow/scripts/scan_swap.tcl). The RTL
+       and the synthesised netlist keep their load enables in shift.
+     - the locked test-mode bench on the RTL, ``gatesim`` on the synthesised netlist, and ``make scan-shift``
+       through every chain on the final netlist
+   * - 18
+     - The scripts that walk a flop's clock to its controller stop at the first cell that is not a buffer or an
+       inverter, which is now a gate. Gated registers would be left out of every chain, lose their shift-mode
+       domain and exceptions, and fail the chain and constraint checks.
+     - serious
+     - Chain stitching, the shift domains, the constraint proofs, the floorplan and chain check, the scan shift
+       simulation and the clock report cross a gate from its clock pin to its gated clock.
+     - each script seen to fail on a bad input, and CI's checks on the placed design
+   * - 19
+     - Spare flops outside every chain fail the chain count, the scan shift count and the shift proof, and a spare
+       flop with dont_touch stops the tree builder.
+     - serious
+     - The checks count the spares apart by the committed map and still fail on a real flop left out. Spare
+       logic cells and ties are dont_touch; spare flops are left free and hang on their domain's clock net, so
+       the tree reaches them.
+     - ``make check-final``, ``make scan-shift`` and the constraint proofs on the layout with spares
+   * - 20
+     - The tree builder does not balance gated branches, and the list of tree nets leaves a gated net with no tree.
+       With 13.3 ps of skew margin and 18.8 ps of insertion margin left against 80 and 350 ps, the gates would
+       take the margins.
+     - serious
+     - Every gated net is listed, the gates take the controllers' SLVT cell, and a balancing step after the tree
+       moves each gate up its domain's tree to the level that brings its registers' mean arrival nearest the
+       ungated registers' (flow/scripts/clock_tree_repair.tcl).
+     - ``make report-clocks`` at every corner and mode, with the gated registers counted
+   * - 21
+     - A new layout cannot pass ``record`` or ``rebuilt`` in one clean run, because runs/signoff.csv and the
+       committed views belong to the old layout, whose power of 113.0 mW lies outside the 2% that ``record``
+       allows of a result under 100 mW.
+     - serious
+     - A full build, its hand-off and a recorded sign-off run come first and are committed, and the release's
+       verdict is a second ``make signoff`` of a clean checkout of that commit, which repeats the layout.
+     - the release record
