@@ -74,7 +74,11 @@ proc free_clock_net {net} {
   set leaf $net
   while {[set driver [driver_of $net]] ne "NULL"} {
     if {[string match clock_gate_* [$driver getName]] && [string match ICG* [[$driver getMaster] getName]]} {
-      return [[$driver findITerm CLK] getNet]
+      set net [[$driver findITerm CLK] getNet]
+      while {[set feed [driver_of $net]] ne "NULL" && [string match clock_gate_*_feed_* [$feed getName]]} {
+        set net [input_net $feed]
+      }
+      return $net
     }
     if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
       break
@@ -94,10 +98,14 @@ set_propagated_clock [all_clocks]
 # clock gates
 # The tree builder gives each gate's net a tree of its own and hangs the gate
 # on a leaf of its domain's tree like a register, so that its registers come
-# the gate and their own tree later than the rest. Each gate moves up its
-# domain's tree to the net, among its leaf net and the four above it, that
-# brings the mean arrival of its registers at the slow corner nearest to the
-# mean of the domain's ungated registers.
+# the gate and their own tree later than the rest, up to 100 ps in the first
+# trial. Each gate is fed instead from the net of its domain's tree, among
+# its leaf and the nets above it, whose arrival at the slow corner brings its
+# registers' mean closest to the mean of the domain's ungated registers
+# without passing it, and a chain of small buffers beside the gate makes up
+# the rest. Two rounds of measuring then trim each chain. Moving every gate
+# up by whole levels alone left them 12 ps early to 101 ps late, because
+# dozens of gates on one upper net slowed it for all.
 proc registers_below {net} {
   set registers {}
   set nets [list $net]
@@ -126,21 +134,65 @@ proc registers_below {net} {
   return $registers
 }
 
+proc slow_arrival_of {pin_name} {
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  if {[dict size $arrivals] != 1} {
+    utl::error FLW 177 "$pin_name is not reached by exactly one clock: $arrivals"
+  }
+  set corners [lindex [dict values $arrivals] 0]
+  if {![dict exists $corners slow]} {
+    utl::error FLW 178 "$pin_name has no arrival at the slow corner"
+  }
+  return [list [lindex [dict keys $arrivals] 0] [dict get $corners slow]]
+}
+
 proc mean_slow_arrival {registers} {
   set total 0.0
   foreach register $registers {
-    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$register getName]/CLK] vertices] 0] rise]
-    if {[dict size $arrivals] != 1} {
-      utl::error FLW 177 "[$register getName] is not reached by exactly one clock: $arrivals"
-    }
-    set corners [lindex [dict values $arrivals] 0]
-    if {![dict exists $corners slow]} {
-      utl::error FLW 178 "[$register getName] has no arrival at the slow corner"
-    }
-    set total [expr {$total + [dict get $corners slow]}]
+    lassign [slow_arrival_of [$register getName]/CLK] clock arrival
+    set total [expr {$total + $arrival}]
   }
-  return [list [lindex [dict keys $arrivals] 0] [expr {$total / [llength $registers]}]]
+  return [list $clock [expr {$total / [llength $registers]}]]
 }
+
+# The gate's clock pin on the given net through a chain of feed buffers
+# beside the gate, which replaces any chain it had.
+proc feed_gate {gate net count} {
+  set block [ord::get_db_block]
+  set input [$gate findITerm CLK]
+  set old [$input getNet]
+  $input disconnect
+  while {$old ne "NULL" && [set driver [$old getFirstOutput]] ne "NULL" &&
+         [string match [$gate getName]_feed_* [[$driver getInst] getName]]} {
+    set buffer [$driver getInst]
+    set upstream [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old
+    set old $upstream
+  }
+  lassign [$gate getLocation] x y
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set name [$gate getName]_feed_$stage
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  $input connect $net
+}
+
+proc driver_arrival {net} {
+  set driver [$net getFirstOutput]
+  return [lindex [slow_arrival_of [[$driver getInst] getName]/[[$driver getMTerm] getName]] 1]
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
 
 set gates {}
 set gated {}
@@ -154,7 +206,7 @@ foreach inst [$block getInsts] {
   }
   set net [[$inst findITerm CLK] getNet]
   set path [list $net]
-  while {[llength $path] < 5 && [set driver [driver_of $net]] ne "NULL" && [string match clkbuf_* [$driver getName]]} {
+  while {[set driver [driver_of $net]] ne "NULL" && [string match clkbuf_* [$driver getName]]} {
     set net [input_net $driver]
     lappend path $net
   }
@@ -164,15 +216,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-estimate_parasitics -placement
-report_worst_slack -max
 set ungated {}
 foreach inst [$block getInsts] {
   if {[regexp {^S?DFF?H} [[$inst getMaster] getName]] && ![dict exists $gated [$inst getName]]
-      && ![string match u_occ_* [$inst getName]]
+      && ![string match u_occ_* [$inst getName]] && ![string match spare_* [$inst getName]]
       && [[$inst findITerm CLK] getNet] ne "NULL" && [[[$inst findITerm CLK] getNet] getSigType] eq "CLOCK"} {
-    set clock_pin [get_pins [$inst getName]/CLK]
-    set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0] rise]
     dict for {clock corners} $arrivals {
       if {[dict exists $corners slow]} {
         dict lappend ungated $clock [dict get $corners slow]
@@ -187,45 +236,52 @@ dict for {clock arrivals} $ungated {
     $clock [llength $arrivals] [expr {[dict get $targets $clock] * 1e12}]]
 }
 
-set best {}
-for {set level 0} {$level < 5} {incr level} {
-  dict for {name gate} $gates {
-    lassign $gate inst registers path
-    set input [$inst findITerm CLK]
-    $input disconnect
-    $input connect [lindex $path [expr {min($level, [llength $path] - 1)}]]
+# feed nets from the tree as built
+set feeds {}
+dict for {name gate} $gates {
+  lassign $gate inst registers path
+  lassign [mean_slow_arrival $registers] clock mean
+  set below [expr {$mean - [lindex [slow_arrival_of $name/CLK] 1]}]
+  set wanted [expr {[dict get $targets $clock] - $below}]
+  set level 0
+  while {$level < [llength $path] - 1 && [driver_arrival [lindex $path $level]] > $wanted} {
+    incr level
+  }
+  dict set feeds $name [list $level 0]
+}
+
+# three rounds: place, then trim twice by the measured lateness
+set step 12e-12
+for {set round 0} {$round < 3} {incr round} {
+  dict for {name feed} $feeds {
+    lassign $feed level count
+    lassign [dict get $gates $name] inst registers path
+    feed_gate $inst [lindex $path $level] $count
   }
   estimate_parasitics -placement
   report_worst_slack -max
-  dict for {name gate} $gates {
-    lassign $gate inst registers path
-    if {$level >= [llength $path]} {
+  set lates {}
+  dict for {name feed} $feeds {
+    lassign $feed level count
+    lassign [dict get $gates $name] inst registers path
+    lassign [mean_slow_arrival $registers] clock mean
+    set late [expr {$mean - [dict get $targets $clock]}]
+    lappend lates [expr {$late * 1e12}]
+    if {$round == 2} {
+      utl::info FLW 181 [format "%s on %s, %d levels up, %d feed buffers: its %d registers %+.1f ps from the ungated mean" \
+        $name [[lindex $path $level] getName] $level $count [llength $registers] [expr {$late * 1e12}]]
       continue
     }
-    lassign [mean_slow_arrival $registers] clock mean
-    set late [expr {($mean - [dict get $targets $clock]) * 1e12}]
-    if {![dict exists $best $name] || abs($late) < abs([lindex [dict get $best $name] 1])} {
-      dict set best $name [list $level $late]
+    set change [expr {int(round(-$late / $step))}]
+    set count [expr {max(0, $count + $change)}]
+    if {$change < 0 && $count == 0 && $late > $step / 2 && $level < [llength $path] - 1} {
+      incr level
     }
+    dict set feeds $name [list $level $count]
   }
+  utl::info FLW 182 [format "round %d: %d gates, registers' means %+.1f to %+.1f ps from the ungated mean" \
+    $round [llength $lates] [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates]]
 }
-
-set lates {}
-dict for {name choice} $best {
-  lassign $choice level late
-  lassign [dict get $gates $name] inst registers path
-  set input [$inst findITerm CLK]
-  $input disconnect
-  $input connect [lindex $path $level]
-  lappend lates $late
-  utl::info FLW 181 [format "%s on %s, %d levels up: its %d registers %+.1f ps from the ungated mean" \
-    $name [[lindex $path $level] getName] $level [llength $registers] $late]
-}
-if {[llength $lates]} {
-  utl::info FLW 182 [format "%d gates placed in their trees, registers' means %+.1f to %+.1f ps from the ungated mean" \
-    [llength $lates] [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates]]
-}
-estimate_parasitics -placement
 
 set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set candidates {}
@@ -322,6 +378,7 @@ dict for {inst_name choice} $best {
   $input connect [lindex $path $level]
 }
 estimate_parasitics -placement
+report_worst_slack -max
 dict for {inst_name choice} $best {
   lassign $choice level
   lassign [dict get $candidates $inst_name] buffer registers path macro_pin
