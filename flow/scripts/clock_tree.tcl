@@ -259,21 +259,37 @@ foreach inst [$block getInsts] {
 utl::info FLW 156 "[llength $::macro_clock_pins] macro clock pins held back from the tree"
 
 # clock gates
-# Each gate from synthesis drives a net that gets a tree only if it is listed.
-# The gates take the SLVT twin, as the controllers' gates do.
-set gate_nets {}
+# The tree builder balances only the nets it is given and does not look
+# through a gate, and gates hung high in the tree to make up for their own
+# trees slowed the trunk for every register (runs/clock-gates.rst). So the
+# tree is built over every register as if there were no gates: each gate's
+# registers move to the gate's clock net here, the gate is taken off it, and
+# after the tree each leaf's registers of a gate get a copy of the gate of
+# their own (clock_tree_repair.tcl).
+set ::gate_groups {}
 foreach inst [$block getInsts] {
   if {![string match clock_gate_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  set twin [$db findMaster [regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
-  if {$twin eq "NULL"} {
-    utl::error FLW 175 "[[$inst getMaster] getName] has no SLVT twin"
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  set registers {}
+  foreach pin [$gated getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    if {![regexp {^S?DFF?H} [[[$pin getInst] getMaster] getName]]} {
+      utl::error FLW 175 "[$inst getName] drives [[$pin getInst] getName], which is not a register"
+    }
+    lappend registers [[$pin getInst] getName]
+    $pin disconnect
+    $pin connect $clock
   }
-  $inst swapMaster $twin
-  lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+  [$inst findITerm CLK] disconnect
+  dict set ::gate_groups [$inst getName] $registers
 }
-utl::info FLW 176 "[llength $gate_nets] clock gates, each with a tree of its own"
+utl::info FLW 176 [format "%d clock gates with %d registers taken off the tree until it is built" \
+  [dict size $::gate_groups] [llength [concat {*}[dict values $::gate_groups]]]]
 
 # tree roots
 # Only the nets after the clock muxes get a tree. The pin nets reach the burst
@@ -290,6 +306,6 @@ lappend root_nets [[[$pclk_mux findITerm Y] getNet] getName]
 # and an H-tree eight buffers deep, and half the registers came later than
 # 340 ps. BUFx16f leaves of up to 30 sinks within 60 um made 452 clusters, a
 # third of the clock buffers, and 20 ps less mean insertion (run cts-7).
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets [concat $root_nets $gate_nets] \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets $root_nets \
   -sink_clustering_buffer BUFx16f_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 60]
 utl::info FLW 158 "clock trees on [join $root_nets {, }]"

@@ -74,11 +74,7 @@ proc free_clock_net {net} {
   set leaf $net
   while {[set driver [driver_of $net]] ne "NULL"} {
     if {[string match clock_gate_* [$driver getName]] && [string match ICG* [[$driver getMaster] getName]]} {
-      set net [[$driver findITerm CLK] getNet]
-      while {[set feed [driver_of $net]] ne "NULL" && [string match clock_gate_*_feed_* [$feed getName]]} {
-        set net [input_net $feed]
-      }
-      return $net
+      return [[$driver findITerm CLK] getNet]
     }
     if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
       break
@@ -96,191 +92,95 @@ read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 
 # clock gates
-# The tree builder gives each gate's net a tree of its own and hangs the gate
-# on a leaf of its domain's tree like a register, so that its registers come
-# the gate and their own tree later than the rest, up to 100 ps in the first
-# trial. Each gate is fed instead from the net of its domain's tree, among
-# its leaf and the nets above it, whose arrival at the slow corner brings its
-# registers' mean closest to the mean of the domain's ungated registers
-# without passing it, and a chain of small buffers beside the gate makes up
-# the rest. Two rounds of measuring then trim each chain. Moving every gate
-# up by whole levels alone left them 12 ps early to 101 ps late, because
-# dozens of gates on one upper net slowed it for all.
-proc registers_below {net} {
-  set registers {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach pin [$net getITerms] {
-        if {![$pin isInputSignal]} {
-          continue
-        }
-        set inst [$pin getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        } elseif {[regexp {^S?DFF?H} $master]} {
-          lappend registers $inst
-        }
-      }
-    }
-    set nets $next
-  }
-  return $registers
-}
-
-proc slow_arrival_of {pin_name} {
-  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
-  if {[dict size $arrivals] != 1} {
-    utl::error FLW 177 "$pin_name is not reached by exactly one clock: $arrivals"
-  }
-  set corners [lindex [dict values $arrivals] 0]
-  if {![dict exists $corners slow]} {
-    utl::error FLW 178 "$pin_name has no arrival at the slow corner"
-  }
-  return [list [lindex [dict keys $arrivals] 0] [dict get $corners slow]]
-}
-
-proc mean_slow_arrival {registers} {
-  set total 0.0
+# The tree was built over every register. Each gate now goes back in front
+# of its registers as one copy a leaf: the copy takes the leaf buffer's input
+# and drives the gate's registers of that leaf, so that it stands in for the
+# leaf buffer at the same depth. The first copy keeps the gate's name, and
+# every copy its enable, with its test pin on scan_en.
+set scan_enable [$block findNet scan_en]
+set copies 0
+dict for {name registers} $::gate_groups {
+  set gate [$block findInst $name]
+  set enable [[$gate findITerm ENA] getNet]
+  set leaves {}
   foreach register $registers {
-    lassign [slow_arrival_of [$register getName]/CLK] clock arrival
-    set total [expr {$total + $arrival}]
+    dict lappend leaves [[[$block findInst $register] findITerm CLK] getNet] $register
   }
-  return [list $clock [expr {$total / [llength $registers]}]]
-}
-
-# The gate's clock pin on the given net through a chain of feed buffers
-# beside the gate, which replaces any chain it had.
-proc feed_gate {gate net count} {
-  set block [ord::get_db_block]
-  set input [$gate findITerm CLK]
-  set old [$input getNet]
-  $input disconnect
-  while {$old ne "NULL" && [set driver [$old getFirstOutput]] ne "NULL" &&
-         [string match [$gate getName]_feed_* [[$driver getInst] getName]]} {
-    set buffer [$driver getInst]
-    set upstream [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $old
-    set old $upstream
+  set part 0
+  dict for {leaf members} $leaves {
+    set driver [driver_of $leaf]
+    set feed $leaf
+    if {$driver ne "NULL" && [string match clkbuf_* [$driver getName]]} {
+      set feed [input_net $driver]
+    }
+    set size [expr {[llength $members] <= 10 ? 1 : ([llength $members] <= 20 ? 2 : 3)}]
+    set master [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_SL]
+    if {$part == 0} {
+      set copy $gate
+      $copy swapMaster $master
+      set old [[$copy findITerm GCLK] getNet]
+      [$copy findITerm GCLK] disconnect
+      odb::dbNet_destroy $old
+    } else {
+      set copy [odb::dbInst_create $block $master ${name}_copy_$part]
+      [$copy findITerm ENA] connect $enable
+    }
+    [$copy findITerm SE] disconnect
+    [$copy findITerm SE] connect $scan_enable
+    [$copy findITerm CLK] connect $feed
+    set gated [odb::dbNet_create $block [$copy getName]_clock]
+    $gated setSigType CLOCK
+    [$copy findITerm GCLK] connect $gated
+    set x 0
+    set y 0
+    foreach register $members {
+      set pin [[$block findInst $register] findITerm CLK]
+      $pin disconnect
+      $pin connect $gated
+      lassign [[$block findInst $register] getLocation] rx ry
+      set x [expr {$x + $rx}]
+      set y [expr {$y + $ry}]
+    }
+    $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $copy setPlacementStatus PLACED
+    incr part
+    incr copies
   }
-  lassign [$gate getLocation] x y
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set name [$gate getName]_feed_$stage
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $output
-  }
-  $input connect $net
 }
+utl::info FLW 181 "[dict size $::gate_groups] clock gates back in front of their registers as $copies copies, one a leaf"
 
-proc driver_arrival {net} {
-  set driver [$net getFirstOutput]
-  return [lindex [slow_arrival_of [[$driver getInst] getName]/[[$driver getMTerm] getName]] 1]
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
-
 estimate_parasitics -placement
 report_worst_slack -max
-
-set gates {}
 set gated {}
-foreach inst [$block getInsts] {
-  if {![string match clock_gate_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set registers [registers_below [[$inst findITerm GCLK] getNet]]
-  if {![llength $registers]} {
-    utl::error FLW 179 "[$inst getName] clocks no register"
-  }
-  set net [[$inst findITerm CLK] getNet]
-  set path [list $net]
-  while {[set driver [driver_of $net]] ne "NULL" && [string match clkbuf_* [$driver getName]]} {
-    set net [input_net $driver]
-    lappend path $net
-  }
-  dict set gates [$inst getName] [list $inst $registers $path]
-  foreach register $registers {
-    dict set gated [$register getName] 1
-  }
-}
-
 set ungated {}
 foreach inst [$block getInsts] {
-  if {[regexp {^S?DFF?H} [[$inst getMaster] getName]] && ![dict exists $gated [$inst getName]]
-      && ![string match u_occ_* [$inst getName]] && ![string match spare_* [$inst getName]]
-      && [[$inst findITerm CLK] getNet] ne "NULL" && [[[$inst findITerm CLK] getNet] getSigType] eq "CLOCK"} {
-    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0] rise]
-    dict for {clock corners} $arrivals {
-      if {[dict exists $corners slow]} {
-        dict lappend ungated $clock [dict get $corners slow]
-      }
-    }
+  if {![regexp {^S?DFF?H} [[$inst getMaster] getName]] || [string match u_occ_* [$inst getName]] ||
+      [string match spare_* [$inst getName]]} {
+    continue
   }
-}
-set targets {}
-dict for {clock arrivals} $ungated {
-  dict set targets $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  utl::info FLW 180 [format "%s: %d ungated registers, mean arrival %.1f ps" \
-    $clock [llength $arrivals] [expr {[dict get $targets $clock] * 1e12}]]
-}
-
-# feed nets from the tree as built
-set feeds {}
-dict for {name gate} $gates {
-  lassign $gate inst registers path
-  lassign [mean_slow_arrival $registers] clock mean
-  set below [expr {$mean - [lindex [slow_arrival_of $name/CLK] 1]}]
-  set wanted [expr {[dict get $targets $clock] - $below}]
-  set level 0
-  while {$level < [llength $path] - 1 && [driver_arrival [lindex $path $level]] > $wanted} {
-    incr level
-  }
-  dict set feeds $name [list $level 0]
-}
-
-# three rounds: place, then trim twice by the measured lateness
-set step 12e-12
-for {set round 0} {$round < 3} {incr round} {
-  dict for {name feed} $feeds {
-    lassign $feed level count
-    lassign [dict get $gates $name] inst registers path
-    feed_gate $inst [lindex $path $level] $count
-  }
-  estimate_parasitics -placement
-  report_worst_slack -max
-  set lates {}
-  dict for {name feed} $feeds {
-    lassign $feed level count
-    lassign [dict get $gates $name] inst registers path
-    lassign [mean_slow_arrival $registers] clock mean
-    set late [expr {$mean - [dict get $targets $clock]}]
-    lappend lates [expr {$late * 1e12}]
-    if {$round == 2} {
-      utl::info FLW 181 [format "%s on %s, %d levels up, %d feed buffers: its %d registers %+.1f ps from the ungated mean" \
-        $name [[lindex $path $level] getName] $level $count [llength $registers] [expr {$late * 1e12}]]
+  set net [[$inst findITerm CLK] getNet]
+  set driver [driver_of $net]
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0] rise]
+  dict for {clock corners} $arrivals {
+    if {![dict exists $corners slow]} {
       continue
     }
-    set change [expr {int(round(-$late / $step))}]
-    set count [expr {max(0, $count + $change)}]
-    if {$change < 0 && $count == 0 && $late > $step / 2 && $level < [llength $path] - 1} {
-      incr level
+    if {$driver ne "NULL" && [string match clock_gate_* [$driver getName]]} {
+      dict lappend gated $clock [dict get $corners slow]
+    } else {
+      dict lappend ungated $clock [dict get $corners slow]
     }
-    dict set feeds $name [list $level $count]
   }
-  utl::info FLW 182 [format "round %d: %d gates, registers' means %+.1f to %+.1f ps from the ungated mean" \
-    $round [llength $lates] [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates]]
+}
+dict for {clock arrivals} $gated {
+  set all [concat $arrivals [expr {[dict exists $ungated $clock] ? [dict get $ungated $clock] : {}}]]
+  utl::info FLW 182 [format "%s at SS: %d gated registers %.1f ps mean, %d ungated %.1f ps, all %.1f to %.1f ps" \
+    $clock [llength $arrivals] [expr {[mean_of $arrivals] * 1e12}] \
+    [llength [dict get $ungated $clock]] [expr {[mean_of [dict get $ungated $clock]] * 1e12}] \
+    [expr {[tcl::mathfunc::min {*}$all] * 1e12}] [expr {[tcl::mathfunc::max {*}$all] * 1e12}]]
 }
 
 set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
