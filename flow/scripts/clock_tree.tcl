@@ -260,36 +260,94 @@ utl::info FLW 156 "[llength $::macro_clock_pins] macro clock pins held back from
 
 # clock gates
 # The tree builder balances only the nets it is given and does not look
-# through a gate, and gates hung high in the tree to make up for their own
-# trees slowed the trunk for every register (runs/clock-gates.rst). So the
-# tree is built over every register as if there were no gates: each gate's
-# registers move to the gate's clock net here, the gate is taken off it, and
-# after the tree each leaf's registers of a gate get a copy of the gate of
-# their own (clock_tree_repair.tcl).
-set ::gate_groups {}
+# through a gate. Gates hung high in the tree to make up for trees of their
+# own slowed the trunk for every register, and one copy of a gate a leaf of
+# an ungated tree took 3,579 copies (runs/clock-gates.rst). Each gate's
+# registers are therefore split here into clusters of at most 30 within
+# 60 um, as the tree builder's leaves are, and each cluster gets a copy of the
+# gate beside it, which drives it directly. The copies are the tree's sinks
+# with the ungated registers, and after the tree each copy moves one level up
+# in place of a leaf buffer (clock_tree_repair.tcl). The first copy keeps the
+# gate's name; each takes the gate's enable, with its test pin on scan_en.
+proc split_cluster {members} {
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lassign $member name x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set limit [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {[llength $members] <= 30 && $width + $height <= $limit} {
+    return [list $members]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]]] [split_cluster [lrange $sorted $half end]]]
+}
+
+set scan_enable [$block findNet scan_en]
+set ::gate_copies {}
+set gated_registers 0
 foreach inst [$block getInsts] {
-  if {![string match clock_gate_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match clock_gate_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]
+      || [string match *_copy_* [$inst getName]]} {
     continue
   }
   set clock [[$inst findITerm CLK] getNet]
+  set enable [[$inst findITerm ENA] getNet]
   set gated [[$inst findITerm GCLK] getNet]
-  set registers {}
+  set members {}
   foreach pin [$gated getITerms] {
     if {![$pin isInputSignal]} {
       continue
     }
-    if {![regexp {^S?DFF?H} [[[$pin getInst] getMaster] getName]]} {
-      utl::error FLW 175 "[$inst getName] drives [[$pin getInst] getName], which is not a register"
+    set register [$pin getInst]
+    if {![regexp {^S?DFF?H} [[$register getMaster] getName]]} {
+      utl::error FLW 175 "[$inst getName] drives [$register getName], which is not a register"
     }
-    lappend registers [[$pin getInst] getName]
+    lassign [$register getLocation] x y
+    lappend members [list $register $x $y]
     $pin disconnect
-    $pin connect $clock
   }
-  [$inst findITerm CLK] disconnect
-  dict set ::gate_groups [$inst getName] $registers
+  [$inst findITerm GCLK] disconnect
+  odb::dbNet_destroy $gated
+  incr gated_registers [llength $members]
+
+  set part 0
+  foreach cluster [split_cluster $members] {
+    set count [llength $cluster]
+    set master [$db findMaster ICGx[expr {$count <= 10 ? 1 : ($count <= 20 ? 2 : 3)}]_ASAP7_75t_SL]
+    if {$part == 0} {
+      set copy $inst
+      $copy swapMaster $master
+    } else {
+      set copy [odb::dbInst_create $block $master [$inst getName]_copy_$part]
+      [$copy findITerm ENA] connect $enable
+      [$copy findITerm CLK] connect $clock
+    }
+    [$copy findITerm SE] disconnect
+    [$copy findITerm SE] connect $scan_enable
+    set net [odb::dbNet_create $block [$copy getName]_clock]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach member $cluster {
+      lassign $member register rx ry
+      [$register findITerm CLK] connect $net
+      set x [expr {$x + $rx}]
+      set y [expr {$y + $ry}]
+    }
+    $copy setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $copy setPlacementStatus PLACED
+    lappend ::gate_copies [$copy getName]
+    incr part
+  }
 }
-utl::info FLW 176 [format "%d clock gates with %d registers taken off the tree until it is built" \
-  [dict size $::gate_groups] [llength [concat {*}[dict values $::gate_groups]]]]
+utl::info FLW 176 [format "%d clock gate copies for %d registers" [llength $::gate_copies] $gated_registers]
 
 # tree roots
 # Only the nets after the clock muxes get a tree. The pin nets reach the burst

@@ -92,62 +92,89 @@ read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 
 # clock gates
-# The tree was built over every register. Each gate now goes back in front
-# of its registers as one copy a leaf: the copy takes the leaf buffer's input
-# and drives the gate's registers of that leaf, so that it stands in for the
-# leaf buffer at the same depth. The first copy keeps the gate's name, and
-# every copy its enable, with its test pin on scan_en.
-set scan_enable [$block findNet scan_en]
-set copies 0
-dict for {name registers} $::gate_groups {
-  set gate [$block findInst $name]
-  set enable [[$gate findITerm ENA] getNet]
-  set leaves {}
-  foreach register $registers {
-    dict lappend leaves [[[$block findInst $register] findITerm CLK] getNet] $register
+# Each gate copy was a sink of the tree like a register, and adds its own
+# delay to its registers. It moves up to the input of the leaf buffer that
+# feeds it, where it stands in for that buffer, unless its registers then
+# come further from the domain's ungated mean than where it was built.
+proc gated_means {} {
+  set means {}
+  foreach name $::gate_copies {
+    set net [[[[ord::get_db_block] findInst $name] findITerm GCLK] getNet]
+    set arrivals {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        set at [::clock_arrival::at_vertex [lindex [[get_pins [[$pin getInst] getName]/CLK] vertices] 0] rise]
+        dict for {clock corners} $at {
+          lappend arrivals [dict get $corners slow]
+        }
+      }
+    }
+    dict set means $name [list $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
   }
-  set part 0
-  dict for {leaf members} $leaves {
-    set driver [driver_of $leaf]
-    set feed $leaf
-    if {$driver ne "NULL" && [string match clkbuf_* [$driver getName]]} {
-      set feed [input_net $driver]
+  return $means
+}
+
+proc ungated_means {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^S?DFF?H} [[$inst getMaster] getName]] || [string match u_occ_* [$inst getName]] ||
+        [string match spare_* [$inst getName]]} {
+      continue
     }
-    set size [expr {[llength $members] <= 10 ? 1 : ([llength $members] <= 20 ? 2 : 3)}]
-    set master [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_SL]
-    if {$part == 0} {
-      set copy $gate
-      $copy swapMaster $master
-      set old [[$copy findITerm GCLK] getNet]
-      [$copy findITerm GCLK] disconnect
-      odb::dbNet_destroy $old
-    } else {
-      set copy [odb::dbInst_create $block $master ${name}_copy_$part]
-      [$copy findITerm ENA] connect $enable
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [string match clock_gate_* [$driver getName]]} {
+      continue
     }
-    [$copy findITerm SE] disconnect
-    [$copy findITerm SE] connect $scan_enable
-    [$copy findITerm CLK] connect $feed
-    set gated [odb::dbNet_create $block [$copy getName]_clock]
-    $gated setSigType CLOCK
-    [$copy findITerm GCLK] connect $gated
-    set x 0
-    set y 0
-    foreach register $members {
-      set pin [[$block findInst $register] findITerm CLK]
-      $pin disconnect
-      $pin connect $gated
-      lassign [[$block findInst $register] getLocation] rx ry
-      set x [expr {$x + $rx}]
-      set y [expr {$y + $ry}]
+    set at [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0] rise]
+    dict for {clock corners} $at {
+      if {[dict exists $corners slow]} {
+        dict lappend arrivals $clock [dict get $corners slow]
+      }
     }
-    $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-    $copy setPlacementStatus PLACED
-    incr part
-    incr copies
+  }
+  set means {}
+  dict for {clock values} $arrivals {
+    dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+set targets [ungated_means]
+set built [gated_means]
+set places {}
+foreach name $::gate_copies {
+  set copy [$block findInst $name]
+  set leaf [[$copy findITerm CLK] getNet]
+  set driver [driver_of $leaf]
+  set up $leaf
+  if {$driver ne "NULL" && [string match clkbuf_* [$driver getName]]} {
+    set up [input_net $driver]
+  }
+  dict set places $name [list $leaf $up]
+  [$copy findITerm CLK] disconnect
+  [$copy findITerm CLK] connect $up
+}
+estimate_parasitics -placement
+report_worst_slack -max
+set moved [gated_means]
+set raised 0
+foreach name $::gate_copies {
+  lassign [dict get $built $name] clock built_mean
+  lassign [dict get $moved $name] clock moved_mean
+  set target [dict get $targets $clock]
+  if {abs($built_mean - $target) < abs($moved_mean - $target)} {
+    set copy [$block findInst $name]
+    [$copy findITerm CLK] disconnect
+    [$copy findITerm CLK] connect [lindex [dict get $places $name] 0]
+  } else {
+    incr raised
   }
 }
-utl::info FLW 181 "[dict size $::gate_groups] clock gates back in front of their registers as $copies copies, one a leaf"
+estimate_parasitics -placement
+report_worst_slack -max
+utl::info FLW 181 "$raised of [llength $::gate_copies] clock gate copies moved up to their leaf buffer's input"
 
 proc mean_of {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
