@@ -94,8 +94,10 @@ set_propagated_clock [all_clocks]
 # clock gates
 # Each gate copy was a sink of the tree like a register, and adds its own
 # delay to its registers. It moves up to the input of the leaf buffer that
-# feeds it, where it stands in for that buffer, unless its registers then
-# come further from the domain's ungated mean than where it was built.
+# feeds it, where it stands in for that buffer, if its registers' mean less
+# the buffer's delay lies nearer the domain's ungated mean. Each move is
+# judged on the tree as built, because measuring every move at once read the
+# parents' new load as the copies' own lateness (trial4).
 proc gated_means {} {
   set means {}
   foreach name $::gate_copies {
@@ -112,6 +114,16 @@ proc gated_means {} {
     dict set means $name [list $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
   }
   return $means
+}
+
+proc slow_arrival_of {pin_name} {
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  dict for {clock corners} $arrivals {
+    if {[dict exists $corners slow]} {
+      return [list $clock [dict get $corners slow]]
+    }
+  }
+  utl::error FLW 178 "$pin_name has no clock arrival at the slow corner"
 }
 
 proc ungated_means {} {
@@ -143,32 +155,20 @@ estimate_parasitics -placement
 report_worst_slack -max
 set targets [ungated_means]
 set built [gated_means]
-set places {}
-foreach name $::gate_copies {
-  set copy [$block findInst $name]
-  set leaf [[$copy findITerm CLK] getNet]
-  set driver [driver_of $leaf]
-  set up $leaf
-  if {$driver ne "NULL" && [string match clkbuf_* [$driver getName]]} {
-    set up [input_net $driver]
-  }
-  dict set places $name [list $leaf $up]
-  [$copy findITerm CLK] disconnect
-  [$copy findITerm CLK] connect $up
-}
-estimate_parasitics -placement
-report_worst_slack -max
-set moved [gated_means]
 set raised 0
 foreach name $::gate_copies {
-  lassign [dict get $built $name] clock built_mean
-  lassign [dict get $moved $name] clock moved_mean
+  set copy [$block findInst $name]
+  set driver [driver_of [[$copy findITerm CLK] getNet]]
+  if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  set input [lindex [slow_arrival_of [$driver getName]/A] 1]
+  set output [lindex [slow_arrival_of [$driver getName]/Y] 1]
+  lassign [dict get $built $name] clock mean
   set target [dict get $targets $clock]
-  if {abs($built_mean - $target) < abs($moved_mean - $target)} {
-    set copy [$block findInst $name]
+  if {abs($mean - ($output - $input) - $target) < abs($mean - $target)} {
     [$copy findITerm CLK] disconnect
-    [$copy findITerm CLK] connect [lindex [dict get $places $name] 0]
-  } else {
+    [$copy findITerm CLK] connect [input_net $driver]
     incr raised
   }
 }
