@@ -349,6 +349,58 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 176 [format "%d clock gate copies for %d registers" [llength $::gate_copies] $gated_registers]
 
+# ungated registers
+# A gate copy takes about 55 ps at SS before its registers, and lifting it a
+# level in place of a leaf buffer overloaded the parents (trial5). The
+# ungated registers get the same stage instead: their clusters, made as the
+# gates' are, each hang behind two buffers in series, so that the tree
+# balances copies and buffers, and the registers behind both come together.
+set domain_nets [concat $root_nets [list [[[[$block findInst u_pclk_mux.u_mux] findITerm Y] getNet] getName]]]
+set stage_master [$db findMaster BUFx4_ASAP7_75t_SL]
+set staged 0
+set groups 0
+foreach net_name $domain_nets {
+  set net [$block findNet $net_name]
+  set members {}
+  foreach pin [$net getITerms] {
+    set register [$pin getInst]
+    if {[$pin isInputSignal] && [regexp {^S?DFF?H} [[$register getMaster] getName]]} {
+      lassign [$register getLocation] x y
+      lappend members [list $register $x $y]
+    }
+  }
+  foreach cluster [split_cluster $members] {
+    set x 0
+    set y 0
+    foreach member $cluster {
+      lassign $member register rx ry
+      set x [expr {$x + $rx}]
+      set y [expr {$y + $ry}]
+    }
+    set x [expr {$x / [llength $cluster]}]
+    set y [expr {$y / [llength $cluster]}]
+    set feed $net
+    foreach stage {0 1} {
+      set buffer [odb::dbInst_create $block $stage_master register_clock_${groups}_$stage]
+      set output [odb::dbNet_create $block register_clock_${groups}_${stage}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set feed $output
+    }
+    foreach member $cluster {
+      set pin [[lindex $member 0] findITerm CLK]
+      $pin disconnect
+      $pin connect $feed
+    }
+    incr staged [llength $cluster]
+    incr groups
+  }
+}
+utl::info FLW 177 "$staged ungated registers in $groups clusters, each behind two buffers"
+
 # tree roots
 # Only the nets after the clock muxes get a tree. The pin nets reach the burst
 # gate and the controller flops beside it, and a tree there would be balanced
