@@ -1,0 +1,112 @@
+Clock gates from synthesis and their trees (trial1 to trial6)
+=============================================================
+
+Release 1.2 clocks every one of its 15,840 flops on every edge, and each register with a load enable holds its value
+through a multiplexer. runs/power-split.rst gives where its 113.0 mW go and how often each register group loads. This
+record covers the gates that synthesis now infers from the load enables, and the clock tree through them, as far as
+it was taken in six runs of the tree step.
+
+Gates in synthesis
+------------------
+
+flow/scripts/synth_gated.tcl is the synthesis script (``SYNTH_SCRIPT``). It runs the flow's own script with Yosys's
+``clockgate`` pass ahead of flip-flop mapping, where the registers are single-bit flops that keep the RTL's load
+enables. Every set of at least 8 flops on one clock and one enable gets an ``ICGx1_ASAP7_75t_R`` gate in place of its
+hold multiplexers, named ``clock_gate_0`` and up, with its test pin SE tied low. The RTL stays as frozen.
+
+Registers whose synchronous reset overrides their enable would lose the enable in mapping, since the kit has no flop
+with a synchronous reset. A technology map (flow/scripts/reset_enable_map.v) makes them flops that load on the
+enable or the reset, with the reset value on D, and they are gated as well: the APB counters and configuration
+registers, ``u_fill_engine.bl_wb_data`` and ``bl_req_row``, and the bank state's counts and status.
+
+=========================================  ==============  ===============
+Synthesis                                  Release 1.2     Gated
+=========================================  ==============  ===============
+Cells                                      77,150          54,499
+Cell area                                  21,959 um2      19,868 um2
+Flops                                      15,840          15,840
+Gates from synthesis                       none            93
+Gated flops                                none            11,432 (72%)
+=========================================  ==============  ===============
+
+The gated netlist includes the ID value's eight tie cells. Two gates, over ``u_row_buffer.check_write``, come out
+with their enable on a tie-high cell, because that register loads in every cycle and the logic optimisation after
+the pass finds it so. OpenSTA passes no clock through a gate whose enable is held high, so the floorplan step removes
+those two and clocks their 32 registers from the gate's input (flow/scripts/scan_swap.tcl). 91 gates remain.
+
+The write path's stages (865 flops), the read path's pipeline (901) and the row buffer's pair outputs (1,024) have
+no load enable in the RTL: they load in every cycle, and synthesis cannot gate them. Gating them needs an enable
+written into the RTL, which changes the values they hold in idle cycles and so the units' outputs, and was not done.
+
+Scan and test enable
+--------------------
+
+The scan step (flow/scripts/scan_swap.tcl) connects each gate's SE to ``scan_en``, as it does the scan flops' SE.
+In ``shift`` every gate then passes ``scan_clk``, and in ``capture`` and ``func`` the gates follow their enables.
+The RTL and the synthesised netlist keep SE low, so the locked test-mode bench sees the load enables in shift as
+before. Every script that walks a flop's clock back to its controller crosses a gate from CLK to GCLK: the chain
+stitching, the shift domains of flow/constraints/shift.sdc, the constraint proofs, the floorplan and chain check,
+the scan shift simulation and ``make report-clocks``.
+
+Placement
+---------
+
+The published outline stays (doc/outline.rst), so the gated netlist fills 49% of the core at floorplan where
+release 1.2 filled 54%, and 50% with the 960 spare cells. The chains are stitched as before, 28 chains of 92 to 589
+flops, 15,818 flops.
+
+Tree through the gates
+----------------------
+
+The tree builder balances only the nets that it is given (``-clk_nets``) and does not look through a gate. Each run
+below took the placed database of ``trial1`` and ran the tree step alone, at 8 threads, with the commit named. The
+figures are the tree step's own, at SS with placement parasitics, before timing repair: the registers' mean clock
+arrival behind gates and without, and the range over all registers of the domain.
+
+=======  =======  =========================================================  ==========================================
+Run      Commit   Tree                                                       Result at SS
+=======  =======  =========================================================  ==========================================
+trial1   56de48c  each gate's net a tree of its own, gate on a leaf; all     gated means 12 ps early to 101 ps late
+                  gates moved up whole levels together, best level kept      against the ungated mean
+trial2   738488e  each gate fed from the upper net that leaves it nearest    diverged: 40 ps early to 226 ps late, dozens
+                  the ungated mean, buffer chains to trim                    of gates on the root net
+trial3   a8d1ad4  tree over every register with the gates off, then one      3,579 copies; ``ck_dev`` 270.6 to 371.0 ps,
+                  copy of the gate a leaf                                    ``ck_bs`` 297.2 to 428.3 ps
+trial4   86b6549  copies for clusters of at most 30 registers within         846 copies; ``ck_dev`` gated 318.5 against
+                  60 um before the tree; copies lifted a level where all     ungated 274.6 ps, 257.2 to 374.7 ps; hold
+                  lifted together read better                                repair stopped at RSZ-0060
+trial5   a34aa8d  as trial4, each lift judged on the tree as built           692 lifted; ``ck_dev`` gated 337.5 ps,
+                                                                             257.2 to 414.2 ps
+trial6   414a31e  as trial4 without lifts; the ungated registers in          ``ck_dev`` gated 300.1 against ungated
+                  clusters behind two buffers in series                      309.6 ps, 253.8 to 334.3 ps; ``ck_bs`` 325.8
+                                                                             against 330.3 ps, 298.6 to 347.1 ps
+=======  =======  =========================================================  ==========================================
+
+What the runs showed:
+
+- A gate with a tree of its own comes its own delay and its tree's later than the registers beside it, up to 101 ps
+  (``trial1``). Hanging gates higher in the domain's tree put dozens of loads on its upper nets and slowed them for
+  every register (``trial1``, ``trial2``).
+- A copy of a gate at a leaf of a tree built without the gates needs a copy for every leaf that holds a register of
+  that gate, 3,579 in all, because the builder's clusters mix the gates' registers (``trial3``).
+- A copy takes 50 to 60 ps at SS from CLK to GCLK with 16 to 28 loads (``ICGx2`` and ``ICGx3``, SLVT), about twice a
+  leaf buffer. Lifting a copy in place of its leaf buffer therefore overshoots, and the lifted copies overloaded
+  the leaf buffers' parents (``trial5``).
+- With the ungated registers behind two buffers in series, about the delay of a copy, the tree builder balances
+  copies and buffer pairs, and the means behind both come within 10 ps of each other in every domain (``trial6``).
+
+``trial6``'s tree step then repaired timing. Setup ended at -72 ps (at ``clock_gate_38_copy_26/ENA``, a copy's
+enable) and hold at -192 ps, at the ``pclk`` outputs ``scan_out[0]`` and ``apb_prdata``, whose budgets ask for up to
+170 and 280 ps of data delay after the domain's mean clock. The repair found 15,915 hold endpoints under its 18 ps
+margin, against 2,621 under 10 ps in release 1.2, and stopped after 3,068 buffers. Most of them miss by 8 to 13 ps
+between registers behind different copies, whose delays differ by up to 10 ps at FF.
+
+Open
+----
+
+- The tree does not yet meet the release's bounds with their margins: 80.5 ps of range on ``ck_dev`` and 347.1 ps of
+  insertion on ``ck_bs`` at this stage, against 70 and 340 ps.
+- The copies' delays vary with their load and size, by about 10 ps at FF, and the hold repair does not finish.
+- Setup at the copies' enables: the copies see the clock about one copy delay before their registers do.
+- ``trial6`` was taken on to global and detailed routing to see the rest of the flow on this tree; its figures
+  follow when it ends.
