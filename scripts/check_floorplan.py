@@ -177,7 +177,8 @@ for net in block.getNets():
 check(not high, f"no signal wire above M7 ({len(high)} nets found)")
 
 # Nets are traced back through repair buffers, and clock nets through clock
-# buffers and inverters, to the driver that matters.
+# buffers, inverters and the clock gates from synthesis, to the driver that
+# matters.
 def driver(net):
     pins = [pin for pin in net.getITerms() if pin.isOutputSignal()]
     return pins[0] if pins else None
@@ -205,12 +206,18 @@ def clock_root(net):
         pin = driver(net)
         if pin is None:
             roots_by_net[name] = net.getBTerms()[0].getName() if net.getBTerms() else ""
+        elif is_clock_gate(pin.getInst()):
+            roots_by_net[name] = clock_root(pin.getInst().findITerm("CLK").getNet())
         elif not re.match(r"(BUF|HB|INV|CKINV)", pin.getInst().getMaster().getName()):
             roots_by_net[name] = pin.getInst().getName()
         else:
             inputs = [p for p in pin.getInst().getITerms() if p.isInputSignal()]
             roots_by_net[name] = clock_root(inputs[0].getNet())
     return roots_by_net[name]
+
+
+def is_clock_gate(inst):
+    return inst.getName().startswith("clock_gate_") and inst.getMaster().getName().startswith("ICG")
 
 
 # scan flops
