@@ -13,6 +13,29 @@ foreach warning [regexp -all -inline {\[WARNING STA-\d+\][^\n]*} $sdc_log] {
   lappend failures $warning
 }
 
+# clock gates in shift
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, and
+# would leave every register behind a clock gate from synthesis without a
+# clock in shift. Their SE pins are held at 0 here, with ENA left free, so
+# that the gate passes the clock on its unconditional CLK to GCLK arc. The
+# shift section below proves that each SE comes from scan_en.
+if {[file tail $::env(CHECK_SDC)] eq "shift.sdc"} {
+  foreach gate [get_cells -quiet clock_gate_* -filter "ref_name =~ ICG*"] {
+    set_case_analysis 0 [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+  }
+}
+
+# For the same reason a gate whose ENA is tied high leaves its registers
+# untimed in every mode. This names the gate behind the unconstrained
+# endpoints that it causes.
+foreach gate [get_cells -quiet clock_gate_* -filter "ref_name =~ ICG*"] {
+  set net [[[sta::sta_to_db_inst $gate] findITerm ENA] getNet]
+  if {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" &&
+      [string match TIEHI* [[[$driver getInst] getMaster] getName]]} {
+    lappend failures "[get_full_name $gate]/ENA is tied high, and OpenSTA passes no clock to its registers"
+  }
+}
+
 # unconstrained endpoints, inputs and outputs
 # An endpoint bounded only by set_max_delay is constrained, and so is an input
 # that has one. An input that reaches only a blocked multiplexer leg or nothing
@@ -49,7 +72,7 @@ foreach message [array names items] {
     if {[string match "*missing set_input_delay*" $message]} {
       set open [unconstrained_from $item]
     } elseif {[string match "*unconstrained endpoints*" $message]} {
-      set open [expr {![llength [find_timing_paths -to [get_pins $item]]]}]
+      set open [expr {![llength [find_timing_paths -to [concat [get_ports -quiet $item] [get_pins -quiet $item]]]]}]
     } else {
       set open 1
     }
@@ -99,6 +122,19 @@ if {[file tail $::env(CHECK_SDC)] eq "shift.sdc"} {
     }
   }
   utl::info FLW 132 "$checked shift-domain registers have SE on scan_en"
+
+  # clock gates on scan_en
+  set gates 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_gate_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {![se_on_scan_en $inst]} {
+      lappend failures "[$inst getName]/SE does not come from scan_en"
+    }
+    incr gates
+  }
+  utl::info FLW 136 "$gates clock gates have SE on scan_en"
 }
 
 # scan inputs in capture
@@ -167,18 +203,23 @@ proc chain_head {port} {
   return NULL
 }
 
-# The clock multiplexer above a register, through the tree's buffers and inverters.
+# The clock multiplexer above a register, through the tree's buffers and
+# inverters and from GCLK to CLK of the clock gates from synthesis.
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
     set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
     if {[$cell getName] in {u_pclk_mux.u_mux u_occ_bs.u_shift_mux.u_mux u_occ_dev.u_shift_mux.u_mux}} {
       return [$cell getName]
     }
-    if {![regexp {^(BUF|INV|CKINV|HB)} [[$cell getMaster] getName]]} {
+    if {[string match clock_gate_* [$cell getName]] && [string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
       return NULL
     }
-    set net [[$cell findITerm A] getNet]
   }
   return NULL
 }
