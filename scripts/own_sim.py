@@ -179,6 +179,12 @@ def trace_chains(text, chains):
     return traced, scan_flops
 
 
+def clock_gates(text):
+    # the gates from synthesis, which the bench holds shut on ENA during shift
+    return sorted(name for cell, name, pins in instances(text)
+                  if cell.startswith("ICG") and name.startswith("clock_gate_"))
+
+
 def cell_models(text, build):
     # read_liberty gives no clock gate, so that one and the clock mux come from sim/
     used = {cell for cell, _, _ in instances(text)}
@@ -251,6 +257,11 @@ def scan_shift(args):
                 value = -1 if entry[2] else entry[index]
                 handle.write(f"    {chain}: return {value};\n")
             handle.write("    default: return -1;\n  endcase\nendfunction\n\n")
+        gates = clock_gates(text)
+        for task, action in (("hold_gate_enables", "force {}.ENA = 1'b0;"), ("release_gate_enables", "release {}.ENA;")):
+            handle.write(f"task automatic {task}();\n")
+            handle.writelines(f"  {action.format('dut.' + name)}\n" for name in gates)
+            handle.write("endtask\n\n")
     for chain, (length, parity, problem) in enumerate(traced):
         if problem:
             print(f"chain {chain}: netlist trace stops after {length} flops, {problem}")
@@ -259,7 +270,7 @@ def scan_shift(args):
     defines = {"SCAN_CHAINS": chains, "SCAN_FLOPS": scan_flops}
     binary, build_seconds = verilator_build(build, "scan_shift_tb", sources, defines, args.timeout)
     print(f"netlist {os.path.relpath(args.netlist, ROOT)}: {chains} chains, {scan_flops} SDFH flops, "
-          f"built in {build_seconds:.0f} s")
+          f"{len(gates)} clock gates held shut on ENA in shift, built in {build_seconds:.0f} s")
 
     log = os.path.join(build, "sim.log")
     seconds = run([binary], log, args.timeout)

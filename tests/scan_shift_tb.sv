@@ -117,6 +117,9 @@ module scan_shift_tb;
     // enter shift with scan_clk low, and pclk low as test_mode moves its mux
     @(negedge pclk);
     test_mode = 1'b1;
+    // The clock gates from synthesis are held shut on ENA, so that only SE
+    // on scan_en can pass the shift clock to their registers.
+    hold_gate_enables();
     #20;
     scan_en = 1'b1;
     #20;
@@ -139,6 +142,7 @@ module scan_shift_tb;
     #20;
     scan_en = 1'b0;
     #20;
+    release_gate_enables();
     test_mode = 1'b0;
     #20;
     if (scan_out !== '0) begin
