@@ -48,7 +48,7 @@ if {![info exists ::env(CLOCK_MODE)]} {
     close $file
     set verdict ""
     foreach line $lines {
-      if {[regexp {^(CONTROLLER|REGISTERS|MACROS) } $line]} {
+      if {[regexp {^(CONTROLLER|REGISTERS|GATED|MACROS) } $line]} {
         puts $line
       } elseif {[regexp "^SESSION $mode $corner (PASS|FAIL)$" $line -> verdict]} {
       } elseif {[regexp {^\[ERROR|^Error|^SESSION} $line]} {
@@ -90,6 +90,17 @@ if {$spef ne ""} {
 
 set ::clock_tree_built 1
 read_sdc flow/constraints/$mode.sdc
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
+# shift the registers behind the clock gates from synthesis would have no
+# clock. Their SE pins are held at 0 instead, with ENA left free. The rising
+# edge then takes the unconditional CLK to GCLK arc, the only rise arc of the
+# cell, so that insertion and skew are those of a gate held open by SE.
+if {$mode eq "shift"} {
+  foreach gate [get_cells -quiet clock_gate_* -filter "ref_name =~ ICG*"] {
+    set_case_analysis 0 [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+  }
+}
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -97,6 +108,10 @@ set units [$block getDbUnitsPerMicron]
 
 proc is_buffer {inst} {
   return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [expr {[string match clock_gate_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]}]
 }
 
 # The source of a net through buffers and inverters: a port name, an
@@ -187,30 +202,39 @@ foreach inst [$block getInsts] {
 }
 
 # domain trees
-# Every pin below a root through buffers and inverters is a sink of that domain.
+# Every pin below a root through buffers, inverters and the clock gates from
+# synthesis is a sink of that domain. A gate is crossed from CLK to GCLK only,
+# and the pins below one are marked as gated.
 set domain_of {}
+set gated {}
 dict for {domain root} $roots {
   set nets {}
   foreach pin [$root getITerms] {
     if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-      lappend nets [$pin getNet]
+      lappend nets [list [$pin getNet] 0]
     }
   }
   while {[llength $nets]} {
     set next {}
-    foreach net $nets {
+    foreach entry $nets {
+      lassign $entry net below_gate
       foreach pin [$net getITerms] {
         if {![$pin isInputSignal]} {
           continue
         }
         set inst [$pin getInst]
-        if {![is_buffer $inst]} {
-          dict set domain_of [$inst getName]/[[$pin getMTerm] getName] $domain
+        set through_gate [expr {[is_clock_gate $inst] && [[$pin getMTerm] getName] eq "CLK"}]
+        if {![is_buffer $inst] && !$through_gate} {
+          set name [$inst getName]/[[$pin getMTerm] getName]
+          dict set domain_of $name $domain
+          if {$below_gate} {
+            dict set gated $name 1
+          }
           continue
         }
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
+            lappend next [list [$output getNet] [expr {$below_gate || $through_gate}]]
           }
         }
       }
@@ -229,6 +253,8 @@ set expected [dict get {
 } $mode]
 set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
 set times {}
+set gated_times {}
+set free_times {}
 set outside {}
 set seen {}
 set register_time {}
@@ -251,7 +277,27 @@ dict for {clock pins} $arrivals {
       dict lappend times $domain $time
       dict set seen $name 1
       dict set register_time [$iterm getInst] $time
+      if {[dict exists $gated $name]} {
+        dict lappend gated_times $domain $time
+      } else {
+        dict lappend free_times $domain $time
+      }
     }
+  }
+}
+
+# registers on no tree
+# A register that no root reaches, such as one whose clock pin was cut from
+# its gate, has no arrival and would drop out of the figures unseen.
+set registers 0
+set off_tree {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] || [regexp {^u_occ_(dev|bs)(_reset)?\.} [$inst getName]]} {
+    continue
+  }
+  incr registers
+  if {![dict exists $domain_of [$inst getName]/CLK]} {
+    lappend off_tree [$inst getName]
   }
 }
 
@@ -270,6 +316,9 @@ foreach domain {ck_dev ck_bs pclk} {
   set unclocked 0
   dict for {name sink_domain} $domain_of {
     if {$sink_domain eq $domain && ![dict exists $seen $name] && ![regexp {/(clk|wclk|rclk)$} $name]} {
+      if {!$unclocked} {
+        puts "first unclocked sink: $name"
+      }
       incr unclocked
     }
   }
@@ -300,6 +349,26 @@ foreach domain {ck_dev ck_bs pclk} {
   puts [format "REGISTERS %s %s %s %s sinks %d, %d outside the controller, %d unclocked, insertion min %.1f mean %.1f max %.1f skew %.1f ps, %s" \
     $mode $corner $domain $clock [llength [dict get $times $domain]] $bypass $unclocked $low $mean $high $skew $verdict]
 }
+
+# gated registers
+set counts {}
+set gated_total 0
+foreach domain {ck_dev ck_bs pclk} {
+  set count [expr {[dict exists $gated_times $domain] ? [llength [dict get $gated_times $domain]] : 0}]
+  set sinks [expr {[dict exists $times $domain] ? [llength [dict get $times $domain]] : 0}]
+  set means ""
+  if {$count && $count < $sinks} {
+    set means [format " (mean %.1f ps gated, %.1f ps ungated)" \
+      [lindex [summary [dict get $gated_times $domain]] 1] [lindex [summary [dict get $free_times $domain]] 1]]
+  }
+  lappend counts "$domain $count of $sinks$means"
+  incr gated_total $count
+}
+if {[llength $off_tree]} {
+  puts "first register on no tree: [lindex $off_tree 0]"
+  set failed 1
+}
+puts "GATED $mode $corner gated registers: $gated_total of $registers, [join $counts {, }], [llength $off_tree] on no tree [expr {[llength $off_tree] ? "FAIL" : "PASS"}]"
 
 # macro clock pins
 # The macros join the ck_dev tree ahead of their channel registers on
