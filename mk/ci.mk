@@ -25,7 +25,7 @@ ci-signoff:
 ci-own: model-test check-vectors test-macros test-occ
 
 # checks of the placed design
-ci-placed: ci-floorplan ci-early ci-checks
+ci-placed: ci-floorplan ci-early ci-checks ci-id-ties
 
 ci-floorplan:
 	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(CI_PLACED)

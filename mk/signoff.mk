@@ -1,7 +1,7 @@
 # sign-off: the layout from a clean build, the sign-off command in every mode
 # and corner, then the project's own checks of what the command does not measure
 SIGNOFF_OUT := $(BUILD)/signoff/pickaxe_mdm
-OWN_CHECKS := report-clocks report-cells scan-shift reset-x check-final test-occ test-occ-netlist check-views
+OWN_CHECKS := report-clocks report-cells scan-shift reset-x check-final check-id-ties test-occ test-occ-netlist check-views
 
 .PHONY: signoff signoff-run own-checks check-final
 

@@ -9,6 +9,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True, help="placed database")
 parser.add_argument("--floorplan", help="floorplan database, default 2_floorplan.odb beside the placed one")
 parser.add_argument("--config", default="flow/config.mk")
+parser.add_argument("--outline", default="doc/outline.rst", help="the published outline")
+parser.add_argument("--spares", default="flow/spares.tsv", help="the committed map of spare cells")
 args = parser.parse_args()
 
 settings = {}
@@ -48,14 +50,24 @@ def area(box):
     return um(box.xMax() - box.xMin()) * um(box.yMax() - box.yMin())
 
 
-# utilisation at floorplan
-# Cells with taps and macros over the core, within two points of the target.
-target = float(settings["CORE_UTILIZATION"]) / 100
+# outline and utilisation at floorplan
+# The core is the published one. It was sized for the target utilisation from
+# the netlist of the RTL freeze, and the clock gates took area off since, so
+# the cells with taps and macros may fill it less, but never more than two
+# points over the target.
+with open(args.outline) as outline:
+    published = re.search(r"^Core\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s*$", outline.read(), re.M)
+if not published:
+    sys.exit(f"FAIL {args.outline} gives no core")
 core = floorplan.getCoreArea()
+placed = (um(core.xMin()), um(core.yMin()), um(core.xMax() - core.xMin()), um(core.yMax() - core.yMin()))
+check(all(abs(a - float(b)) < 0.001 for a, b in zip(placed, published.groups())),
+      "core at ({:.3f}, {:.3f}), {:.3f} x {:.3f} um, as published".format(*placed))
+target = float(settings["CORE_UTILIZATION"]) / 100
 used = sum(area(inst.getBBox()) for inst in floorplan.getInsts())
 utilisation = used / area(core)
-check(abs(utilisation - target) <= 0.02,
-      f"utilisation at floorplan {utilisation:.1%}, target {target:.0%} within 2 points")
+check(utilisation <= target + 0.02,
+      f"utilisation at floorplan {utilisation:.1%}, target {target:.0%}, at most 2 points over")
 
 # aspect
 core = block.getCoreArea()
@@ -220,10 +232,27 @@ def is_clock_gate(inst):
     return inst.getName().startswith("clock_gate_") and inst.getMaster().getName().startswith("ICG")
 
 
+# spare flops
+# The map names every spare. Its flops stay plain and out of the chains, and
+# are counted apart here, so that a real flop left plain still fails.
+if not os.path.exists(args.spares):
+    sys.exit(f"FAIL {args.spares} does not exist")
+with open(args.spares) as spare_map:
+    rows = [line.rstrip("\n").split("\t") for line in spare_map if line.strip() and not line.startswith("#")]
+if not rows or rows[0][0] != "name":
+    sys.exit(f"FAIL {args.spares} has no header row")
+spare_cells = {row[0]: row[1] for row in rows[1:]}
+mapped_flops = {name for name, cell in spare_cells.items() if cell.startswith("DFF")}
+spare_flops = [inst for inst in block.getInsts() if inst.getName() in mapped_flops
+               and inst.getMaster().getName() == spare_cells[inst.getName()]]
+check(mapped_flops and len(spare_flops) == len(mapped_flops),
+      f"{len(spare_flops)} of the map's {len(mapped_flops)} spare flops in the layout")
+
 # scan flops
 # Only the clock controllers' own flops, on the raw fast clock pins, stay plain.
 flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
-plain = [inst for inst in block.getInsts() if re.match(r"DFF|DHL|DLL", inst.getMaster().getName())]
+plain = [inst for inst in block.getInsts() if re.match(r"DFF|DHL|DLL", inst.getMaster().getName())
+         and inst.getName() not in mapped_flops]
 raw = [inst for inst in plain if inst.getMaster().getName().startswith("DFF")
        and clock_root(inst.findITerm("CLK").getNet()) in ("ck_dev", "ck_bs")]
 check(flops and len(plain) == len(raw),

@@ -106,11 +106,34 @@ proc se_on_scan_en {inst} {
 # The shift constraints leave hold unchecked between the domains' registers
 # because SE is held at 1. That holds only if every one of them is a scan flop
 # whose SE comes from scan_en through buffers alone.
+# Spare flops of the committed map are plain, and stand in the domains with
+# their output open, so that they start no path at all.
 if {[file tail $::env(CHECK_SDC)] eq "shift.sdc"} {
+  set spare_flops {}
+  set map [open flow/spares.tsv]
+  foreach line [split [read $map] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 2] eq "flop"} {
+      dict set spare_flops [lindex $fields 0] 1
+    }
+  }
+  close $map
+  if {![dict size $spare_flops]} {
+    lappend failures "flow/spares.tsv lists no spare flop"
+  }
   set checked 0
+  set spares 0
   foreach root {u_occ_dev.u_shift_mux.u_mux/Y u_occ_bs.u_shift_mux.u_mux/Y u_pclk_mux.u_mux/Y} {
     foreach cell [shift_domain $root] {
       set inst [sta::sta_to_db_inst $cell]
+      if {[dict exists $spare_flops [$inst getName]]} {
+        set output [[$inst findITerm QN] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} {
+          lappend failures "spare flop [$inst getName] drives a load"
+        }
+        incr spares
+        continue
+      }
       if {[$inst findITerm SE] eq "NULL"} {
         lappend failures "[$inst getName] is not a scan flop but is in the shift domain of $root"
         continue
@@ -121,7 +144,7 @@ if {[file tail $::env(CHECK_SDC)] eq "shift.sdc"} {
       incr checked
     }
   }
-  utl::info FLW 132 "$checked shift-domain registers have SE on scan_en"
+  utl::info FLW 132 "$checked shift-domain registers have SE on scan_en, and $spares spare flops were checked for an open output"
 
   # clock gates on scan_en
   set gates 0
