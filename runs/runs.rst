@@ -41,6 +41,12 @@ signoff-6  commit 93e49bc             route      +18.8 ps    +18.8 ps           
 record-6   signoff-6 build, d2af19b   sign-off   +10.1 ps    +10.1 ps              +1.0 ps   n/a       0
 views-4    signoff-6 build, views     views                                                  n/a       n/a
 signoff-7  commit 53e4c62, c86ddf0    route      +18.8 ps    +18.8 ps              +10.0 ps  0         0    86,137
+trial1     commit 56de48c, gates      CTS                                                    n/a       n/a  54,499  9,474 um2
+trial2     trial1 placed, 738488e     CTS                                                    n/a       n/a
+trial3     trial1 placed, a8d1ad4     CTS                                                    n/a       n/a
+trial4     trial1 placed, 86b6549     CTS                                                    n/a       n/a
+trial5     trial1 placed, a34aa8d     CTS                                                    n/a       n/a
+trial6     trial1 placed, 414a31e     CTS        -72.4 ps    -72.4 ps              -192 ps   n/a       n/a
 =========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -119,3 +125,10 @@ signoff-6.rst                 sixth make signoff and record-6: release 1.2, macr
 eco-vt.rst                    threshold swaps on the filled database become the ECO stage of make signoff
 signoff-3.rst                 third make signoff: functional setup and hold met, slew misses from 639 to 54, clocks slew new
 ============================  ===================================================================
+
+``trial1`` to ``trial6`` are the first runs with clock gates from synthesis and spare cells (runs/clock-gates.rst).
+``trial1`` ran from synthesis to the tree step; its cell count is the synthesised netlist's and its cell area the
+floorplan's. The other five ran only the tree step on ``trial1``'s placed database. ``trial1`` to ``trial5`` stopped in
+the tree step, on a gate's registers without a clock, a macro pin without an arrival or the hold repair's buffer
+limit (RSZ-0060); ``trial6`` finished it, with the slacks shown, and was taken on to global routing.
+

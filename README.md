@@ -18,6 +18,22 @@ next to the PHY pins, and the FIFOs and fill engine lie south and east next to t
 
 ## Status
 
+Release 1.3, which adds clock gates, spare cells and hold margin, is in progress on the commits after 3fbae36, and
+its layout is not built yet. Release 1.2 stays the signed-off release, and commit c86ddf0 rebuilds it; `make signoff`
+on a later commit builds the design with clock gates, whose tree does not yet meet the bounds below. What release 1.3
+has so far:
+
+| Part | State |
+|---|---|
+| Where the power of release 1.2 goes, by unit and kind, and how often each register group loads | done (runs/power-split.rst, `make power-split`): flops 23.5 mW, clock tree 15.1 mW, macros 64.1 mW of 113.0 |
+| Clock gates inferred in synthesis from the load enables, test pin on `scan_en` after synthesis | done (runs/clock-gates.rst): 91 gates over 11,432 of 15,840 flops, 9.5% less cell area; the write and read path stages and the pair outputs have no load enable in the RTL and are not gated |
+| Chain stitching, shift domains, constraint proofs, floorplan and chain check, scan shift simulation and clock report through the gates | done, each seen to fail on a bad input; in CI on the placed design |
+| Clock tree through the gates | open: the best of six runs of the tree step (`trial6`) brings gated and ungated registers within 10 ps of each other, but leaves 80.5 ps of range on `ck_dev` and 347.1 ps of insertion on `ck_bs` before routing, and its hold repair does not finish (runs/clock-gates.rst) |
+| Spare cells: 960 in 48 groups, 1.7% of the cells, and the committed map (flow/spares.tsv) | done at placement and counted apart by the checks; not yet in a routed layout |
+| The ID value's low byte from eight kept tie cells | done (rtl/mdm_tie_cell.sv, `make check-id-ties`), with `mdm_apb_regs` proved equal at every output to its frozen version (`make formal`, complete) |
+| Port buffers at every scan input, macro clock feed ranked at FF, clock wires with 15% more capacitance at FF, hold aimed at 18 ps | in the flow, not yet in a routed layout |
+| Power at most 100 mW, hold at least +6 ps at FF, the release's two sign-off runs | not run (signoff/pending) |
+
 Release 1.2 is commit c86ddf0, whose `make signoff` rebuilds its layout and views; the commits after it add records
 and documents only. Run `signoff-7` gave its verdict (runs/signoff-7.rst): `make signoff` of a clean clone of commit
 53e4c62, beside the project's folder so that `signoff`'s `lock` check applies, moved to commit c86ddf0 during
@@ -44,8 +60,9 @@ Earlier releases are named by their commits, since tags are not in the repositor
 whose `make signoff` rebuilds its layout (run `signoff-5`, the same layout as `signoff-4`) and its views; release 1.0
 is commit c15d406, with the views of `signoff-4` (runs/release-1.0.rst).
 
-The RTL is frozen at commit b98e975: later RTL changes need a reason from a report, a review or a failing test, and
-none was made. The outline and pin order of the RTL freeze (doc/outline.rst, doc/pin_order.rst) are unchanged, and
+The RTL is frozen at commit b98e975: later RTL changes need a reason from a report, a review or a failing test. One
+was made for release 1.3: the ID value's low byte comes from tie cells of its own, after scripts/check_id_ties.py
+failed on every bit of the gated netlist, where synthesis had folded the constant into the read logic. The outline and pin order of the RTL freeze (doc/outline.rst, doc/pin_order.rst) are unchanged, and
 doc/integration.rst gives the notes for the chip top.
 
 In `signoff-4`, which `signoff-5` repeats, the layout closed every miss of `signoff-3`, each with a short record
@@ -134,6 +151,7 @@ sign-off command, and each was seen to fail on a bad input.
 | Timing models and early twins against the nominal layout, port by port | `make check-model` (in `make check-views`) | PASS at SS, TT and FF: 5,976 figures each, none outside 1% or 2 ps, largest difference -0.94 ps |
 | One-instance top on the LEF and models, in every mode at SS and FF | `make check-top` (in `make check-views`) | PASS in every mode at SS and FF: every port's setup and hold slack within 5 ps of the layout's, largest difference -2.7 ps (`rst_bs_n` setup at SS), `scan_in[26]` +0.8 ps; no negative slack on the views |
 | Read latency at the pins | not needed | `signoff` holds `bench_read_latency_cycles` to 12 as a goal, on the RTL and the netlist |
+| The ID value's low byte on eight tie cells of its own | `make check-id-ties`, and in CI on the placed design | new for release 1.3, not in `signoff-7`: PASS, 8 of 8 bits, on `trial1`'s placed database |
 
 `make signoff` of run `signoff-7` ran every own check after its sign-off run, and every one passed, with the
 figures of `signoff-6`'s build and of run `views-4` (runs/signoff-7.rst); the run ended with status 0 after 6 hours
@@ -166,8 +184,9 @@ counts, `signoff run` with lock, design, bench, coverage and mutants; the refere
 check and the macro-model and clock-controller tests; and the flow through global placement, which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. On the placed
 design it then runs, again side by side, the constraint checks of each mode, the layout check, the floorplan and scan
-targets (scripts/check_floorplan.py: macros, halos, pin sides and layers, routing layers, 28 chains each in one domain
-and none ending on a synchroniser, at most 660 flops a chain) and `signoff run --early`. A failure in any branch fails
+targets (scripts/check_floorplan.py: the published core, macros, halos, pin sides and layers, routing layers, the
+spare flops of flow/spares.tsv, 28 chains each in one domain and none ending on a synchroniser, at most 660 flops a
+chain), the ID value's tie cells and `signoff run --early`. A failure in any branch fails
 `make ci`. The constraint checks prove what the exceptions rest on: in shift, that every register of the shift
 domains is a scan flop with its SE pin on `scan_en`; in capture, that `scan_in` reaches only the SI pins of chain
 heads and that each `scan_out` sees only its chain's last flop and `test_mode`; in func, that each `scan_in` port
@@ -187,7 +206,8 @@ beside the sign-off run `record-6` on the other 8 (run `ci-14`, 1,775 s), and on
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
 FF, then every own check; `make hand-off` writes the LEF, the Liberty models, GDS, netlist, SPEF and SDCs from the
 final database and sign-off's extraction, and `make check-views` holds them to the layout; `make formal`
-proves the FIFO pointers and flags at depths 4, 6 and 7 (about 30 minutes); `make model` runs the Murphi models
+proves the FIFO pointers and flags at depths 4, 6 and 7, and `mdm_apb_regs` equal at every output to its frozen
+version with eqy (complete, 19 minutes in all on 3 cores); `make model` runs the Murphi models
 (about 2 minutes); `make report-place` builds and reports the placed design; `make eco` runs the ECO stage of
 `make signoff` on the flow's final database; `make eco-route` repairs the routed database with new cells on
 copies in build/eco (a trial stage, runs/eco-trial.rst).
