@@ -263,9 +263,10 @@ utl::info FLW 156 "[llength $::macro_clock_pins] macro clock pins held back from
 # through a gate. Gates hung high in the tree to make up for trees of their
 # own slowed the trunk for every register, and one copy of a gate a leaf of
 # an ungated tree took 3,579 copies (runs/clock-gates.rst). Each gate's
-# registers are therefore split here into clusters of at most 30 within
-# 60 um, as the tree builder's leaves are, and each cluster gets a copy of the
-# gate beside it, which drives it directly. The copies are the tree's sinks
+# registers are therefore split here into clusters of at most 24 within
+# 40 um, and each cluster gets a copy of the gate beside it, which drives it
+# directly. ICGx1 copies of 5 to 9 registers took 24 to 84 ps (trial6), so
+# the copies are ICGx2 and ICGx3. The copies are the tree's sinks
 # with the ungated registers, and after the tree each copy moves one level up
 # in place of a leaf buffer (clock_tree_repair.tcl). The first copy keeps the
 # gate's name; each takes the gate's enable, with its test pin on scan_en.
@@ -279,8 +280,8 @@ proc split_cluster {members} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set limit [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  if {[llength $members] <= 30 && $width + $height <= $limit} {
+  set limit [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {[llength $members] <= 24 && $width + $height <= $limit} {
     return [list $members]
   }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
@@ -319,7 +320,7 @@ foreach inst [$block getInsts] {
   set part 0
   foreach cluster [split_cluster $members] {
     set count [llength $cluster]
-    set master [$db findMaster ICGx[expr {$count <= 10 ? 1 : ($count <= 20 ? 2 : 3)}]_ASAP7_75t_SL]
+    set master [$db findMaster ICGx[expr {$count <= 12 ? 2 : 3}]_ASAP7_75t_SL]
     if {$part == 0} {
       set copy $inst
       $copy swapMaster $master
