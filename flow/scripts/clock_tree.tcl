@@ -266,10 +266,9 @@ utl::info FLW 156 "[llength $::macro_clock_pins] macro clock pins held back from
 # registers are therefore split here into clusters of at most 24 within
 # 40 um, and each cluster gets a copy of the gate beside it, which drives it
 # directly. ICGx1 copies of 5 to 9 registers took 24 to 84 ps (trial6), so
-# the copies are ICGx2 and ICGx3. The copies are the tree's sinks
-# with the ungated registers, and after the tree each copy moves one level up
-# in place of a leaf buffer (clock_tree_repair.tcl). The first copy keeps the
-# gate's name; each takes the gate's enable, with its test pin on scan_en.
+# the copies are ICGx2 and ICGx3. The copies are the tree's sinks, beside
+# the ungated registers' buffer pairs below. The first copy keeps the gate's
+# name; each takes the gate's enable, with its test pin on scan_en.
 proc split_cluster {members} {
   set xs {}
   set ys {}
