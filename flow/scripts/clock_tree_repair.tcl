@@ -92,11 +92,76 @@ read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 
 # clock gates
-# Each gate copy and each pair of register buffers was a sink of the tree,
-# and the registers behind them are compared here.
+# Each gate copy and each pair of register buffers was a sink of the tree.
+# The tree leaves its sinks some 50 ps apart and the copies' own delays
+# differ with their load (trial6), so each copy and each pair's second buffer
+# is sized in two rounds: a step stronger where its registers' mean arrival
+# at the slow corner lies over 8 ps after their domain's mean, a step weaker
+# where it lies over 8 ps before. The registers are then compared.
 proc mean_of {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
+
+proc stage_registers_mean {stage pin} {
+  set arrivals {}
+  foreach load [[[$stage findITerm $pin] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set at [::clock_arrival::at_vertex [lindex [[get_pins [[$load getInst] getName]/CLK] vertices] 0] rise]
+      dict for {clock corners} $at {
+        if {[dict exists $corners slow]} {
+          lappend arrivals [dict get $corners slow]
+        }
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 183 "[$stage getName] drives no clocked register"
+  }
+  return [list $clock [mean_of $arrivals]]
+}
+
+set stage_sizes {
+  ICG {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+  BUF {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+}
+set stages {}
+foreach inst [$block getInsts] {
+  if {[string match clock_gate_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend stages [list $inst GCLK ICG]
+  } elseif {[regexp {^register_clock_\d+_1$} [$inst getName]]} {
+    lappend stages [list $inst Y BUF]
+  }
+}
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set means {}
+  set domain {}
+  foreach entry $stages {
+    lassign $entry stage pin kind
+    lassign [stage_registers_mean $stage $pin] clock mean
+    lappend means $clock $mean
+    dict lappend domain $clock $mean
+  }
+  set faster 0
+  set slower 0
+  foreach entry $stages {clock mean} $means {
+    lassign $entry stage pin kind
+    set sizes [dict get $stage_sizes $kind]
+    set index [lsearch $sizes [[$stage getMaster] getName]]
+    set late [expr {$mean - [mean_of [dict get $domain $clock]]}]
+    if {$late > 8e-12 && $index >= 0 && $index < [llength $sizes] - 1} {
+      $stage swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      incr faster
+    } elseif {$late < -8e-12 && $index > 0} {
+      $stage swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index - 1}]]]
+      incr slower
+    }
+  }
+  utl::info FLW 184 "round $round: [llength $stages] clock stages, $faster made stronger, $slower weaker"
+}
+estimate_parasitics -placement
+report_worst_slack -max
 estimate_parasitics -placement
 report_worst_slack -max
 set gated {}
