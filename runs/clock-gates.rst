@@ -80,6 +80,12 @@ trial5   a34aa8d  as trial4, each lift judged on the tree as built           692
 trial6   414a31e  as trial4 without lifts; the ungated registers in          ``ck_dev`` gated 300.1 against ungated
                   clusters behind two buffers in series                      309.6 ps, 253.8 to 334.3 ps; ``ck_bs`` 325.8
                                                                              against 330.3 ps, 298.6 to 347.1 ps
+trial7   470db68  as trial6, clusters of at most 24 within 40 um, copies     1,035 copies; ``ck_dev`` gated 295.5 against
+                  on ``ICGx2`` and ``ICGx3`` only                            ungated 318.5 ps, 252.0 to 343.5 ps;
+                                                                             ``ck_bs`` 292.2 to 332.1 ps
+trial8   f15efe1  as trial7, each copy and each pair's second buffer sized   ``ck_dev`` gated 295.7 against ungated
+                  a step in two rounds by its registers' lateness            310.8 ps, 252.0 to 335.9 ps; ``ck_bs``
+                                                                             292.2 to 332.1 ps
 =======  =======  =========================================================  ==========================================
 
 What the runs showed:

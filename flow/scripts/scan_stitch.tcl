@@ -41,6 +41,25 @@ proc find_clock_root {net} {
   return ""
 }
 
+# The clock gate in front of a register, or the empty name for one without.
+proc clock_group {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match clock_gate_* [[$driver getInst] getName]] &&
+      [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+# position along the bands, west to east and back
+proc band_key {x y} {
+  set row [expr {$y / $::stitch_band}]
+  if {$row % 2} {
+    set x [expr {$::stitch_width - $x}]
+  }
+  return [expr {$row * $::stitch_width + $x}]
+}
+
 # scan flops by domain
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -74,23 +93,36 @@ dict incr counts $root [expr {$chain_count - $given}]
 
 set and_master [$db findMaster AND2x2_ASAP7_75t_L]
 set test_mode [[$block findBTerm test_mode] getNet]
-set band [expr {10 * [$block getDbUnitsPerMicron]}]
-set width [[$block getDieArea] dx]
+set ::stitch_band [expr {10 * [$block getDbUnitsPerMicron]}]
+set ::stitch_width [[$block getDieArea] dx]
 set chain 0
 dict for {root count} $counts {
 
   # The die is walked in bands of 10 um, west to east and back, so that
-  # neighbours in a chain are neighbours on the die.
-  set keyed {}
+  # neighbours in a chain are neighbours on the die. The registers behind one
+  # clock gate are walked together, gate after gate in the order of their
+  # centres, because the tree step gives each gate's registers their own
+  # clock stage: walked across gates, neighbours sat behind different stages
+  # and 3,885 SI pins needed hold buffers (trial6).
+  set groups {}
   foreach inst [dict get $domains $root] {
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    if {$row % 2} {
-      set x [expr {$width - $x}]
-    }
-    lappend keyed [list [expr {$row * $width + $x}] $inst]
+    dict lappend groups [clock_group [[$inst findITerm CLK] getNet]] $inst
   }
-  set flops [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set ordered {}
+  dict for {group members} $groups {
+    set x 0
+    set y 0
+    set keyed {}
+    foreach inst $members {
+      lassign [$inst getLocation] ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+      lappend keyed [list [band_key $ix $iy] $inst]
+    }
+    set centre [band_key [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    lappend ordered [list $centre [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]]
+  }
+  set flops [concat {*}[lmap entry [lsort -integer -index 0 $ordered] {lindex $entry 1}]]
 
   for {set part 0} {$part < $count} {incr part} {
     set first [expr {$part * [llength $flops] / $count}]

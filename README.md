@@ -201,7 +201,9 @@ beside the flow. On commit 3cee4f7 it passed in 28 minutes on 7 cores (run `ci-1
 the other 8, and on commit 9dae1bb in 20.7 minutes on all 15 cores with an empty HOME (run `ci-13`, 1,241 s), still
 0.7 minutes over the 20 minutes aimed at. On commit d2af19b it passed in 29.6 minutes on 7 cores with an empty HOME,
 beside the sign-off run `record-6` on the other 8 (run `ci-14`, 1,775 s), and on commit c86ddf0 in 28.7 minutes on
-7 cores with an empty HOME, beside the sign-off run of `signoff-7` (run `ci-15`, 1,725 s).
+7 cores with an empty HOME, beside the sign-off run of `signoff-7` (run `ci-15`, 1,725 s). With the clock gates the netlist has 54,500 cells, and
+on commit 10a4175 `.ci/run` with an empty HOME passed in 11.7 minutes on the 15 cores, beside a tree step at 4 threads
+(run `ci-17`, 704 s).
 
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
 FF, then every own check; `make hand-off` writes the LEF, the Liberty models, GDS, netlist, SPEF and SDCs from the
