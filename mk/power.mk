@@ -38,3 +38,24 @@ power-activity:
 	-signoff run $(SIGNOFF_CONFIG) --only power -D flow=$(POWER_ACTIVITY_OUT)/flow -j 3 --out $(POWER_ACTIVITY_OUT)/signoff
 	grep -qx 'BENCH PASS' $(POWER_ACTIVITY_OUT)/signoff/activity/run.log
 	cp $(POWER_ACTIVITY_OUT)/signoff/activity/activity.tcl $(POWER_ACTIVITY_OUT)/activity.tcl
+
+# power of a tree-stage or placed database at TT with placement parasitics,
+# from the workload activity of its own netlist (flow/scripts/power_estimate.tcl)
+# the power check simulates the netlist of files.odb and then fails at the
+# extraction of the unrouted database, after the activity is written
+POWER_ESTIMATE_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+POWER_ESTIMATE_OUT := $(BUILD)/power-estimate
+POWER_ESTIMATE_RESULTS := $(POWER_ESTIMATE_OUT)/flow/results/asap7/pickaxe_mdm
+
+.PHONY: power-estimate
+
+power-estimate:
+	rm -rf $(POWER_ESTIMATE_OUT)
+	mkdir -p $(POWER_ESTIMATE_RESULTS)/eco
+	ln -s $(abspath $(FLOW_RESULTS)) $(POWER_ESTIMATE_RESULTS)/base
+	cp $(POWER_ESTIMATE_ODB) $(POWER_ESTIMATE_RESULTS)/eco/6_final.odb
+	-signoff run $(SIGNOFF_CONFIG) --only power -D flow=$(POWER_ESTIMATE_OUT)/flow -j 3 --out $(POWER_ESTIMATE_OUT)/signoff
+	grep -qx 'BENCH PASS' $(POWER_ESTIMATE_OUT)/signoff/activity/run.log
+	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/scripts/power_estimate.tcl RUN_LOG_NAME_STEM=power_estimate NUM_CORES=1 \
+		WORK_HOME=$(POWER_ESTIMATE_OUT)/work POWER_ODB=$(POWER_ESTIMATE_ODB) \
+		POWER_ACTIVITY=$(POWER_ESTIMATE_OUT)/signoff/activity/activity.tcl

@@ -107,6 +107,31 @@ enable) and hold at -192 ps, at the ``pclk`` outputs ``scan_out[0]`` and ``apb_p
 margin, against 2,621 under 10 ps in release 1.2, and stopped after 3,068 buffers. Most of them miss by 8 to 13 ps
 between registers behind different copies, whose delays differ by up to 10 ps at FF.
 
+Power estimate
+--------------
+
+``make power-estimate`` (flow/scripts/power_estimate.tcl) gives the power of a tree-stage database at TT with
+placement parasitics and the workload activity of its own netlist, which the sign-off command's ``power`` check
+simulates before it stops at the extraction of the unrouted database. The limits' fixed 26.4 mW for the ten macros
+come on top. The method read release 1.2's tree-stage database 2.2 mW under its sign-off figure, mostly in the logic
+that routing and the later repairs add. Both rows are estimates on the SRAMs' typical views.
+
+=====================  ==============================  ===================
+mW at TT               Release 1.2 (``signoff-7``)     ``trial6``
+=====================  ==============================  ===================
+Flops                  23.50                           10.21
+Clock gates            0.00                            1.36
+Clock buffers          15.01                           7.67
+Macros, Liberty        37.64                           37.64
+Logic                  8.27                            9.10
+Macros, limits         26.40                           26.40
+Total                  110.82 (113.0 at sign-off)      92.38
+=====================  ==============================  ===================
+
+The gates take 13.3 mW off the flops and 7.3 mW off the clock buffers, and add 1.4 mW in the 846 copies. The
+estimate of ``trial6`` rests on a tree whose hold repair did not finish, so the hold buffers still missing would add
+to the logic.
+
 Open
 ----
 

@@ -32,7 +32,8 @@ has so far:
 | Spare cells: 960 in 48 groups, 1.7% of the cells, and the committed map (flow/spares.tsv) | done at placement and counted apart by the checks; not yet in a routed layout |
 | The ID value's low byte from eight kept tie cells | done (rtl/mdm_tie_cell.sv, `make check-id-ties`), with `mdm_apb_regs` proved equal at every output to its frozen version (`make formal`, complete) |
 | Port buffers at every scan input, macro clock feed ranked at FF, clock wires with 15% more capacitance at FF, hold aimed at 18 ps | in the flow, not yet in a routed layout |
-| Power at most 100 mW, hold at least +6 ps at FF, the release's two sign-off runs | not run (signoff/pending) |
+| Power at most 100 mW | estimate 92.4 mW on `trial6`'s tree-stage database at TT with placement parasitics, where the same method reads release 1.2's at 110.8 mW (113.0 at sign-off); not yet on a routed layout (runs/clock-gates.rst) |
+| Hold at least +6 ps at FF, the release's two sign-off runs | not run (signoff/pending) |
 
 Release 1.2 is commit c86ddf0, whose `make signoff` rebuilds its layout and views; the commits after it add records
 and documents only. Run `signoff-7` gave its verdict (runs/signoff-7.rst): `make signoff` of a clean clone of commit
