@@ -86,6 +86,9 @@ trial7   470db68  as trial6, clusters of at most 24 within 40 um, copies     1,0
 trial8   f15efe1  as trial7, each copy and each pair's second buffer sized   ``ck_dev`` gated 295.7 against ungated
                   a step in two rounds by its registers' lateness            310.8 ps, 252.0 to 335.9 ps; ``ck_bs``
                                                                              292.2 to 332.1 ps
+trial9   9d5fae5  as trial8 from placement, with each gate's registers       783 copies; ``ck_dev`` gated 297.8 against
+                  walked together in the chains                              ungated 311.0 ps, 260.3 to 335.2 ps;
+                                                                             ``ck_bs`` 299.2 to 329.8 ps
 =======  =======  =========================================================  ==========================================
 
 What the runs showed:
@@ -100,12 +103,42 @@ What the runs showed:
   the leaf buffers' parents (``trial5``).
 - With the ungated registers behind two buffers in series, about the delay of a copy, the tree builder balances
   copies and buffer pairs, and the means behind both come within 10 ps of each other in every domain (``trial6``).
+- Smaller clusters on stronger copies made the copies faster than the pairs by 23 ps (``trial7``); sizing each copy
+  and each pair a step by its registers' lateness brought that to 15 ps (``trial8``).
+- Walking each gate's registers together in the chains also let placement keep them together: 783 copies instead of
+  1,035 for the same clusters, and the narrowest range so far, 74.9 ps on ``ck_dev`` and 30.6 ps on ``ck_bs``
+  (``trial9``).
+
+Hold repair
+-----------
 
 ``trial6``'s tree step then repaired timing. Setup ended at -72 ps (at ``clock_gate_38_copy_26/ENA``, a copy's
 enable) and hold at -192 ps, at the ``pclk`` outputs ``scan_out[0]`` and ``apb_prdata``, whose budgets ask for up to
 170 and 280 ps of data delay after the domain's mean clock. The repair found 15,915 hold endpoints under its 18 ps
 margin, against 2,621 under 10 ps in release 1.2, and stopped after 3,068 buffers. Most of them miss by 8 to 13 ps
-between registers behind different copies, whose delays differ by up to 10 ps at FF.
+between registers behind different copies, whose delays differ by up to 10 ps at FF. After its repair, 4,196
+endpoints were still under 18 ps at FF, 3,885 of them scan inputs, 1,707 under 10 ps and 457 under 0.
+
+``trial8`` and ``trial9`` ran the repair to its buffer limit: 12,911 and 12,807 hold buffers, then RSZ-0060, with
+15,231 endpoints under the margin in ``trial9``. ``trial9``'s database just before the repair, timed at FF with the
+flow's constraints and placement parasitics, has 3,044 paths under 18 ps. Walking the chains by gate did not remove
+them, because they are mostly not chain paths:
+
+=====================================================  =====
+Hold paths under 18 ps at FF, before repair (trial9)   Paths
+=====================================================  =====
+Input port to a D pin behind a gate copy               1,657
+Scan input to scan input, across copies                490
+Data macro and check macro input pins                  416
+Scan input to scan input, across buffer pairs          176
+Register to register, across copies                    108
+Input port to a D pin behind a buffer pair             107
+Other                                                  90
+=====================================================  =====
+
+The input paths were not traced further. The inputs' minimum budgets count from a register at the domain's mean
+clock arrival, and a likely cause is that a copy's delay and a buffer pair's do not scale alike from SS, where the
+tree is balanced, to FF, where hold is repaired.
 
 Power estimate
 --------------
@@ -135,9 +168,10 @@ to the logic.
 Open
 ----
 
-- The tree does not yet meet the release's bounds with their margins: 80.5 ps of range on ``ck_dev`` and 347.1 ps of
-  insertion on ``ck_bs`` at this stage, against 70 and 340 ps.
-- The copies' delays vary with their load and size, by about 10 ps at FF, and the hold repair does not finish.
+- The tree does not yet meet the release's bounds with their margins: 74.9 ps of range on ``ck_dev`` at this stage
+  in ``trial9``, against 70 ps; ``ck_bs`` keeps its insertion under 340 ps there.
+- The hold repair does not finish with the 18 ps margin: the inputs captured behind gate copies need a cure in the
+  tree or in the budgets' reference before the repair.
 - Setup at the copies' enables: the copies see the clock about one copy delay before their registers do.
-- ``trial6`` was taken on to global and detailed routing to see the rest of the flow on this tree; its figures
-  follow when it ends.
+- ``trial6`` was taken on to global routing (no overflow, 22.8% of the tracks, 920,913 um of wire against 1,170,075 um
+  in release 1.2) and detailed routing, on a tree whose hold repair had not finished.

@@ -28,7 +28,7 @@ has so far:
 | Where the power of release 1.2 goes, by unit and kind, and how often each register group loads | done (runs/power-split.rst, `make power-split`): flops 23.5 mW, clock tree 15.1 mW, macros 64.1 mW of 113.0 |
 | Clock gates inferred in synthesis from the load enables, test pin on `scan_en` after synthesis | done (runs/clock-gates.rst): 91 gates over 11,432 of 15,840 flops, 9.5% less cell area; the write and read path stages and the pair outputs have no load enable in the RTL and are not gated |
 | Chain stitching, shift domains, constraint proofs, floorplan and chain check, scan shift simulation and clock report through the gates | done, each seen to fail on a bad input; in CI on the placed design |
-| Clock tree through the gates | open: the best of six runs of the tree step (`trial6`) brings gated and ungated registers within 10 ps of each other, but leaves 80.5 ps of range on `ck_dev` and 347.1 ps of insertion on `ck_bs` before routing, and its hold repair does not finish (runs/clock-gates.rst) |
+| Clock tree through the gates | open: nine runs of the tree step (runs/clock-gates.rst); the tree is built over gate copies and buffer pairs, one a cluster of registers, and in `trial9` leaves 74.9 ps of range on `ck_dev` and 329.8 ps of insertion on `ck_bs` before routing, but its hold repair with the 18 ps margin stops at its buffer limit |
 | Spare cells: 960 in 48 groups, 1.7% of the cells, and the committed map (flow/spares.tsv) | done at placement and counted apart by the checks; not yet in a routed layout |
 | The ID value's low byte from eight kept tie cells | done (rtl/mdm_tie_cell.sv, `make check-id-ties`), with `mdm_apb_regs` proved equal at every output to its frozen version (`make formal`, complete) |
 | Port buffers at every scan input, macro clock feed ranked at FF, clock wires with 15% more capacitance at FF, hold aimed at 18 ps | in the flow, not yet in a routed layout |
@@ -204,7 +204,7 @@ the other 8, and on commit 9dae1bb in 20.7 minutes on all 15 cores with an empty
 beside the sign-off run `record-6` on the other 8 (run `ci-14`, 1,775 s), and on commit c86ddf0 in 28.7 minutes on
 7 cores with an empty HOME, beside the sign-off run of `signoff-7` (run `ci-15`, 1,725 s). With the clock gates the netlist has 54,500 cells, and
 on commit 10a4175 `.ci/run` with an empty HOME passed in 11.7 minutes on the 15 cores, beside a tree step at 4 threads
-(run `ci-17`, 704 s).
+(run `ci-17`, 704 s), and on commit e728868 in 11.4 minutes beside two flow runs (run `ci-18`, 685 s).
 
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
 FF, then every own check; `make hand-off` writes the LEF, the Liberty models, GDS, netlist, SPEF and SDCs from the
