@@ -55,8 +55,11 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export PLACE_DENSITY = 0.62
 # Sign-off read the worst hold at FF 9 ps under the flow's aim in signoff-7
 # (+1.0 ps against 10), and a top that times the block flat reads hold inside
-# it 4 to 6 ps worse, so the block aims at 18 ps to keep 6 ps at sign-off.
-export HOLD_SLACK_MARGIN = 18
+# it 4 to 6 ps worse, so the block aims higher than before. At 18 ps nearly
+# every scan input fell under the aim, and the repair after the tree stopped
+# at its buffer limit (trial9, 12,807 buffers); 14 ps finished with 9,622
+# (trial11), against 7,236 at 10 (trial10).
+export HOLD_SLACK_MARGIN = 14
 # Slew margin: signoff-2 found 639 pins over the 320 ps limit at SS after
 # the repairs had met it on the estimates, and signoff-3, with 10%, still 54:
 # long nets from small drivers read up to 24% above the estimate once

@@ -89,6 +89,8 @@ trial8   f15efe1  as trial7, each copy and each pair's second buffer sized   ``c
 trial9   9d5fae5  as trial8 from placement, with each gate's registers       783 copies; ``ck_dev`` gated 297.8 against
                   walked together in the chains                              ungated 311.0 ps, 260.3 to 335.2 ps;
                                                                              ``ck_bs`` 299.2 to 329.8 ps
+trial10  9d5fae5  as trial9, hold aimed at 10 ps                             the same tree; repair finished
+trial11  9d5fae5  as trial9, hold aimed at 14 ps                             the same tree; repair finished
 =======  =======  =========================================================  ==========================================
 
 What the runs showed:
@@ -136,7 +138,10 @@ Input port to a D pin behind a buffer pair             107
 Other                                                  90
 =====================================================  =====
 
-The input paths were not traced further. The inputs' minimum budgets count from a register at the domain's mean
+One such path, from ``bl_fill_data[104]`` into ``u_fill_fifo.storage[3][104]``, reads -25.0 ps at FF: the budget's
+reference register is reached at 200.1 ps on the early clock and the capturing one at 242.7 ps on the late clock,
+through different copies (22.4 and 34.7 ps) and different branches of the tree. Such paths needed a hold buffer each
+in release 1.2 as well (runs/port-buffers.rst), and the rest were not traced further. The inputs' minimum budgets count from a register at the domain's mean
 clock arrival, and a likely cause is that a copy's delay and a buffer pair's do not scale alike from SS, where the
 tree is balanced, to FF, where hold is repaired.
 
@@ -170,8 +175,12 @@ Open
 
 - The tree does not yet meet the release's bounds with their margins: 74.9 ps of range on ``ck_dev`` at this stage
   in ``trial9``, against 70 ps; ``ck_bs`` keeps its insertion under 340 ps there.
-- The hold repair does not finish with the 18 ps margin: the inputs captured behind gate copies need a cure in the
-  tree or in the budgets' reference before the repair.
+- The hold repair does not finish with an 18 ps margin. A scan input behind the same copy as the flop before it
+  reads about 12 ps at FF (its clock-to-output less the hold time and the 8 ps of hold uncertainty), so at 18 ps
+  nearly every one of the 15,818 needs a buffer. The repair finished at 10 ps (``trial10``: 7,236 buffers, hold
+  +6.0 ps, setup -16.6 ps at the tree stage) and at 14 ps (``trial11``: 9,622 buffers, hold +8.5 ps, setup -16.6 ps),
+  on ``trial9``'s tree, and the flow now aims at 14 ps. Whether that leaves 6 ps at sign-off in every mode at FF is
+  not known until a layout is routed.
 - Setup at the copies' enables: the copies see the clock about one copy delay before their registers do.
 - ``trial6`` was taken on to global routing (no overflow, 22.8% of the tracks, 920,913 um of wire against 1,170,075 um
   in release 1.2) and detailed routing, on a tree whose hold repair had not finished.

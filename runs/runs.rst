@@ -50,6 +50,8 @@ trial6     trial1 placed, 414a31e     CTS        -72.4 ps    -72.4 ps           
 trial7     trial1 placed, 470db68     CTS                                                    n/a       n/a
 trial8     trial1 placed, f15efe1     CTS                                                    n/a       n/a
 trial9     trial1 floorplan, 9d5fae5  CTS                                                    n/a       n/a
+trial10    trial9, hold 10 ps         CTS        -16.6 ps    -16.6 ps              +6.0 ps   n/a       n/a
+trial11    trial9, hold 14 ps         CTS        -16.6 ps    -16.6 ps              +8.5 ps   n/a       n/a
 =========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -129,11 +131,13 @@ eco-vt.rst                    threshold swaps on the filled database become the 
 signoff-3.rst                 third make signoff: functional setup and hold met, slew misses from 639 to 54, clocks slew new
 ============================  ===================================================================
 
-``trial1`` to ``trial9`` are the first runs with clock gates from synthesis and spare cells (runs/clock-gates.rst).
+``trial1`` to ``trial11`` are the first runs with clock gates from synthesis and spare cells (runs/clock-gates.rst).
 ``trial1`` ran from synthesis to the tree step; its cell count is the synthesised netlist's and its cell area the
 floorplan's. ``trial2`` to ``trial8`` ran only the tree step on ``trial1``'s placed database, and ``trial9`` ran
-placement and the tree step on its floorplan. All but ``trial6`` stopped in the tree step, on a gate's registers
+placement and the tree step on its floorplan; ``trial10`` and ``trial11`` repeated ``trial9`` with a hold margin of 10
+and 14 ps, from its placed database and from synthesis. All but ``trial6``, ``trial10`` and ``trial11`` stopped in the
+tree step, on a gate's registers
 without a clock, a macro pin without an arrival, the hold repair's buffer limit (RSZ-0060), or by hand once their
-tree figures were read; ``trial6`` finished it, with the slacks shown, and was taken on to global routing without
-overflow.
+tree figures were read; the other three finished it with the slacks shown, and ``trial6`` was taken on to global
+routing without overflow.
 
