@@ -182,5 +182,6 @@ Open
   on ``trial9``'s tree, and the flow now aims at 14 ps. Whether that leaves 6 ps at sign-off in every mode at FF is
   not known until a layout is routed.
 - Setup at the copies' enables: the copies see the clock about one copy delay before their registers do.
-- ``trial6`` was taken on to global routing (no overflow, 22.8% of the tracks, 920,913 um of wire against 1,170,075 um
-  in release 1.2) and detailed routing, on a tree whose hold repair had not finished.
+- ``trial6`` was taken on to global routing: no overflow, 22.8% of the tracks and 920,913 um of wire against
+  1,170,075 um in release 1.2, after 33 minutes. The repair after it, on a tree whose hold repair had not finished,
+  was stopped by hand after 2 hours at -187 ps of hold on a scan input, with 3,852 more hold buffers.
