@@ -170,11 +170,29 @@ The gates take 13.3 mW off the flops and 7.3 mW off the clock buffers, and add 1
 estimate of ``trial6`` rests on a tree whose hold repair did not finish, so the hold buffers still missing would add
 to the logic.
 
+Tree after the repair
+---------------------
+
+``make report-clocks`` on ``trial11``'s tree-stage database, one corner and mode a session with placement parasitics,
+reads wider ranges than the tree step's own figures before its repair. It counts 11,432 gated registers of 15,962
+sinks, with none unclocked in any mode, and fails the bounds:
+
+=========  ==========================  ==========================  =================================
+Corner     ``ck_dev`` (func)           ``ck_bs`` (func)            Gated and ungated means, ``ck_dev``
+=========  ==========================  ==========================  =================================
+SS         272.6 to 365.8 ps, 93.3 ps  299.2 to 394.7 ps, 95.6 ps  315.8 and 324.3 ps
+TT         211.6 to 300.5 ps, 88.9 ps  237.2 to 319.3 ps, 82.1 ps
+FF         179.8 to 268.5 ps, 88.7 ps  204.9 to 279.7 ps, 74.9 ps  217.4 and 220.1 ps
+=========  ==========================  ==========================  =================================
+
+What the repair after the tree does to the clock stages was not traced.
+
 Open
 ----
 
-- The tree does not yet meet the release's bounds with their margins: 74.9 ps of range on ``ck_dev`` at this stage
-  in ``trial9``, against 70 ps; ``ck_bs`` keeps its insertion under 340 ps there.
+- The tree does not yet meet the release's bounds with their margins: 74.9 ps of range on ``ck_dev`` before the
+  repair in ``trial9``, against 70 ps, and after the repair ``make report-clocks`` reads 93.3 ps of skew and
+  394.7 ps of insertion at SS (``trial11``).
 - The hold repair does not finish with an 18 ps margin. A scan input behind the same copy as the flop before it
   reads about 12 ps at FF (its clock-to-output less the hold time and the 8 ps of hold uncertainty), so at 18 ps
   nearly every one of the 15,818 needs a buffer. The repair finished at 10 ps (``trial10``: 7,236 buffers, hold

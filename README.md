@@ -28,7 +28,7 @@ has so far:
 | Where the power of release 1.2 goes, by unit and kind, and how often each register group loads | done (runs/power-split.rst, `make power-split`): flops 23.5 mW, clock tree 15.1 mW, macros 64.1 mW of 113.0 |
 | Clock gates inferred in synthesis from the load enables, test pin on `scan_en` after synthesis | done (runs/clock-gates.rst): 91 gates over 11,432 of 15,840 flops, 9.5% less cell area; the write and read path stages and the pair outputs have no load enable in the RTL and are not gated |
 | Chain stitching, shift domains, constraint proofs, floorplan and chain check, scan shift simulation and clock report through the gates | done, each seen to fail on a bad input; in CI on the placed design |
-| Clock tree through the gates | open: nine runs of the tree step (runs/clock-gates.rst); the tree is built over gate copies and buffer pairs, one a cluster of registers, and in `trial9` leaves 74.9 ps of range on `ck_dev` and 329.8 ps of insertion on `ck_bs` before routing; with hold aimed at 14 ps its repair finishes at +8.5 ps hold and -16.6 ps setup (`trial11`) |
+| Clock tree through the gates | open: nine runs of the tree step (runs/clock-gates.rst); the tree is built over gate copies and buffer pairs, one a cluster of registers, and in `trial9` leaves 74.9 ps of range on `ck_dev` and 329.8 ps of insertion on `ck_bs` before routing; with hold aimed at 14 ps its repair finishes at +8.5 ps hold and -16.6 ps setup (`trial11`), after which `make report-clocks` reads 93.3 ps of skew on `ck_dev` and 394.7 ps of insertion on `ck_bs` at SS |
 | Spare cells: 960 in 48 groups, 1.7% of the cells, and the committed map (flow/spares.tsv) | done at placement and counted apart by the checks; not yet in a routed layout |
 | The ID value's low byte from eight kept tie cells | done (rtl/mdm_tie_cell.sv, `make check-id-ties`), with `mdm_apb_regs` proved equal at every output to its frozen version (`make formal`, complete) |
 | Port buffers at every scan input, macro clock feed ranked at FF, clock wires with 15% more capacitance at FF, hold aimed at 14 ps | in the flow, not yet in a routed layout; at 18 ps the hold repair after the tree stopped at its buffer limit (runs/clock-gates.rst) |
