@@ -187,6 +187,10 @@ FF         179.8 to 268.5 ps, 88.7 ps  204.9 to 279.7 ps, 74.9 ps  217.4 and 220
 
 What the repair after the tree does to the clock stages was not traced.
 
+``make scan-shift`` on ``trial11``'s tree-stage netlist passes: 28 chains, 15,818 flops, shifted through 785 gate
+copies held shut on their enables. It stopped first with no model for the copies' cells, ``ICGx2`` to ``ICGx5``,
+which sim/kit_cells.sv now has.
+
 Open
 ----
 
