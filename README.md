@@ -28,15 +28,15 @@ has so far:
 | Where the power of release 1.2 goes, by unit and kind, and how often each register group loads | done (runs/power-split.rst, `make power-split`): flops 23.5 mW, clock tree 15.1 mW, macros 64.1 mW of 113.0 |
 | Clock gates inferred in synthesis from the load enables, test pin on `scan_en` after synthesis | done (runs/clock-gates.rst): 91 gates over 11,432 of 15,840 flops, 9.5% less cell area; the write and read path stages and the pair outputs have no load enable in the RTL and are not gated |
 | Chain stitching, shift domains, constraint proofs, floorplan and chain check, scan shift simulation and clock report through the gates | done, each seen to fail on a bad input; in CI on the placed design |
-| Clock tree through the gates | open: nine runs of the tree step (runs/clock-gates.rst); the tree is built over gate copies and buffer pairs, one a cluster of registers, and in `trial9` leaves 74.9 ps of range on `ck_dev` and 329.8 ps of insertion on `ck_bs` before routing; with hold aimed at 14 ps its repair finishes at +8.5 ps hold and -16.6 ps setup (`trial11`), after which `make report-clocks` reads 93.3 ps of skew on `ck_dev` and 394.7 ps of insertion on `ck_bs` at SS |
+| Clock tree through the gates | open: eleven runs of the tree step (runs/clock-gates.rst); the tree is built over gate copies and buffer pairs, one a cluster of registers, and in `trial9` leaves 74.9 ps of range on `ck_dev` and 329.8 ps of insertion on `ck_bs` before routing; with hold aimed at 14 ps its repair finishes at +8.5 ps hold and -16.6 ps setup (`trial11`), after which `make report-clocks` reads 93.3 ps of skew on `ck_dev` and 394.7 ps of insertion on `ck_bs` at SS |
 | Spare cells: 960 in 48 groups, 1.7% of the cells, and the committed map (flow/spares.tsv) | done at placement and counted apart by the checks; not yet in a routed layout |
 | The ID value's low byte from eight kept tie cells | done (rtl/mdm_tie_cell.sv, `make check-id-ties`), with `mdm_apb_regs` proved equal at every output to its frozen version (`make formal`, complete) |
 | Port buffers at every scan input, macro clock feed ranked at FF, clock wires with 15% more capacitance at FF, hold aimed at 14 ps | in the flow, not yet in a routed layout; at 18 ps the hold repair after the tree stopped at its buffer limit (runs/clock-gates.rst) |
 | Power at most 100 mW | estimate 92.4 mW on `trial6`'s tree-stage database at TT with placement parasitics, where the same method reads release 1.2's at 110.8 mW (113.0 at sign-off); not yet on a routed layout (runs/clock-gates.rst) |
 | Hold at least +6 ps at FF, the release's two sign-off runs | not run (signoff/pending) |
 
-Release 1.2 is commit c86ddf0, whose `make signoff` rebuilds its layout and views; the commits after it add records
-and documents only. Run `signoff-7` gave its verdict (runs/signoff-7.rst): `make signoff` of a clean clone of commit
+Release 1.2 is commit c86ddf0, whose `make signoff` rebuilds its layout and views; the commits after it up to 3fbae36
+add records and documents only. Run `signoff-7` gave its verdict (runs/signoff-7.rst): `make signoff` of a clean clone of commit
 53e4c62, beside the project's folder so that `signoff`'s `lock` check applies, moved to commit c86ddf0 during
 detailed routing, ran once to its end and gave **SIGNOFF PASS**: 30 checks passed, `lock`, `rebuilt` and `record`
 among them. Commit c86ddf0 changes no flow input, only the views' scripts, the views and documents, so every step
