@@ -45,15 +45,7 @@ module ICGx2_ASAP7_75t_SL (
   output logic GCLK
 );
 
-  logic enable_latched;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latched;
+  ICGx1_ASAP7_75t_SL gate (.CLK, .ENA, .SE, .GCLK);
 
 endmodule
 
@@ -64,15 +56,7 @@ module ICGx3_ASAP7_75t_SL (
   output logic GCLK
 );
 
-  logic enable_latched;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latched;
+  ICGx1_ASAP7_75t_SL gate (.CLK, .ENA, .SE, .GCLK);
 
 endmodule
 
@@ -83,15 +67,7 @@ module ICGx4_ASAP7_75t_SL (
   output logic GCLK
 );
 
-  logic enable_latched;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latched;
+  ICGx1_ASAP7_75t_SL gate (.CLK, .ENA, .SE, .GCLK);
 
 endmodule
 
@@ -102,15 +78,7 @@ module ICGx5_ASAP7_75t_SL (
   output logic GCLK
 );
 
-  logic enable_latched;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latched;
+  ICGx1_ASAP7_75t_SL gate (.CLK, .ENA, .SE, .GCLK);
 
 endmodule
 
