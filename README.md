@@ -205,8 +205,8 @@ beside the sign-off run `record-6` on the other 8 (run `ci-14`, 1,775 s), and on
 7 cores with an empty HOME, beside the sign-off run of `signoff-7` (run `ci-15`, 1,725 s). With the clock gates the netlist has 54,500 cells, and
 on commit 10a4175 `.ci/run` with an empty HOME passed in 11.7 minutes on the 15 cores, beside a tree step at 4 threads
 (run `ci-17`, 704 s), on commit e728868 in 11.4 minutes beside two flow runs (run `ci-18`, 685 s), on commit ace9283 in 13.5 minutes
-with another flow run paused (run `ci-19`, 811 s), and on commit d75bd84 in 14.1 minutes, the same way (run `ci-20`,
-844 s).
+with another flow run paused (run `ci-19`, 811 s), on commit d75bd84 in 14.1 minutes, the same way (run `ci-20`,
+844 s), and on commit b6ffb90 in 13.5 minutes (run `ci-21`, 808 s).
 
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
 FF, then every own check; `make hand-off` writes the LEF, the Liberty models, GDS, netlist, SPEF and SDCs from the
