@@ -241,22 +241,43 @@ foreach term [$block getBTerms] {
 
 # macro clock pins
 # The tree builder would give the macros a tree of their own, balanced apart
-# from the registers that drive them. Their clock pins are taken off the clock
-# nets here and joined to the register tree after it is built.
+# from the registers that drive them. Each macro's clock pins are taken off
+# the clock net here and driven by a buffer of its own at the pins, whose
+# input is a sink of the register tree like a gate copy's. The buffer keeps
+# the pins' 25 fF and their wire off the tree. Fed instead from nets of the
+# built tree, up to four levels above a leaf, the macro buffers loaded those
+# nets after the tree was balanced, and the registers below them came 20 to
+# 30 ps later (trial11, trial15).
 set ::macro_clock_pins {}
+set macro_buffer_master [$db findMaster BUFx4_ASAP7_75t_SL]
+set macro_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  set buffer NULL
   foreach pin [$inst getITerms] {
     if {[[$pin getMTerm] getName] ni {clk wclk rclk}} {
       continue
     }
-    lappend ::macro_clock_pins [list [$inst getName] [[$pin getMTerm] getName] [[$pin getNet] getName]]
+    set net [$pin getNet]
+    lappend ::macro_clock_pins [list [$inst getName] [[$pin getMTerm] getName] [$net getName]]
+    if {$buffer eq "NULL"} {
+      set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$macro_buffers]
+      set output [odb::dbNet_create $block clkbuf_macro_${macro_buffers}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set box [$pin getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      incr macro_buffers
+    }
     $pin disconnect
+    $pin connect $output
   }
 }
-utl::info FLW 156 "[llength $::macro_clock_pins] macro clock pins held back from the tree"
+utl::info FLW 156 "[llength $::macro_clock_pins] macro clock pins behind $macro_buffers buffers, which are sinks of the tree"
 
 # clock gates
 # The tree builder balances only the nets it is given and does not look
@@ -291,6 +312,8 @@ proc split_cluster {members} {
 set scan_enable [$block findNet scan_en]
 set ::gate_copies {}
 set gated_registers 0
+set enable_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set enable_buffers 0
 foreach inst [$block getInsts] {
   if {![string match clock_gate_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]
       || [string match *_copy_* [$inst getName]]} {
@@ -317,6 +340,7 @@ foreach inst [$block getInsts] {
   incr gated_registers [llength $members]
 
   set part 0
+  set copies {}
   foreach cluster [split_cluster $members] {
     set count [llength $cluster]
     set master [$db findMaster ICGx[expr {$count <= 12 ? 2 : 3}]_ASAP7_75t_SL]
@@ -344,9 +368,36 @@ foreach inst [$block getInsts] {
     $copy setLocation [expr {$x / $count}] [expr {$y / $count}]
     $copy setPlacementStatus PLACED
     lappend ::gate_copies [$copy getName]
+    lappend copies $copy
     incr part
   }
+  # The copies' enable pins are spread over the gate's registers. Driven by
+  # the enable's own gate, a NOR2x1 reached the 16 copies of the fill FIFO's
+  # entry 5 with 276 ps of slew at SS, which took 75 ps of setup at the copies
+  # and left -12 ps after the repair (trial13). Where there are four copies
+  # or more, a buffer at their centre drives them, and the enable's gate
+  # drives only the buffer.
+  if {[llength $copies] >= 4} {
+    set x 0
+    set y 0
+    set buffer [odb::dbInst_create $block $enable_master [$inst getName]_enable]
+    set fanout [odb::dbNet_create $block [$inst getName]_enable_net]
+    foreach copy $copies {
+      set pin [$copy findITerm ENA]
+      $pin disconnect
+      $pin connect $fanout
+      lassign [$copy getLocation] cx cy
+      set x [expr {$x + $cx}]
+      set y [expr {$y + $cy}]
+    }
+    [$buffer findITerm A] connect $enable
+    [$buffer findITerm Y] connect $fanout
+    $buffer setLocation [expr {$x / [llength $copies]}] [expr {$y / [llength $copies]}]
+    $buffer setPlacementStatus PLACED
+    incr enable_buffers
+  }
 }
+utl::info FLW 178 "$enable_buffers gate enables of four copies or more behind a buffer"
 utl::info FLW 176 [format "%d clock gate copies for %d registers" [llength $::gate_copies] $gated_registers]
 
 # ungated registers

@@ -51,15 +51,12 @@ proc channel_registers {inst} {
 }
 
 # macro clock pins
-# Each macro gets a clock buffer of its own at its clock pins, fed from the
-# register tree ahead of the leaf net that clocks most of its channel
-# registers. The feed is the leaf or one of the four nets above it: of those
-# that bring the pins in at most 40 ps before the registers' mean arrival at
-# the slow corner, the one with the largest lead at the fast corner. That
-# covers most of the macros' 50 ps input hold at the fast corner and gives
-# the read data the same time back. The buffer keeps
-# the pins' 25 fF and their wire off the tree, and the buffer and its wire
-# alone take about 65 ps, so the feed is three or four levels up.
+# Each macro has a clock buffer of its own at its clock pins, a sink of the
+# register tree (clock_tree.tcl). Its size is chosen here: of the sizes that
+# bring the pins in at most 40 ps before the mean arrival of the macro's
+# channel registers at the slow corner, the one with the largest lead at the
+# fast corner. The lead covers part of the macros' 50 ps input hold at the
+# fast corner and gives the read data the same time back.
 proc ck_dev_arrival {pin corner} {
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $arrivals ck_dev $corner]} {
@@ -67,23 +64,6 @@ proc ck_dev_arrival {pin corner} {
   }
   return [dict get $arrivals ck_dev $corner]
 }
-
-# The macros' clock must never come from behind a clock gate, so a register
-# behind one counts at the net that clocks its gate.
-proc free_clock_net {net} {
-  set leaf $net
-  while {[set driver [driver_of $net]] ne "NULL"} {
-    if {[string match clock_gate_* [$driver getName]] && [string match ICG* [[$driver getMaster] getName]]} {
-      return [[$driver findITerm CLK] getNet]
-    }
-    if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [input_net $driver]
-  }
-  return $leaf
-}
-
 
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only now, so the constraints are read again with the tree in place.
@@ -95,7 +75,7 @@ set_propagated_clock [all_clocks]
 # Each gate copy and each pair of register buffers was a sink of the tree.
 # The tree leaves its sinks some 50 ps apart and the copies' own delays
 # differ with their load (trial6), so each copy and each pair's second buffer
-# is sized in two rounds: a step stronger where its registers' mean arrival
+# is sized in three rounds: a step stronger where its registers' mean arrival
 # at the slow corner lies over 8 ps after their domain's mean, a step weaker
 # where it lies over 8 ps before. The registers are then compared.
 proc mean_of {values} {
@@ -105,7 +85,8 @@ proc mean_of {values} {
 proc stage_registers_mean {stage pin} {
   set arrivals {}
   foreach load [[[$stage findITerm $pin] getNet] getITerms] {
-    if {[$load isInputSignal]} {
+    # registers only: a macro's clock buffer can hang on a stage's net
+    if {[$load isInputSignal] && [regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
       set at [::clock_arrival::at_vertex [lindex [[get_pins [[$load getInst] getName]/CLK] vertices] 0] rise]
       dict for {clock corners} $at {
         if {[dict exists $corners slow]} {
@@ -120,9 +101,14 @@ proc stage_registers_mean {stage pin} {
   return [list $clock [mean_of $arrivals]]
 }
 
+# The ends of both lists bound the balance: in trial16 the earliest ck_dev
+# registers sat behind ICGx2 copies of two to six registers, 40 ps before the
+# mean, and the latest behind BUFx8 pairs of 18 at the west edge, 35 ps after
+# it. ICGx1 serves copies of at most eight registers, whose clock pin slew
+# it keeps low; BUFx12f and BUFx16f serve the pairs.
 set stage_sizes {
-  ICG {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
-  BUF {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+  ICG {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+  BUF {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 }
 set stages {}
 foreach inst [$block getInsts] {
@@ -132,68 +118,81 @@ foreach inst [$block getInsts] {
     lappend stages [list $inst Y BUF]
   }
 }
-for {set round 0} {$round < 2} {incr round} {
-  estimate_parasitics -placement
-  report_worst_slack -max
-  set means {}
-  set domain {}
-  foreach entry $stages {
-    lassign $entry stage pin kind
-    lassign [stage_registers_mean $stage $pin] clock mean
-    lappend means $clock $mean
-    dict lappend domain $clock $mean
-  }
-  set faster 0
-  set slower 0
-  foreach entry $stages {clock mean} $means {
-    lassign $entry stage pin kind
-    set sizes [dict get $stage_sizes $kind]
-    set index [lsearch $sizes [[$stage getMaster] getName]]
-    set late [expr {$mean - [mean_of [dict get $domain $clock]]}]
-    if {$late > 8e-12 && $index >= 0 && $index < [llength $sizes] - 1} {
-      $stage swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
-      incr faster
-    } elseif {$late < -8e-12 && $index > 0} {
-      $stage swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index - 1}]]]
-      incr slower
+proc size_stages {stages stage_sizes pass} {
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set means {}
+    set domain {}
+    foreach entry $stages {
+      lassign $entry stage pin kind
+      lassign [stage_registers_mean $stage $pin] clock mean
+      lappend means $clock $mean
+      dict lappend domain $clock $mean
     }
+    set faster 0
+    set slower 0
+    foreach entry $stages {clock mean} $means {
+      lassign $entry stage pin kind
+      set sizes [dict get $stage_sizes $kind]
+      set index [lsearch $sizes [[$stage getMaster] getName]]
+      set late [expr {$mean - [mean_of [dict get $domain $clock]]}]
+      if {$late > 8e-12 && $index >= 0 && $index < [llength $sizes] - 1} {
+        $stage swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+        incr faster
+      } elseif {$late < -8e-12 && $index > 0
+                && ($index > 1 || $kind ne "ICG" || [llength [[[$stage findITerm $pin] getNet] getITerms]] <= 9)} {
+        $stage swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index - 1}]]]
+        incr slower
+      }
+    }
+    utl::info FLW 184 "$pass, round $round: [llength $stages] clock stages, $faster made stronger, $slower weaker"
   }
-  utl::info FLW 184 "round $round: [llength $stages] clock stages, $faster made stronger, $slower weaker"
 }
+size_stages $stages $stage_sizes "before the macro feeds"
 estimate_parasitics -placement
 report_worst_slack -max
 estimate_parasitics -placement
 report_worst_slack -max
-set gated {}
-set ungated {}
-foreach inst [$block getInsts] {
-  if {![regexp {^S?DFF?H} [[$inst getMaster] getName]] || [string match u_occ_* [$inst getName]] ||
-      [string match spare_* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  set driver [driver_of $net]
-  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0] rise]
-  dict for {clock corners} $arrivals {
-    if {![dict exists $corners slow]} {
+# The registers' arrivals at SS by domain: behind a gate, without one, and
+# the spare flops, which the range counts as make report-clocks does.
+proc report_stages {when} {
+  set block [ord::get_db_block]
+  set gated {}
+  set ungated {}
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^S?DFF?H} [[$inst getMaster] getName]] || [string match u_occ_* [$inst getName]]} {
       continue
     }
-    if {$driver ne "NULL" && [string match clock_gate_* [$driver getName]]} {
-      dict lappend gated $clock [dict get $corners slow]
-    } else {
-      dict lappend ungated $clock [dict get $corners slow]
+    set net [[$inst findITerm CLK] getNet]
+    set driver [driver_of $net]
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0] rise]
+    dict for {clock corners} $arrivals {
+      if {![dict exists $corners slow]} {
+        continue
+      }
+      if {[string match spare_* [$inst getName]]} {
+        dict lappend spares $clock [dict get $corners slow]
+      } elseif {$driver ne "NULL" && [string match clock_gate_* [$driver getName]]} {
+        dict lappend gated $clock [dict get $corners slow]
+      } else {
+        dict lappend ungated $clock [dict get $corners slow]
+      }
     }
   }
+  dict for {clock arrivals} $gated {
+    set free [expr {[dict exists $ungated $clock] ? [dict get $ungated $clock] : {}}]
+    set spare [expr {[dict exists $spares $clock] ? [dict get $spares $clock] : {}}]
+    set all [concat $arrivals $free $spare]
+    utl::info FLW 182 [format "%s, %s at SS: %d gated registers %.1f ps mean, %d ungated %.1f ps, %d spare, all %.1f to %.1f ps" \
+      $when $clock [llength $arrivals] [expr {[mean_of $arrivals] * 1e12}] \
+      [llength $free] [expr {[llength $free] ? [mean_of $free] * 1e12 : 0}] [llength $spare] \
+      [expr {[tcl::mathfunc::min {*}$all] * 1e12}] [expr {[tcl::mathfunc::max {*}$all] * 1e12}]]
+  }
 }
-dict for {clock arrivals} $gated {
-  set all [concat $arrivals [expr {[dict exists $ungated $clock] ? [dict get $ungated $clock] : {}}]]
-  utl::info FLW 182 [format "%s at SS: %d gated registers %.1f ps mean, %d ungated %.1f ps, all %.1f to %.1f ps" \
-    $clock [llength $arrivals] [expr {[mean_of $arrivals] * 1e12}] \
-    [llength [dict get $ungated $clock]] [expr {[mean_of [dict get $ungated $clock]] * 1e12}] \
-    [expr {[tcl::mathfunc::min {*}$all] * 1e12}] [expr {[tcl::mathfunc::max {*}$all] * 1e12}]]
-}
+report_stages "before the macro feeds"
 
-set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set candidates {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name
@@ -202,41 +201,21 @@ foreach entry $::macro_clock_pins {
   }
   set inst [$block findInst $inst_name]
   set registers [channel_registers $inst]
-  set leaves {}
-  foreach register $registers {
-    dict incr leaves [[free_clock_net [[$register findITerm CLK] getNet]] getName]
-  }
-  if {![dict size $leaves]} {
+  if {![llength $registers]} {
     utl::error FLW 160 "$inst_name has no channel registers"
   }
-  set net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
-  set path [list $net]
-  while {[llength $path] < 5 && [set driver [driver_of $net]] ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
-    set net [input_net $driver]
-    lappend path $net
+  set buffer [driver_of [[$inst findITerm $pin_name] getNet]]
+  if {$buffer eq "NULL" || ![string match clkbuf_macro_* [$buffer getName]]} {
+    utl::error FLW 169 "$inst_name/$pin_name is not driven by its macro clock buffer"
   }
-
-  set name "clkbuf_macro_[llength [dict keys $candidates]]"
-  set buffer [odb::dbInst_create $block $clock_buffer $name]
-  set macro_net [odb::dbNet_create $block "${name}_net"]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm Y] connect $macro_net
-  foreach other $::macro_clock_pins {
-    if {[lindex $other 0] eq $inst_name} {
-      [$inst findITerm [lindex $other 1]] connect $macro_net
-      set pin_box [[$inst findITerm [lindex $other 1]] getBBox]
-      set macro_pin [lindex $other 1]
-    }
-  }
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  dict set candidates $inst_name [list $buffer $registers $path $macro_pin]
+  dict set candidates $inst_name [list $buffer $registers $pin_name]
 }
 
-# The lead at FF, where hold is repaired, ranks the levels, and the lead at
-# SS bounds them for the read data. Ranked at SS alone, the feed of one data
-# macro flipped between two levels 1.8 ps apart there and 17 ps apart at FF,
-# for 487 more hold buffers (runs/port-buffers.rst).
+# The lead at FF, where hold is repaired, ranks the buffer sizes, and the lead
+# at SS bounds them for the read data. Ranked at SS alone, the feed of one
+# data macro flipped between two choices 1.8 ps apart there and 17 ps apart at
+# FF, for 487 more hold buffers (runs/port-buffers.rst). The choice is of the
+# buffer's size only, so that no net of the tree takes a new load.
 proc macro_leads {inst_name macro_pin registers} {
   set leads {}
   foreach corner {slow fast} {
@@ -251,50 +230,39 @@ proc macro_leads {inst_name macro_pin registers} {
   return $leads
 }
 
+set macro_buffer_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set best {}
-for {set level 0} {$level < 5} {incr level} {
+foreach size $macro_buffer_sizes {
   dict for {inst_name candidate} $candidates {
-    lassign $candidate buffer registers path
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [lindex $path [expr {min($level, [llength $path] - 1)}]]
+    [lindex $candidate 0] swapMaster [[ord::get_db] findMaster $size]
   }
   estimate_parasitics -placement
   report_worst_slack -max
   dict for {inst_name candidate} $candidates {
-    lassign $candidate buffer registers path macro_pin
-    if {$level >= [llength $path]} {
-      continue
-    }
+    lassign $candidate buffer registers macro_pin
     lassign [macro_leads $inst_name $macro_pin $registers] slow_lead fast_lead
-    utl::info FLW 162 [format "%s on %s leads its %d channel registers by %.1f ps at SS and %.1f ps at FF" \
-      $inst_name [[lindex $path $level] getName] [llength $registers] $slow_lead $fast_lead]
+    utl::info FLW 162 [format "%s behind %s leads its %d channel registers by %.1f ps at SS and %.1f ps at FF" \
+      $inst_name $size [llength $registers] $slow_lead $fast_lead]
     if {![dict exists $best $inst_name]} {
-      dict set best $inst_name [list $level $slow_lead $fast_lead]
+      dict set best $inst_name [list $size $slow_lead $fast_lead]
       continue
     }
-    lassign [dict get $best $inst_name] best_level best_slow best_fast
+    lassign [dict get $best $inst_name] best_size best_slow best_fast
     if {$slow_lead <= 40 ? ($best_slow > 40 || $fast_lead > $best_fast) : ($best_slow > 40 && $slow_lead < $best_slow)} {
-      dict set best $inst_name [list $level $slow_lead $fast_lead]
+      dict set best $inst_name [list $size $slow_lead $fast_lead]
     }
   }
 }
-
 dict for {inst_name choice} $best {
-  lassign $choice level
-  lassign [dict get $candidates $inst_name] buffer registers path macro_pin
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [lindex $path $level]
+  [lindex [dict get $candidates $inst_name] 0] swapMaster [[ord::get_db] findMaster [lindex $choice 0]]
 }
 estimate_parasitics -placement
 report_worst_slack -max
 dict for {inst_name choice} $best {
-  lassign $choice level
-  lassign [dict get $candidates $inst_name] buffer registers path macro_pin
+  lassign [dict get $candidates $inst_name] buffer registers macro_pin
   lassign [macro_leads $inst_name $macro_pin $registers] slow_lead fast_lead
-  utl::info FLW 161 [format "%s is clocked from %s, %.1f ps ahead of its channel registers at SS and %.1f ps at FF" \
-    $inst_name [[lindex $path $level] getName] $slow_lead $fast_lead]
+  utl::info FLW 161 [format "%s is clocked through %s %s on %s, %.1f ps ahead of its channel registers at SS and %.1f ps at FF" \
+    $inst_name [$buffer getName] [lindex $choice 0] [[[$buffer findITerm A] getNet] getName] $slow_lead $fast_lead]
 }
 estimate_parasitics -placement
 
@@ -446,6 +414,10 @@ dict for {clock pins} [::clock_arrival::latencies] {
     }
     incr late
     set net [[$inst findITerm CLK] getNet]
+    # past the register's own stage, a gate copy or a register buffer pair
+    while {[set driver [driver_of $net]] ne "NULL" && [regexp {^(clock_gate_|register_clock_)} [$driver getName]]} {
+      set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    }
     while {[set driver [driver_of $net]] ne "NULL" && [string match clkbuf_* [$driver getName]]} {
       dict set late_buffers [$driver getName] $driver
       set net [input_net $driver]
@@ -461,6 +433,16 @@ dict for {name buffer} $late_buffers {
   }
 }
 utl::info FLW 165 "$late registers later than 340 ps, $upsized tree buffers on their way made stronger"
+
+# The macro feeds load the upper nets that they hang on, and the steps above
+# change the tree, after the stages were sized: in trial11 the registers
+# below the two nets that fed eight macro buffers came 30 ps later than the
+# tree step's own figure. The stages are sized again against the tree as it
+# now stands.
+size_stages $stages $stage_sizes "after the macro feeds"
+estimate_parasitics -placement
+report_worst_slack -max
+report_stages "after the macro feeds"
 estimate_parasitics -placement
 
 # setup and hold at both corners
@@ -471,3 +453,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+report_stages "after the repair"

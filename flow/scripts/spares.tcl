@@ -8,7 +8,11 @@ set row_height [$site getHeight]
 # group contents
 # The kit has no multiplexer cell, so AO22 with a spare inverter on the
 # select serves as one. Flops 0, 1 and 2 of a group are on ck_dev, ck_bs
-# and pclk.
+# and pclk, each only where its domain has registers within 20 um of the
+# group: a metal change can use a flop only among its domain's logic, and a
+# flop far from it is a far sink of that domain's tree. In trial11 the ck_bs
+# flops of the groups west of x = 90 um were clocked 65 ps after the domain's
+# other registers (runs/clock-gates.rst).
 set logic_kinds {
   inv   INVx1   2
   buf   BUFx2   1
@@ -47,6 +51,43 @@ foreach mux_name {u_occ_dev.u_shift_mux.u_mux u_occ_bs.u_shift_mux.u_mux u_pclk_
     utl::error FLW 232 "$mux_name drives no clock net"
   }
   lappend clock_nets $net
+}
+
+# Register places of each domain, through the clock gates from synthesis.
+set domain_reach [expr {int(20.0 * $dbu)}]
+set domain_points {}
+foreach net $clock_nets {
+  set points {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach pin [$current getITerms] {
+      if {[[$pin getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gclk [[$inst findITerm GCLK] getNet]
+        if {$gclk ne "NULL"} {
+          lappend pending $gclk
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        set box [$inst getBBox]
+        lappend points [list [$box xMin] [$box yMin]]
+      }
+    }
+  }
+  lappend domain_points $points
+}
+proc domain_near {points x y reach} {
+  foreach point $points {
+    lassign $point px py
+    if {abs($px - $x) <= $reach && abs($py - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # keep-outs
@@ -166,6 +207,7 @@ proc row_orient {y} {
 
 set tie_load_limit 20
 set created 0
+set domain_flops {}
 foreach group $groups {
   lassign $group name group_x group_y
   set x0 [expr {[$core xMin] + ($group_x - [$core xMin]) / $site_width * $site_width}]
@@ -180,7 +222,10 @@ foreach group $groups {
     }
   }
   for {set index 0} {$index < [llength $clock_nets]} {incr index} {
-    lappend cells [list flop $index $flop_cell$suffix]
+    if {[domain_near [lindex $domain_points $index] $x0 $y0 $domain_reach]} {
+      lappend cells [list flop $index $flop_cell$suffix]
+      dict incr domain_flops $index
+    }
   }
   set inputs 0
   foreach entry $cells {
@@ -250,3 +295,10 @@ foreach group $groups {
   }
 }
 utl::info FLW 235 "$created spare cells in [llength $groups] groups"
+foreach net $clock_nets index {0 1 2} {
+  set count [expr {[dict exists $domain_flops $index] ? [dict get $domain_flops $index] : 0}]
+  if {!$count} {
+    utl::error FLW 236 "no spare group lies within 20 um of a register on [$net getName]"
+  }
+  utl::info FLW 237 "$count spare flops on [$net getName]"
+}
