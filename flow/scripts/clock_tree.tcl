@@ -309,6 +309,64 @@ proc split_cluster {members} {
   return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]]] [split_cluster [lrange $sorted $half end]]]
 }
 
+# The halving leaves a few clusters of two to six registers at the edges of a
+# gate's group. Their copies, at the smallest size, clocked their registers
+# 40 ps before the domain's mean (trial16, trial17), more than any sizing can
+# take back. Each such cluster joins the nearest cluster of the same gate
+# where the two together keep to 28 registers within 48 um.
+proc cluster_box {members} {
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lassign $member name x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+proc merge_small {clusters} {
+  set limit [expr {48 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set order [lsort -integer -index 1 [lmap cluster $clusters {list $cluster [llength $cluster]}]]
+    foreach entry $order {
+      lassign $entry small size
+      if {$size > 6} {
+        break
+      }
+      set index [lsearch -exact $clusters $small]
+      lassign [cluster_box $small] x0 y0 x1 y1
+      set best -1
+      set best_distance 0
+      for {set other 0} {$other < [llength $clusters]} {incr other} {
+        if {$other == $index} {
+          continue
+        }
+        set together [concat $small [lindex $clusters $other]]
+        lassign [cluster_box $together] u0 v0 u1 v1
+        if {[llength $together] > 28 || ($u1 - $u0) + ($v1 - $v0) > $limit} {
+          continue
+        }
+        lassign [cluster_box [lindex $clusters $other]] o0 p0 o1 p1
+        set distance [expr {abs(($x0 + $x1) - ($o0 + $o1)) + abs(($y0 + $y1) - ($p0 + $p1))}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best >= 0} {
+        set together [concat [lindex $clusters $best] $small]
+        set clusters [lreplace $clusters $best $best $together]
+        set clusters [lreplace $clusters $index $index]
+        set merged 1
+        break
+      }
+    }
+  }
+  return $clusters
+}
+
 set scan_enable [$block findNet scan_en]
 set ::gate_copies {}
 set gated_registers 0
@@ -341,7 +399,7 @@ foreach inst [$block getInsts] {
 
   set part 0
   set copies {}
-  foreach cluster [split_cluster $members] {
+  foreach cluster [merge_small [split_cluster $members]] {
     set count [llength $cluster]
     set master [$db findMaster ICGx[expr {$count <= 12 ? 2 : 3}]_ASAP7_75t_SL]
     if {$part == 0} {
@@ -420,7 +478,7 @@ foreach net_name $domain_nets {
       lappend members [list $register $x $y]
     }
   }
-  foreach cluster [split_cluster $members] {
+  foreach cluster [merge_small [split_cluster $members]] {
     set x 0
     set y 0
     foreach member $cluster {
