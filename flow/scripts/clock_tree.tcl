@@ -401,7 +401,7 @@ foreach inst [$block getInsts] {
   set copies {}
   foreach cluster [merge_small [split_cluster $members]] {
     set count [llength $cluster]
-    set master [$db findMaster ICGx[expr {$count <= 12 ? 2 : 3}]_ASAP7_75t_SL]
+    set master [$db findMaster ICGx[expr {$count <= 12 ? 2 : ($count <= 20 ? 3 : ($count <= 26 ? 4 : 5))}]_ASAP7_75t_SL]
     if {$part == 0} {
       set copy $inst
       $copy swapMaster $master
@@ -489,8 +489,12 @@ foreach net_name $domain_nets {
     set x [expr {$x / [llength $cluster]}]
     set y [expr {$y / [llength $cluster]}]
     set feed $net
+    # The second buffer drives the cluster: a size whose load limit in
+    # clock_tree_repair.tcl covers it.
+    set count [llength $cluster]
+    set last_master [$db findMaster [expr {$count <= 16 ? "BUFx4" : ($count <= 24 ? "BUFx6f" : "BUFx8")}]_ASAP7_75t_SL]
     foreach stage {0 1} {
-      set buffer [odb::dbInst_create $block $stage_master register_clock_${groups}_$stage]
+      set buffer [odb::dbInst_create $block [expr {$stage ? $last_master : $stage_master}] register_clock_${groups}_$stage]
       set output [odb::dbNet_create $block register_clock_${groups}_${stage}_net]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $feed
@@ -525,6 +529,10 @@ lappend root_nets [[[$pclk_mux findITerm Y] getNet] getName]
 # and an H-tree eight buffers deep, and half the registers came later than
 # 340 ps. BUFx16f leaves of up to 30 sinks within 60 um made 452 clusters, a
 # third of the clock buffers, and 20 ps less mean insertion (run cts-7).
+# With the gates, the sinks are gate copies, buffer pairs and macro buffers,
+# whose clock pins take more than a register's, and leaves of 32 such sinks
+# within 60 um gave them up to 78 ps of slew at TT with placement parasitics
+# (trial18), against sign-off's 60 ps. The leaves take at most 20 within 45 um.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets $root_nets \
-  -sink_clustering_buffer BUFx16f_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 60]
+  -sink_clustering_buffer BUFx16f_ASAP7_75t_SL -sink_clustering_size 20 -sink_clustering_max_diameter 45]
 utl::info FLW 158 "clock trees on [join $root_nets {, }]"

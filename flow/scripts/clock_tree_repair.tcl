@@ -104,11 +104,18 @@ proc stage_registers_mean {stage pin} {
 # The ends of both lists bound the balance: in trial16 the earliest ck_dev
 # registers sat behind ICGx2 copies of two to six registers, 40 ps before the
 # mean, and the latest behind BUFx8 pairs of 18 at the west edge, 35 ps after
-# it. ICGx1 serves copies of at most eight registers, whose clock pin slew
-# it keeps low; BUFx12f and BUFx16f serve the pairs.
+# it; BUFx12f and BUFx16f serve the pairs. Each size serves at most the
+# number of registers after it, so that the registers' clock pins keep under
+# sign-off's 60 ps of slew at TT: ICGx2 copies of 17 to 25 registers gave
+# them 55 to 73 ps with placement parasitics, and an ICGx1 copy of eight
+# spread ones 79 ps (trial18, trial19).
 set stage_sizes {
   ICG {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
   BUF {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+}
+set stage_loads {
+  ICG {4 12 20 26 99}
+  BUF {8 12 16 24 99 99 99}
 }
 set stages {}
 foreach inst [$block getInsts] {
@@ -118,17 +125,30 @@ foreach inst [$block getInsts] {
     lappend stages [list $inst Y BUF]
   }
 }
-proc size_stages {stages stage_sizes pass} {
+# The target of each domain is its stages' mean as the first call finds
+# them, held through every round and call after: against a mean taken afresh
+# each round, the stronger steps, which no load limit stops, pulled the mean
+# earlier each round and left the stages at their strongest size later and
+# later (trial20).
+proc size_stages {stages stage_sizes stage_loads pass} {
+  set domain {}
   for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     report_worst_slack -max
     set means {}
-    set domain {}
     foreach entry $stages {
       lassign $entry stage pin kind
       lassign [stage_registers_mean $stage $pin] clock mean
       lappend means $clock $mean
-      dict lappend domain $clock $mean
+      if {$round == 0 && ![info exists ::stage_targets]} {
+        dict lappend domain $clock $mean
+      }
+    }
+    if {![info exists ::stage_targets]} {
+      set ::stage_targets {}
+      dict for {clock values} $domain {
+        dict set ::stage_targets $clock [mean_of $values]
+      }
     }
     set faster 0
     set slower 0
@@ -136,12 +156,12 @@ proc size_stages {stages stage_sizes pass} {
       lassign $entry stage pin kind
       set sizes [dict get $stage_sizes $kind]
       set index [lsearch $sizes [[$stage getMaster] getName]]
-      set late [expr {$mean - [mean_of [dict get $domain $clock]]}]
+      set late [expr {$mean - [dict get $::stage_targets $clock]}]
       if {$late > 8e-12 && $index >= 0 && $index < [llength $sizes] - 1} {
         $stage swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
         incr faster
       } elseif {$late < -8e-12 && $index > 0
-                && ($index > 1 || $kind ne "ICG" || [llength [[[$stage findITerm $pin] getNet] getITerms]] <= 9)} {
+                && [llength [[[$stage findITerm $pin] getNet] getITerms]] - 1 <= [lindex [dict get $stage_loads $kind] [expr {$index - 1}]]} {
         $stage swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index - 1}]]]
         incr slower
       }
@@ -149,7 +169,72 @@ proc size_stages {stages stage_sizes pass} {
     utl::info FLW 184 "$pass, round $round: [llength $stages] clock stages, $faster made stronger, $slower weaker"
   }
 }
-size_stages $stages $stage_sizes "before the macro feeds"
+
+# Stages that their sizes leave more than 12 ps from the domain's target
+# move by a whole buffer: a pair at BUFx8 or stronger that is still late
+# loses its first buffer, and a copy at its weakest size for its load that is
+# still early takes a BUFx2 ahead of its clock pin. The sizes then take up
+# the rest, in two passes. In trial19 the sizes left the latest pairs, at the
+# west edge, 35 ps after the mean and copies of ten registers 36 ps before
+# it; with one pass and only pairs at BUFx16f, a pair that reached BUFx16f
+# after the pass stayed 45 ps late (trial21).
+set ::delay_buffers 0
+proc shift_stages {stages stage_sizes stage_loads} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set means {}
+  foreach entry $stages {
+    lassign $entry stage pin kind
+    lassign [stage_registers_mean $stage $pin] clock mean
+    lappend means $clock $mean
+  }
+  set bypassed 0
+  set delayed 0
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+  foreach entry $stages {clock mean} $means {
+    lassign $entry stage pin kind
+    set sizes [dict get $stage_sizes $kind]
+    set index [lsearch $sizes [[$stage getMaster] getName]]
+    set late [expr {$mean - [dict get $::stage_targets $clock]}]
+    set loads [expr {[llength [[[$stage findITerm $pin] getNet] getITerms]] - 1}]
+    if {$kind eq "BUF" && $index >= [llength $sizes] - 3 && $late > 12e-12} {
+      set first [$block findInst [regsub {_1$} [$stage getName] _0]]
+      if {$first eq "NULL"} {
+        continue
+      }
+      set feed [[$first findITerm A] getNet]
+      set middle [[$first findITerm Y] getNet]
+      [$stage findITerm A] disconnect
+      [$stage findITerm A] connect $feed
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $middle
+      incr bypassed
+    } elseif {$kind eq "ICG" && $late < -12e-12
+              && ($index == 0 || $loads > [lindex [dict get $stage_loads $kind] [expr {$index - 1}]])} {
+      set clock [[$stage findITerm CLK] getNet]
+      set name clkbuf_delay_[incr ::delay_buffers]
+      set buffer [odb::dbInst_create $block $delay_master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $clock
+      [$buffer findITerm Y] connect $net
+      [$stage findITerm CLK] disconnect
+      [$stage findITerm CLK] connect $net
+      lassign [$stage getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr delayed
+    }
+  }
+  utl::info FLW 185 "$bypassed buffer pairs late by over 12 ps lost their first buffer, $delayed gate copies early by over 12 ps took a delay buffer"
+}
+
+size_stages $stages $stage_sizes $stage_loads "before the macro feeds"
+for {set pass 0} {$pass < 2} {incr pass} {
+  shift_stages $stages $stage_sizes $stage_loads
+  size_stages $stages $stage_sizes $stage_loads "after whole-buffer moves $pass"
+}
 estimate_parasitics -placement
 report_worst_slack -max
 estimate_parasitics -placement
@@ -439,7 +524,7 @@ utl::info FLW 165 "$late registers later than 340 ps, $upsized tree buffers on t
 # below the two nets that fed eight macro buffers came 30 ps later than the
 # tree step's own figure. The stages are sized again against the tree as it
 # now stands.
-size_stages $stages $stage_sizes "after the macro feeds"
+size_stages $stages $stage_sizes $stage_loads "after the macro feeds"
 estimate_parasitics -placement
 report_worst_slack -max
 report_stages "after the macro feeds"
