@@ -287,10 +287,11 @@ utl::info FLW 156 "[llength $::macro_clock_pins] macro clock pins behind $macro_
 # registers are therefore split here into clusters of at most 24 within
 # 40 um, and each cluster gets a copy of the gate beside it, which drives it
 # directly. ICGx1 copies of 5 to 9 registers took 24 to 84 ps (trial6), so
-# the copies are ICGx2 and ICGx3. The copies are the tree's sinks, beside
+# the copies start at ICGx2 to ICGx5 by their load, within the load limits of
+# clock_tree_repair.tcl. The copies are the tree's sinks, beside
 # the ungated registers' buffer pairs below. The first copy keeps the gate's
 # name; each takes the gate's enable, with its test pin on scan_en.
-proc split_cluster {members} {
+proc cluster_box {members} {
   set xs {}
   set ys {}
   foreach member $members {
@@ -298,8 +299,12 @@ proc split_cluster {members} {
     lappend xs $x
     lappend ys $y
   }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+proc split_cluster {members} {
+  lassign [cluster_box $members] x0 y0 x1 y1
+  set width [expr {$x1 - $x0}]
+  set height [expr {$y1 - $y0}]
   set limit [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   if {[llength $members] <= 24 && $width + $height <= $limit} {
     return [list $members]
@@ -314,16 +319,6 @@ proc split_cluster {members} {
 # 40 ps before the domain's mean (trial16, trial17), more than any sizing can
 # take back. Each such cluster joins the nearest cluster of the same gate
 # where the two together keep to 28 registers within 48 um.
-proc cluster_box {members} {
-  set xs {}
-  set ys {}
-  foreach member $members {
-    lassign $member name x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-}
 proc merge_small {clusters} {
   set limit [expr {48 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set merged 1

@@ -130,21 +130,27 @@ foreach inst [$block getInsts] {
 # each round, the stronger steps, which no load limit stops, pulled the mean
 # earlier each round and left the stages at their strongest size later and
 # later (trial20).
+# {clock mean clock mean ...} of the stages, in their order, on the tree as it
+# stands
+proc stage_means {stages} {
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set means {}
+  foreach entry $stages {
+    lassign $entry stage pin kind
+    lappend means {*}[stage_registers_mean $stage $pin]
+  }
+  return $means
+}
+
 proc size_stages {stages stage_sizes stage_loads pass} {
-  set domain {}
   for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
-    report_worst_slack -max
-    set means {}
-    foreach entry $stages {
-      lassign $entry stage pin kind
-      lassign [stage_registers_mean $stage $pin] clock mean
-      lappend means $clock $mean
-      if {$round == 0 && ![info exists ::stage_targets]} {
+    set means [stage_means $stages]
+    if {![info exists ::stage_targets]} {
+      set domain {}
+      foreach {clock mean} $means {
         dict lappend domain $clock $mean
       }
-    }
-    if {![info exists ::stage_targets]} {
       set ::stage_targets {}
       dict for {clock values} $domain {
         dict set ::stage_targets $clock [mean_of $values]
@@ -181,14 +187,7 @@ proc size_stages {stages stage_sizes stage_loads pass} {
 set ::delay_buffers 0
 proc shift_stages {stages stage_sizes stage_loads} {
   set block [ord::get_db_block]
-  estimate_parasitics -placement
-  report_worst_slack -max
-  set means {}
-  foreach entry $stages {
-    lassign $entry stage pin kind
-    lassign [stage_registers_mean $stage $pin] clock mean
-    lappend means $clock $mean
-  }
+  set means [stage_means $stages]
   set bypassed 0
   set delayed 0
   set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
