@@ -85,6 +85,17 @@ set_false_path -hold -from $bs_registers -to $dev_registers
 set_false_path -hold -from $dev_registers -to $p_registers
 set_false_path -hold -from $p_registers -to $dev_registers
 
+# Each clock gate from synthesis has its test pin on scan_en, which holds it at
+# 1 in shift, so the gate's latch holds SE or ENA at 1 and GCLK follows CLK
+# whatever ENA does: no enable path reaches a register in shift. The enables
+# of ck_dev's configuration gates come from pclk registers, whose tree is
+# 170 ps shorter, and read up to -109 ps of hold against scan_clk at FF
+# (trial18's sign-off run). Their hold is not checked in shift; setup stays
+# bounded by the scan_clk period. check_constraints.tcl proves that every
+# gate's SE comes from scan_en.
+set gate_enables [get_pins -of_objects [get_cells clock_gate_* -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+set_false_path -hold -to $gate_enables
+
 # For the same reason the tester's data inputs reach the D pins of these
 # registers without being captured. Those paths are bounded by one scan_clk
 # period like an asynchronous input's, and hold is not checked.
