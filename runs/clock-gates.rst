@@ -170,6 +170,69 @@ The gates take 13.3 mW off the flops and 7.3 mW off the clock buffers, and add 1
 estimate of ``trial6`` rests on a tree whose hold repair did not finish, so the hold buffers still missing would add
 to the logic.
 
+Tree through the gates, from trial12
+------------------------------------
+
+``trial13`` ran the flow of commit 0bb3d0a from synthesis; ``trial14`` ran commit 0bb3d0a with the spare flops
+placed by domain (committed in 5a564c4) from synthesis to the tree step, and the later runs took ``trial14``'s placed database and ran the
+tree step with the commit named, at 8 threads; ``trial15`` and ``trial16`` ran earlier states of the scripts that
+commit 5a564c4 holds ("in part"), each with the changes in its row. Figures as above, at SS with placement parasitics, and now with the
+spare flops in the range, as ``make report-clocks`` counts them.
+
+=======  =======  =========================================================  ==========================================
+Run      Commit   Tree                                                       Result at SS
+=======  =======  =========================================================  ==========================================
+trial12  079a7aa  as trial11, taken towards routing                          stopped by the session's end in the tree
+                                                                             step's repair
+trial13  0bb3d0a  as trial11, taken towards routing                          global routing in 45 minutes, setup
+                                                                             +13.7 ps and hold +13.9 ps after it;
+                                                                             stopped by hand in detailed routing
+trial14  0bb3d0a  as trial13, each domain's spare flops only in groups       stopped by hand: two macro buffers on the
+                  within 20 um of its registers (44, 14 and 1 flops)         net after the root buffer took 13,325
+                                                                             ``ck_dev`` registers past 340 ps
+trial15  5a564c4  copies' enables behind a buffer where a gate has four      setup at the enables -35 ps before repair
+         in part  copies or more; macro feeds only on the builder's nets,    (-226 in trial14); ``ck_dev`` 251.4 to
+                  a level lower while over 40 ps at SS; stages sized again   327.5 ps before the macro step, 255.0 to
+                  after the macro step                                       346.6 ps after it; stopped by hand
+trial16  5a564c4  macro clock buffers made before the tree, as its sinks,    ``ck_dev`` 251.1 to 329.0 ps, unchanged by
+         in part  their size chosen at FF within 40 ps at SS                 the macro step and the repair; ``ck_bs``
+                                                                             241.6 to 283.1 ps
+trial17  5a564c4  stage sizes from ``ICGx1`` (eight registers at most) to    ``ck_dev`` 249.6 to 323.4 ps, ``ck_bs``
+                  ``ICGx5`` and ``BUFx2`` to ``BUFx16f``, three rounds       241.6 to 277.9 ps; taken on to routing
+trial18  68c0964  clusters of two to six registers join the nearest          719 copies for 779; ``ck_dev`` 264.9 to
+                  cluster of the same gate or domain (28 within 48 um)       322.9 ps, ``ck_bs`` 239.3 to 266.8 ps;
+                                                                             taken on to routing
+trial19  68c0964  leaves of at most 20 sinks within 45 um, not 30 within     clock pin slew at TT up to 79 ps, from
+         in part  60; each stage size only up to a number of registers       one ``ICGx1`` copy; ``ck_dev`` 259.2 to
+                  (``ICGx1`` 8, ``ICGx2`` 14 ...), and the first size        335.4 ps, ``ck_bs`` 239.3 to 266.8 ps
+                  chosen by the load
+trial20  68c0964  ``ICGx1`` up to 4 registers, ``ICGx2`` up to 12; pairs     slew up to 57.3 ps; 90 pairs lost a
+         in part  at their strongest size and 12 ps late lose their first    buffer, 133 copies took one; ``ck_dev``
+                  buffer, copies at their weakest and 12 ps early take a     268.6 to 341.0 ps: the stronger steps,
+                  ``BUFx2`` ahead of them                                    unbounded, drew the mean earlier
+trial21  68c0964  the domain's target held from the first round              ``ck_dev`` 268.6 to 341.0 ps, a pair that
+         in part                                                             reached ``BUFx16f`` after the moves
+                                                                             stayed late; stopped by hand
+=======  =======  =========================================================  ==========================================
+
+What the runs showed:
+
+- The macro clock step of release 1.2 hangs each macro's buffer on an upper net of the built tree, up to four
+  levels above a leaf. With the registers behind gate copies and buffer pairs sized against each other first, that
+  load came after the balance: the registers below the loaded nets came 20 to 30 ps later (``trial11``,
+  ``trial15``), and on the net after the root buffer 50 ps later (``trial14``). As sinks of the tree, the buffers
+  load nothing after it, and the step now chooses only their size. Even the strongest, ``BUFx12f``, brings the data
+  macros' pins in 1 to 10 ps after their channel registers' mean at SS (the check macros 12 to 13 ps before it), so
+  their input hold at FF is left to the hold repair: 10,801 hold buffers in ``trial18`` against 9,622 in
+  ``trial11``.
+- The copies' enables: a gate with 16 copies drove them from a ``NOR2x1`` with 276 ps of slew at SS, which took
+  75 ps of setup at the copies (``trial13``). A buffer at the copies' centre took the worst enable slack before the
+  repair from -226 ps to -35 ps (``trial15``), and after the repair it is +9.5 ps (``trial18``).
+- The earliest registers sat behind copies of two to six registers that the halving left at the edges of a group,
+  40 ps before the domain's mean even at the weakest size, and the latest behind ``BUFx8`` pairs at the west edge
+  (``trial16``). Wider size lists moved the late end by 6 ps (``trial17``); joining the small clusters to their
+  neighbours moved the early end by 15 ps and left 58.0 ps of range on ``ck_dev`` after the repair (``trial18``).
+
 Tree after the repair
 ---------------------
 
@@ -185,7 +248,11 @@ TT         211.6 to 300.5 ps, 88.9 ps  237.2 to 319.3 ps, 82.1 ps
 FF         179.8 to 268.5 ps, 88.7 ps  204.9 to 279.7 ps, 74.9 ps  217.4 and 220.1 ps
 =========  ==========================  ==========================  =================================
 
-What the repair after the tree does to the clock stages was not traced.
+Traced on that database with the same session's timing (``trial11``): the repair did not move the tree. The latest
+``ck_bs`` sinks, 356 to 395 ps, were spare flops in the west and north groups, far from the domain's logic and fed
+through long branches; the tree step's own figure had left the spare flops out. The latest ``ck_dev`` registers,
+365 ps, sat below the two upper nets on which the macro clock step had hung eight macro buffers and their wires
+after the stages were sized, which took every register below them 20 to 30 ps later.
 
 ``make scan-shift`` on ``trial11``'s tree-stage netlist passes: 28 chains, 15,818 flops, shifted through 785 gate
 copies held shut on their enables. It stopped first with no model for the copies' cells, ``ICGx2`` to ``ICGx5``,

@@ -52,6 +52,13 @@ trial8     trial1 placed, f15efe1     CTS                                       
 trial9     trial1 floorplan, 9d5fae5  CTS                                                    n/a       n/a
 trial10    trial9, hold 10 ps         CTS        -16.6 ps    -16.6 ps              +6.0 ps   n/a       n/a
 trial11    trial9, hold 14 ps         CTS        -16.6 ps    -16.6 ps              +8.5 ps   n/a       n/a
+trial12    commit 079a7aa             CTS                                                    n/a       n/a
+trial13    commit 0bb3d0a             route      +13.7 ps    +13.7 ps              +13.9 ps  0         n/a
+trial14    0bb3d0a, spares by domain  CTS                                                    n/a       n/a
+trial15    trial14 placed, 5a564c4    CTS                                                    n/a       n/a
+trial16    trial14 placed, 5a564c4    CTS        +12.9 ps    +12.9 ps              +6.9 ps   n/a       n/a
+trial17    trial14 placed, 5a564c4    CTS        +9.4 ps     +9.4 ps               +7.4 ps   n/a       n/a
+trial18    trial14 placed, 68c0964    CTS        +9.5 ps     +9.5 ps               +7.4 ps   n/a       n/a
 =========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -140,4 +147,12 @@ tree step, on a gate's registers
 without a clock, a macro pin without an arrival, the hold repair's buffer limit (RSZ-0060), or by hand once their
 tree figures were read; the other three finished it with the slacks shown, and ``trial6`` was taken on to global
 routing without overflow.
+
+``trial12`` to ``trial18`` continue them (runs/clock-gates.rst). ``trial12`` was stopped by the end of a session in
+the tree step. ``trial13`` ran commit 0bb3d0a from synthesis; its row gives the flow's slacks after global routing,
+and it was stopped by hand in detailed routing once ``trial17`` had taken its place. ``trial14`` ran commit 0bb3d0a
+with the spare flops placed by domain from synthesis and was stopped by hand in the tree step; ``trial15`` to
+``trial18`` ran only the tree step on its placed database, ``trial15`` and ``trial16`` with earlier states of the
+scripts of 5a564c4. ``trial15`` was stopped by hand; the other three finished the tree step with the slacks shown,
+and ``trial17`` and ``trial18`` were taken on to routing.
 
