@@ -85,17 +85,6 @@ set_false_path -hold -from $bs_registers -to $dev_registers
 set_false_path -hold -from $dev_registers -to $p_registers
 set_false_path -hold -from $p_registers -to $dev_registers
 
-# Each clock gate from synthesis has its test pin on scan_en, which holds it at
-# 1 in shift, so the gate's latch holds SE or ENA at 1 and GCLK follows CLK
-# whatever ENA does: no enable path reaches a register in shift. The enables
-# of ck_dev's configuration gates come from pclk registers, whose tree is
-# 170 ps shorter, and read up to -109 ps of hold against scan_clk at FF
-# (trial18's sign-off run). Their hold is not checked in shift; setup stays
-# bounded by the scan_clk period. check_constraints.tcl proves that every
-# gate's SE comes from scan_en.
-set gate_enables [get_pins -of_objects [get_cells clock_gate_* -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
-set_false_path -hold -to $gate_enables
-
 # For the same reason the tester's data inputs reach the D pins of these
 # registers without being captured. Those paths are bounded by one scan_clk
 # period like an asynchronous input's, and hold is not checked.
@@ -110,3 +99,16 @@ foreach register [concat $dev_registers $bs_registers $p_registers] {
 set data_inputs [get_ports -filter "direction == input" {phy_* bl_* apb_* presetn}]
 set_max_delay 10000 -from $data_inputs -to $d_pins
 set_false_path -hold -from $data_inputs -to $d_pins
+
+# Each clock gate from synthesis has its test pin on scan_en, which holds it at
+# 1 in shift, so the gate's latch holds SE or ENA at 1 and GCLK follows CLK
+# whatever ENA does: no enable path reaches a register in shift. The enables
+# of ck_dev's configuration gates come from pclk registers, whose tree is
+# 170 ps shorter, and read up to -109 ps of hold against scan_clk at FF
+# (trial18's sign-off run). Their hold is not checked in shift; setup stays
+# bounded by the scan_clk period, and the tester's data inputs that reach
+# them are bounded by one scan_clk period as at the D pins above.
+# check_constraints.tcl proves that every gate's SE comes from scan_en.
+set gate_enables [get_pins -of_objects [get_cells clock_gate_* -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+set_false_path -hold -to $gate_enables
+set_max_delay 10000 -from $data_inputs -to $gate_enables
