@@ -213,6 +213,11 @@ trial20  68c0964  ``ICGx1`` up to 4 registers, ``ICGx2`` up to 12; pairs     sle
 trial21  68c0964  the domain's target held from the first round              ``ck_dev`` 268.6 to 341.0 ps, a pair that
          in part                                                             reached ``BUFx16f`` after the moves
                                                                              stayed late; stopped by hand
+trial22  484e3e5  the whole-buffer moves in two passes, pairs from           ``ck_dev`` 269.0 to 326.4 ps, ``ck_bs``
+                  ``BUFx8`` up; taken on to routing                          241.3 to 264.8 ps after the repair; 999
+                                                                             stages, 11,156 hold buffers
+trial23  71603d9  the scripts of trial22 with shared procedures              the tree-stage database of trial22, byte
+                                                                             for byte
 =======  =======  =========================================================  ==========================================
 
 What the runs showed:
@@ -232,6 +237,16 @@ What the runs showed:
   40 ps before the domain's mean even at the weakest size, and the latest behind ``BUFx8`` pairs at the west edge
   (``trial16``). Wider size lists moved the late end by 6 ps (``trial17``); joining the small clusters to their
   neighbours moved the early end by 15 ps and left 58.0 ps of range on ``ck_dev`` after the repair (``trial18``).
+- The registers' clock pin slew bounds the sizes. With sizes chosen by delay alone, ``ICGx2`` copies of 17 to 25
+  registers and an ``ICGx1`` copy of eight gave up to 79 ps at TT with placement parasitics (``trial18``,
+  ``trial19``); with each size bounded by its load the worst register pin read 57.3 ps (``trial20``). Leaves of 20
+  sinks within 45 um in place of 30 within 60 took the copies' own clock pins from 78 to 70 ps. Sign-off held
+  15,899 clock pins to its 60 ps in ``trial18``'s run, which is the number of flops; the copies' clock pins are not
+  among them.
+- With the load bounds, the sizes can no longer slow the small early copies, and a sizing target taken afresh each
+  round drifted earlier, since only the stronger steps stay free (``trial20``). Whole-buffer moves against a held
+  target, a pair's first buffer taken out or a ``BUFx2`` put ahead of a copy, in two passes with the sizes after
+  each, left 57.4 ps of range on ``ck_dev`` at SS and 59.1 ps at FF (``trial22``).
 
 Tree after the repair
 ---------------------
@@ -258,19 +273,63 @@ after the stages were sized, which took every register below them 20 to 30 ps la
 copies held shut on their enables. It stopped first with no model for the copies' cells, ``ICGx2`` to ``ICGx5``,
 which sim/kit_cells.sv now has.
 
+Routed layout and sign-off run (trial18)
+----------------------------------------
+
+``trial18``'s tree-stage database (commit 68c0964) was routed at 8 threads: global routing in 32 minutes, setup
++3.4 ps and hold +13.7 ps after its repairs, no overflow; detailed routing in 65 minutes at up to 30.6 GB, with no
+violation left; the ECO stage swapped no cell. The picture is runs/trial18-routed.png. ``signoff run`` on that
+build (run ``so-trial18``, without ``lock``, since the work tree did not stand beside the project's folder) gave
+SIGNOFF FAIL: 25 checks passed, among them ``power``, ``ir``, ``electrical``, ``drc``, ``lvs``, ``gatesim`` (24 of
+24), ``equiv``, ``crossings`` and ``bench``; ``slack`` and ``clocks`` failed, and ``rebuilt`` and ``record`` failed
+as they must on a layout whose views and figures were not written. Figures are estimates on the SRAMs' typical
+views.
+
+===========================================  =========================  ==================================
+Figure                                       ``signoff-7`` (1.2)         ``so-trial18``
+===========================================  =========================  ==================================
+Power at TT on the workload                  113.0 mW                   93.4 mW
+  clock / sequential / combinational         15.2 / 23.5 / 8.5 mW        9.1 / 10.2 / 10.0 mW
+  macros / leakage                           64.1 / 1.6 mW              64.1 / 1.5 mW
+Setup, worst mode and corner                 +10.1 ps                   +6.2 ps (``func``, SS)
+Hold at FF, ``func`` and ``capture``         +1.0 ps                    +0.6 ps, 19 endpoints under 6 ps
+Hold in ``shift``                            met                        -109 ps at 13 gate enables (FF)
+Clock pin slew at TT                         47.3 ps                    135.8 ps, 189 of 15,899 pins over 60
+IR drop                                      2.14%                      2.78%
+Wire                                         984,141 um                 660,528 um
+Cells (synthesis / placed) and cell area     77,140 / 86,137            54,489 / 71,000, 11,064 um2
+===========================================  =========================  ==================================
+
+What the run showed:
+
+- Power is under 100 mW on the unchanged workload and ``[power]`` settings: the gates took 13.3 mW off the flops
+  and 6.1 mW off the clock tree, and combinational power rose by 1.5 mW; that rise was not split further. The 875 spare cells draw 0.76 uW of leakage at TT and 78 uW in all, from the spare flops'
+  clock pins.
+- The shift-mode misses are the clock gates' enables from ``pclk`` registers into ``ck_dev``'s configuration gates,
+  which shift clocks from one ``scan_clk`` through trees 170 ps apart. In shift each gate's test pin, on
+  ``scan_en``, holds it open, so flow/constraints/shift.sdc now leaves the enables' hold unchecked there, with that
+  reason (commits 3789057 and d38e576, the second bounding the tester inputs that reach the enables); the run was
+  not repeated with it.
+- The clock pin slew misses lie behind copies of 17 to 25 registers on ``ICGx2`` and behind ``clock_gate_38_copy_2``,
+  an ``ICGx2`` copy of 11 registers whose pins read 57 ps with placement parasitics and 136 ps routed. The load
+  bounds of commit 484e3e5 cover the first kind; the second was not traced.
+- ``make report-clocks`` on the routed layout with the sign-off SPEF reads ``ck_dev`` 253.9 to 344.5 ps at SS
+  (90.6 ps of skew) and 197.7 to 277.4 ps at TT (79.7 ps), ``ck_bs`` 212.3 to 239.1 ps (26.9 ps), against 58.0 and
+  27.5 ps with placement parasitics. The latest 17 registers sit behind one ``BUFx16f`` pair; 257 lie over 310 ps.
+  The tree step's estimate therefore misses the routed clock by some 30 ps of range on ``ck_dev``, which the
+  sizing, done on the estimate, cannot see.
+- Hold at FF fell from +13.7 ps after global routing to +0.6 ps at sign-off; the 19 endpoints under 6 ps in
+  ``func`` and ``capture`` are ten D pins, six scan inputs and three SRAM address pins.
+
 Open
 ----
 
-- The tree does not yet meet the release's bounds with their margins: 74.9 ps of range on ``ck_dev`` before the
-  repair in ``trial9``, against 70 ps, and after the repair ``make report-clocks`` reads 93.3 ps of skew and
-  394.7 ps of insertion at SS (``trial11``).
-- The hold repair does not finish with an 18 ps margin. A scan input behind the same copy as the flop before it
-  reads about 12 ps at FF (its clock-to-output less the hold time and the 8 ps of hold uncertainty), so at 18 ps
-  nearly every one of the 15,818 needs a buffer. The repair finished at 10 ps (``trial10``: 7,236 buffers, hold
-  +6.0 ps, setup -16.6 ps at the tree stage) and at 14 ps (``trial11``: 9,622 buffers, hold +8.5 ps, setup -16.6 ps),
-  on ``trial9``'s tree, and the flow now aims at 14 ps. Whether that leaves 6 ps at sign-off in every mode at FF is
-  not known until a layout is routed.
-- Setup at the copies' enables: the copies see the clock about one copy delay before their registers do.
-- ``trial6`` was taken on to global routing: no overflow, 22.8% of the tracks and 920,913 um of wire against
-  1,170,075 um in release 1.2, after 33 minutes. The repair after it, on a tree whose hold repair had not finished,
-  was stopped by hand after 2 hours at -187 ps of hold on a scan input, with 3,852 more hold buffers.
+- Skew with margin on the routed layout: 90.6 ps on ``ck_dev`` at SS in ``so-trial18`` against at most 70 ps; the
+  tree step balances on placement estimates that read 58.0 ps for the same tree.
+- Clock pin slew: 189 register pins over 60 ps at TT in ``so-trial18``. ``trial22`` (commit 484e3e5) bounds each
+  stage size by its load, and was being routed when this record was written.
+- Hold of at least +6 ps at FF in every mode: +0.6 ps in ``so-trial18``, with 19 endpoints under 6 ps in ``func``
+  and ``capture`` and 12 more in ``shift`` besides the gate enables. The flow aims at 14 ps; the hold repair after
+  the tree finished there with 10,801 buffers on ``trial18``'s tree, and a larger margin was not tried on the
+  newer trees. A hold ECO on the routed database, which the flow does not have, would take some 30 buffers.
+- Setup at the copies' enables: +9.5 ps after the tree step's repair in ``trial18``, +6.2 ps at sign-off overall.

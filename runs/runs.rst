@@ -5,61 +5,67 @@ Each row is one run of the flow on the full design. Slacks are at the slow corne
 views, which are typical only), ideal clocks and placement parasitics, so they are estimates. Hold is at the fast
 corner before the clock tree, where the SRAMs' 50 ps hold is not yet repaired. Cells exclude taps and macros.
 
-=========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
-Run        Source                     Stage      ck_dev WNS  ck_bs WNS  TNS        Hold WNS  Overflow  DRC  Cells   Cell area
-=========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
-synth-1    RTL before commit 0a1459f  synthesis                                                             77,389  10,159 um2
-place-1    RTL before commit 0a1459f  placement  -14.0 ps    -9.7 ps    -494 ps    -14.5 ps  0         n/a  74,539  11,401 um2
-place-2    commit 5b1fc70             placement  -50.5 ps    -38.2 ps   -9,709 ps  -13.5 ps  n/a       n/a  75,902  11,461 um2
-place-3    commit fb4e02d             placement  +18.8 ps    -5.9 ps    -81 ps     -14.5 ps  n/a       n/a  75,690  11,461 um2
-cts-1      commit 5b1fc70             CTS        +1.2 ps     -0.8 ps    -10 ps     +8.3 ps   0         n/a  88,109
-place-4    commit b98e975             placement  +1.8 ps     +1.8 ps    0 ps       -13.0 ps  n/a       n/a  76,176  11,628 um2
-cts-2      commit fb4e02d, own hooks  CTS        -13.1 ps    -13.1 ps              +9.8 ps   n/a       n/a  84,137
-cts-3      commit 4938a6b             CTS        -0.9 ps     -0.9 ps               +9.4 ps   0         n/a
-cts-4      commit 2759a2f             CTS        +2.5 ps     +2.5 ps               +9.4 ps   n/a       n/a
-cts-5      commit 87709ce             CTS        +2.5 ps     +2.5 ps               +8.8 ps   n/a       n/a  81,849  12,502 um2
-route-1    commit 4938a6b             route      -11.5 ps    -11.5 ps   -46 ps     -38.7 ps  0         n/a
-route-2    commit 87709ce             route      +0.4 ps     +0.4 ps    0 ps       -26.9 ps  0         0
-signoff-1  commit 3c04453             route      -36.5 ps    -36.5 ps              -23.9 ps  0         0    84,235
-signoff-2  commit 44a3278             route      -16.9 ps    -16.9 ps              +1.7 ps   0         0    84,881
-grt-1      signoff-2 tree, 0.15 >M3   route      -5.5 ps     -5.5 ps               +10.0 ps  0         n/a
-cts-6      signoff-2, 24-sink leaves  CTS        +32.4 ps    +32.4 ps              +6.8 ps   n/a       n/a
-cts-7      signoff-2, 30-sink leaves  CTS        +32.6 ps    +32.6 ps              +8.4 ps   n/a       n/a
-grt-2      cts-7 tree, 0.15 >M3       route      +2.3 ps     +2.3 ps               +10.0 ps  0         n/a
-eco-1      signoff-2 routed           ECO        +0.5 ps     +0.5 ps               +5.0 ps   n/a       n/a
-gap-1      signoff-2 GRT, R/C scaled  route      -80.1 ps                                    n/a       n/a
-eco-2      eco-1 repaired, no guides  ECO                                                    n/a       n/a
-eco-3      signoff-2 filled, swaps    ECO        -15.3 ps                          -2.3 ps   n/a       0
-signoff-3  commit 5be1ce2             route      -4.3 ps     -4.3 ps               +10.0 ps  0         0
-sdc-1      signoff-3, new SDC         sign-off   +10.8 ps    +10.8 ps              -10.7 ps  n/a       n/a
-signoff-4  commit 2a49194             route      +0.8 ps     +0.8 ps               +10.0 ps  0         0
-record-4   signoff-4 build, 0d83ab1   sign-off   +14.5 ps    +14.5 ps              +1.0 ps   n/a       0
-grt-3      signoff-4, port buffers    route      +18.8 ps    +18.8 ps              +10.0 ps  0         n/a
-signoff-5  commit c15d406             route      +0.8 ps     +0.8 ps               +10.0 ps  0         0
-views-3    signoff-5 build, views     views                                                  n/a       n/a
-signoff-6  commit 93e49bc             route      +18.8 ps    +18.8 ps              +10.0 ps  0         0    86,137
-record-6   signoff-6 build, d2af19b   sign-off   +10.1 ps    +10.1 ps              +1.0 ps   n/a       0
-views-4    signoff-6 build, views     views                                                  n/a       n/a
-signoff-7  commit 53e4c62, c86ddf0    route      +18.8 ps    +18.8 ps              +10.0 ps  0         0    86,137
-trial1     commit 56de48c, gates      CTS                                                    n/a       n/a  54,499  9,474 um2
-trial2     trial1 placed, 738488e     CTS                                                    n/a       n/a
-trial3     trial1 placed, a8d1ad4     CTS                                                    n/a       n/a
-trial4     trial1 placed, 86b6549     CTS                                                    n/a       n/a
-trial5     trial1 placed, a34aa8d     CTS                                                    n/a       n/a
-trial6     trial1 placed, 414a31e     CTS        -72.4 ps    -72.4 ps              -192 ps   0         n/a
-trial7     trial1 placed, 470db68     CTS                                                    n/a       n/a
-trial8     trial1 placed, f15efe1     CTS                                                    n/a       n/a
-trial9     trial1 floorplan, 9d5fae5  CTS                                                    n/a       n/a
-trial10    trial9, hold 10 ps         CTS        -16.6 ps    -16.6 ps              +6.0 ps   n/a       n/a
-trial11    trial9, hold 14 ps         CTS        -16.6 ps    -16.6 ps              +8.5 ps   n/a       n/a
-trial12    commit 079a7aa             CTS                                                    n/a       n/a
-trial13    commit 0bb3d0a             route      +13.7 ps    +13.7 ps              +13.9 ps  0         n/a
-trial14    0bb3d0a, spares by domain  CTS                                                    n/a       n/a
-trial15    trial14 placed, 5a564c4    CTS                                                    n/a       n/a
-trial16    trial14 placed, 5a564c4    CTS        +12.9 ps    +12.9 ps              +6.9 ps   n/a       n/a
-trial17    trial14 placed, 5a564c4    CTS        +9.4 ps     +9.4 ps               +7.4 ps   n/a       n/a
-trial18    trial14 placed, 68c0964    CTS        +9.5 ps     +9.5 ps               +7.4 ps   n/a       n/a
-=========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
+==========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
+Run         Source                     Stage      ck_dev WNS  ck_bs WNS  TNS        Hold WNS  Overflow  DRC  Cells   Cell area
+==========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
+synth-1     RTL before commit 0a1459f  synthesis                                                             77,389  10,159 um2
+place-1     RTL before commit 0a1459f  placement  -14.0 ps    -9.7 ps    -494 ps    -14.5 ps  0         n/a  74,539  11,401 um2
+place-2     commit 5b1fc70             placement  -50.5 ps    -38.2 ps   -9,709 ps  -13.5 ps  n/a       n/a  75,902  11,461 um2
+place-3     commit fb4e02d             placement  +18.8 ps    -5.9 ps    -81 ps     -14.5 ps  n/a       n/a  75,690  11,461 um2
+cts-1       commit 5b1fc70             CTS        +1.2 ps     -0.8 ps    -10 ps     +8.3 ps   0         n/a  88,109
+place-4     commit b98e975             placement  +1.8 ps     +1.8 ps    0 ps       -13.0 ps  n/a       n/a  76,176  11,628 um2
+cts-2       commit fb4e02d, own hooks  CTS        -13.1 ps    -13.1 ps              +9.8 ps   n/a       n/a  84,137
+cts-3       commit 4938a6b             CTS        -0.9 ps     -0.9 ps               +9.4 ps   0         n/a
+cts-4       commit 2759a2f             CTS        +2.5 ps     +2.5 ps               +9.4 ps   n/a       n/a
+cts-5       commit 87709ce             CTS        +2.5 ps     +2.5 ps               +8.8 ps   n/a       n/a  81,849  12,502 um2
+route-1     commit 4938a6b             route      -11.5 ps    -11.5 ps   -46 ps     -38.7 ps  0         n/a
+route-2     commit 87709ce             route      +0.4 ps     +0.4 ps    0 ps       -26.9 ps  0         0
+signoff-1   commit 3c04453             route      -36.5 ps    -36.5 ps              -23.9 ps  0         0    84,235
+signoff-2   commit 44a3278             route      -16.9 ps    -16.9 ps              +1.7 ps   0         0    84,881
+grt-1       signoff-2 tree, 0.15 >M3   route      -5.5 ps     -5.5 ps               +10.0 ps  0         n/a
+cts-6       signoff-2, 24-sink leaves  CTS        +32.4 ps    +32.4 ps              +6.8 ps   n/a       n/a
+cts-7       signoff-2, 30-sink leaves  CTS        +32.6 ps    +32.6 ps              +8.4 ps   n/a       n/a
+grt-2       cts-7 tree, 0.15 >M3       route      +2.3 ps     +2.3 ps               +10.0 ps  0         n/a
+eco-1       signoff-2 routed           ECO        +0.5 ps     +0.5 ps               +5.0 ps   n/a       n/a
+gap-1       signoff-2 GRT, R/C scaled  route      -80.1 ps                                    n/a       n/a
+eco-2       eco-1 repaired, no guides  ECO                                                    n/a       n/a
+eco-3       signoff-2 filled, swaps    ECO        -15.3 ps                          -2.3 ps   n/a       0
+signoff-3   commit 5be1ce2             route      -4.3 ps     -4.3 ps               +10.0 ps  0         0
+sdc-1       signoff-3, new SDC         sign-off   +10.8 ps    +10.8 ps              -10.7 ps  n/a       n/a
+signoff-4   commit 2a49194             route      +0.8 ps     +0.8 ps               +10.0 ps  0         0
+record-4    signoff-4 build, 0d83ab1   sign-off   +14.5 ps    +14.5 ps              +1.0 ps   n/a       0
+grt-3       signoff-4, port buffers    route      +18.8 ps    +18.8 ps              +10.0 ps  0         n/a
+signoff-5   commit c15d406             route      +0.8 ps     +0.8 ps               +10.0 ps  0         0
+views-3     signoff-5 build, views     views                                                  n/a       n/a
+signoff-6   commit 93e49bc             route      +18.8 ps    +18.8 ps              +10.0 ps  0         0    86,137
+record-6    signoff-6 build, d2af19b   sign-off   +10.1 ps    +10.1 ps              +1.0 ps   n/a       0
+views-4     signoff-6 build, views     views                                                  n/a       n/a
+signoff-7   commit 53e4c62, c86ddf0    route      +18.8 ps    +18.8 ps              +10.0 ps  0         0    86,137
+trial1      commit 56de48c, gates      CTS                                                    n/a       n/a  54,499  9,474 um2
+trial2      trial1 placed, 738488e     CTS                                                    n/a       n/a
+trial3      trial1 placed, a8d1ad4     CTS                                                    n/a       n/a
+trial4      trial1 placed, 86b6549     CTS                                                    n/a       n/a
+trial5      trial1 placed, a34aa8d     CTS                                                    n/a       n/a
+trial6      trial1 placed, 414a31e     CTS        -72.4 ps    -72.4 ps              -192 ps   0         n/a
+trial7      trial1 placed, 470db68     CTS                                                    n/a       n/a
+trial8      trial1 placed, f15efe1     CTS                                                    n/a       n/a
+trial9      trial1 floorplan, 9d5fae5  CTS                                                    n/a       n/a
+trial10     trial9, hold 10 ps         CTS        -16.6 ps    -16.6 ps              +6.0 ps   n/a       n/a
+trial11     trial9, hold 14 ps         CTS        -16.6 ps    -16.6 ps              +8.5 ps   n/a       n/a
+trial12     commit 079a7aa             CTS                                                    n/a       n/a
+trial13     commit 0bb3d0a             route      +13.7 ps    +13.7 ps              +13.9 ps  0         n/a
+trial14     0bb3d0a, spares by domain  CTS                                                    n/a       n/a
+trial15     trial14 placed, 5a564c4    CTS                                                    n/a       n/a
+trial16     trial14 placed, 5a564c4    CTS        +12.9 ps    +12.9 ps              +6.9 ps   n/a       n/a
+trial17     trial14 placed, 5a564c4    CTS        +9.4 ps     +9.4 ps               +7.4 ps   n/a       n/a
+trial18     trial14 placed, 68c0964    route      +3.4 ps     +3.4 ps               +13.7 ps  0         0
+so-trial18  trial18 build, 68c0964     sign-off   +6.2 ps     +6.2 ps               -109 ps   n/a       0    71,000  11,064 um2
+trial19     trial14 placed, 68c0964    CTS        +9.4 ps     +9.4 ps               +11.9 ps  n/a       n/a
+trial20     trial14 placed, 68c0964    CTS        +10.9 ps    +10.9 ps              +11.5 ps  n/a       n/a
+trial21     trial14 placed, 68c0964    CTS                                                    n/a       n/a
+trial22     trial14 placed, 484e3e5    CTS        +13.2 ps    +13.2 ps              +10.4 ps  n/a       n/a
+trial23     trial14 placed, 71603d9    CTS        +13.2 ps    +13.2 ps              +10.4 ps  n/a       n/a
+==========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
 repair that follows the tree, over both clocks and both corners, with placement parasitics; where one figure stands
@@ -154,5 +160,11 @@ and it was stopped by hand in detailed routing once ``trial17`` had taken its pl
 with the spare flops placed by domain from synthesis and was stopped by hand in the tree step; ``trial15`` to
 ``trial18`` ran only the tree step on its placed database, ``trial15`` and ``trial16`` with earlier states of the
 scripts of 5a564c4. ``trial15`` was stopped by hand; the other three finished the tree step with the slacks shown,
-and ``trial17`` and ``trial18`` were taken on to routing.
+and ``trial17`` and ``trial18`` were taken on to routing. ``trial17`` was stopped by hand in global routing once
+``trial18`` had a narrower tree. ``trial18``'s row gives the flow's slacks after global routing and the detailed
+router's final count; ``so-trial18`` is the sign-off run on its build, whose hold figure is at the clock gates'
+enables in ``shift`` (``func`` and ``capture``: +0.6 ps at FF) and whose cells are sign-off's placed count
+(runs/clock-gates.rst). ``trial19`` to ``trial23`` ran only the tree step on ``trial14``'s placed database,
+``trial19`` to ``trial21`` with earlier states of the scripts of 484e3e5; ``trial21`` was stopped by hand once its
+tree figures were read, and ``trial22`` was taken on to routing.
 
