@@ -208,7 +208,11 @@ beside the sign-off run `record-6` on the other 8 (run `ci-14`, 1,775 s), and on
 on commit 10a4175 `.ci/run` with an empty HOME passed in 11.7 minutes on the 15 cores, beside a tree step at 4 threads
 (run `ci-17`, 704 s), on commit e728868 in 11.4 minutes beside two flow runs (run `ci-18`, 685 s), on commit ace9283 in 13.5 minutes
 with another flow run paused (run `ci-19`, 811 s), on commit d75bd84 in 14.1 minutes, the same way (run `ci-20`,
-844 s), and on commit b6ffb90 in 13.5 minutes (run `ci-21`, 808 s).
+844 s), and on commit b6ffb90 in 13.5 minutes (run `ci-21`, 808 s). On commit b7727ba it failed after 19.7 minutes
+(run `ci-22`, 1,180 s): the early sign-off run's `constrained` check found 13 APB inputs timed for setup with their
+hold cut, after commit 3789057 had cut the hold of the clock gates' enables in `shift`. Commit d38e576 bounds them,
+and on commit 947a4a0 `.ci/run` passed in 15.5 minutes on 8 cores beside a detailed route on the other 7 (run
+`ci-23`, 927 s).
 
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
 FF, then every own check; `make hand-off` writes the LEF, the Liberty models, GDS, netlist, SPEF and SDCs from the
