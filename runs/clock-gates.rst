@@ -305,6 +305,9 @@ What the run showed:
 - Power is under 100 mW on the unchanged workload and ``[power]`` settings: the gates took 13.3 mW off the flops
   and 6.1 mW off the clock tree, and combinational power rose by 1.5 mW; that rise was not split further. The 875 spare cells draw 0.76 uW of leakage at TT and 78 uW in all, from the spare flops'
   clock pins.
+- ``make power-split`` on the run, after scripts/power_split.py learnt to count each gate's copies with it: the 91
+  gates cover 11,432 of the 15,899 flops, whose clock and data pins now draw 2.17 mW of the flops' 10.22 mW; in
+  release 1.2 the same flops drew 14.8 mW of 23.5 (runs/power-split.rst).
 - The shift-mode misses are the clock gates' enables from ``pclk`` registers into ``ck_dev``'s configuration gates,
   which shift clocks from one ``scan_clk`` through trees 170 ps apart. In shift each gate's test pin, on
   ``scan_en``, holds it open, so flow/constraints/shift.sdc now leaves the enables' hold unchecked there, with that

@@ -763,7 +763,13 @@ def load_rates(args, library, clocks, table):
         clock = next((port for port in ports if clock_net and clock_net[0] in domains[port]), None)
         if clock is None:
             raise InputError(f'{args.gated_netlist}: {gate} is clocked by no clock port')
-        flops = clock_loads(netlist, netlist.nets(gate, 'output', 'GCLK'))
+        # The tree step splits each gate into copies, one for each cluster of
+        # its registers, named <gate>_copy_N; they share the gate's enable.
+        copies = [instance for instance in netlist.cells
+                  if instance.startswith(f'{gate}_copy_') and netlist.is_clock_gate(instance)]
+        flops = []
+        for copy in [gate, *copies]:
+            flops.extend(clock_loads(netlist, netlist.nets(copy, 'output', 'GCLK')))
         if not flops:
             raise InputError(f'{args.gated_netlist}: {gate} clocks no flop')
         gated.update(flops)
