@@ -218,6 +218,8 @@ trial22  484e3e5  the whole-buffer moves in two passes, pairs from           ``c
                                                                              stages, 11,156 hold buffers
 trial23  71603d9  the scripts of trial22 with shared procedures              the tree-stage database of trial22, byte
                                                                              for byte
+trial24  71603d9  as trial23, hold aimed at 20 ps                            stopped by the hold repair's buffer limit
+                                                                             (RSZ-0060) at 12,769 buffers
 =======  =======  =========================================================  ==========================================
 
 What the runs showed:
@@ -333,6 +335,7 @@ Open
   stage size by its load, and was being routed when this record was written.
 - Hold of at least +6 ps at FF in every mode: +0.6 ps in ``so-trial18``, with 19 endpoints under 6 ps in ``func``
   and ``capture`` and 12 more in ``shift`` besides the gate enables. The flow aims at 14 ps; the hold repair after
-  the tree finished there with 10,801 buffers on ``trial18``'s tree, and a larger margin was not tried on the
-  newer trees. A hold ECO on the routed database, which the flow does not have, would take some 30 buffers.
+  the tree finished there with 10,801 buffers on ``trial18``'s tree and 11,156 on ``trial22``'s, and aimed at 20 ps
+  on ``trial22``'s tree it stopped at its buffer limit (``trial24``). A hold ECO on the routed database, which the
+  flow does not have, would take some 30 buffers.
 - Setup at the copies' enables: +9.5 ps after the tree step's repair in ``trial18``, +6.2 ps at sign-off overall.
