@@ -326,13 +326,33 @@ What the run showed:
 - Hold at FF fell from +13.7 ps after global routing to +0.6 ps at sign-off; the 19 endpoints under 6 ps in
   ``func`` and ``capture`` are ten D pins, six scan inputs and three SRAM address pins.
 
+Routed trial22
+--------------
+
+``trial22``'s tree-stage database (commit 484e3e5) was routed at 8 threads beside other runs: global routing with
+setup +18.9 ps and hold +14.0 ps after its repairs, and detailed routing without violation. A first detailed route
+was killed by the kernel for memory beside ``so-trial18``'s sign-off run and was started again. Its ECO stage and
+sign-off run were not reached before this record. ``make report-clocks`` and a clock pin slew query at TT, both on
+the final report's own extraction (6_final.spef), not sign-off's:
+
+- ``ck_dev`` 266.3 to 390.2 ps at SS (123.9 ps of skew), ``ck_bs`` 215.2 to 237.8 ps (22.6 ps). The latest
+  registers, 353 to 390 ps, sit behind one copy, ``clock_gate_34_copy_1``, an ``ICGx2`` of ten registers behind a
+  delay buffer, whose cluster the merge of small clusters had stretched to a register 22 um away; that register
+  reads 390.2 ps and 152 ps of clock pin slew. Below them lie 11 registers between 340 and 350 ps and 321 between
+  320 and 340 ps, which were not traced; the tree step's estimate of the same tree read 326.4 ps at most.
+- The register clock pins over 60 ps lie behind three stages: that copy (up to 152 ps), ``register_clock_225_1``
+  (95 ps) and ``clock_gate_38_copy_2`` (62 ps); the copies of 17 to 25 registers that failed in ``so-trial18`` are
+  gone with the load bounds.
+
 Open
 ----
 
 - Skew with margin on the routed layout: 90.6 ps on ``ck_dev`` at SS in ``so-trial18`` against at most 70 ps; the
   tree step balances on placement estimates that read 58.0 ps for the same tree.
-- Clock pin slew: 189 register pins over 60 ps at TT in ``so-trial18``. ``trial22`` (commit 484e3e5) bounds each
-  stage size by its load, and was being routed when this record was written.
+- Clock pin slew: 189 register pins over 60 ps at TT in ``so-trial18``; on the routed ``trial22``, with the flow's
+  extraction, only the registers behind three stages, one of them a stretched cluster.
+- The merge of small clusters can stretch a cluster across 48 um and put one register far from its copy; such a
+  register decided both the skew and the slew of the routed ``trial22``.
 - Hold of at least +6 ps at FF in every mode: +0.6 ps in ``so-trial18``, with 19 endpoints under 6 ps in ``func``
   and ``capture`` and 12 more in ``shift`` besides the gate enables. The flow aims at 14 ps; the hold repair after
   the tree finished there with 10,801 buffers on ``trial18``'s tree and 11,156 on ``trial22``'s, and aimed at 20 ps

@@ -63,7 +63,7 @@ so-trial18  trial18 build, 68c0964     sign-off   +6.2 ps     +6.2 ps           
 trial19     trial14 placed, 68c0964    CTS        +9.4 ps     +9.4 ps               +11.9 ps  n/a       n/a
 trial20     trial14 placed, 68c0964    CTS        +10.9 ps    +10.9 ps              +11.5 ps  n/a       n/a
 trial21     trial14 placed, 68c0964    CTS                                                    n/a       n/a
-trial22     trial14 placed, 484e3e5    CTS        +13.2 ps    +13.2 ps              +10.4 ps  n/a       n/a
+trial22     trial14 placed, 484e3e5    route      +18.9 ps    +18.9 ps              +14.0 ps  0         0
 trial23     trial14 placed, 71603d9    CTS        +13.2 ps    +13.2 ps              +10.4 ps  n/a       n/a
 trial24     trial22 tree, hold 20 ps   CTS                                                    n/a       n/a
 ==========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
@@ -167,6 +167,7 @@ router's final count; ``so-trial18`` is the sign-off run on its build, whose hol
 enables in ``shift`` (``func`` and ``capture``: +0.6 ps at FF) and whose cells are sign-off's placed count
 (runs/clock-gates.rst). ``trial19`` to ``trial23`` ran only the tree step on ``trial14``'s placed database,
 ``trial19`` to ``trial21`` with earlier states of the scripts of 484e3e5; ``trial21`` was stopped by hand once its
-tree figures were read, and ``trial22`` was taken on to routing. ``trial24`` repeated ``trial23`` with hold aimed at
+tree figures were read, and ``trial22`` was taken on to routing; its row gives the flow's slacks after global
+routing and the detailed router's final count, and its ECO stage and sign-off run were not reached. ``trial24`` repeated ``trial23`` with hold aimed at
 20 ps and stopped at the hold repair's buffer limit (RSZ-0060).
 

@@ -29,7 +29,7 @@ commit 68c0964 and run through `signoff` as a trial (`so-trial18`, runs/clock-ga
 | Where the power of release 1.2 goes, by unit and kind, and how often each register group loads | done (runs/power-split.rst, `make power-split`): flops 23.5 mW, clock tree 15.1 mW, macros 64.1 mW of 113.0 |
 | Clock gates inferred in synthesis from the load enables, test pin on `scan_en` after synthesis | done (runs/clock-gates.rst): 91 gates over 11,432 of 15,840 flops, 9.5% less cell area; the write and read path stages and the pair outputs have no load enable in the RTL and are not gated |
 | Chain stitching, shift domains, constraint proofs, floorplan and chain check, scan shift simulation and clock report through the gates | done, each seen to fail on a bad input; in CI on the placed design |
-| Clock tree through the gates | open: 24 runs of the tree step (runs/clock-gates.rst). The tree is built over gate copies, register buffer pairs and the macros' clock buffers as sinks, each stage sized by its registers' lateness within a size its load allows, with whole-buffer moves for what sizing leaves. With placement parasitics at SS, `trial22` (commit 484e3e5) reads `ck_dev` 269.0 to 326.4 ps and `ck_bs` 241.3 to 264.8 ps; it is not routed yet. The routed `trial18` reads 90.6 ps of skew on `ck_dev` at SS (58.0 before routing) and 189 register clock pins over 60 ps of slew at TT in `so-trial18` |
+| Clock tree through the gates | open: 24 runs of the tree step (runs/clock-gates.rst). The tree is built over gate copies, register buffer pairs and the macros' clock buffers as sinks, each stage sized by its registers' lateness within a size its load allows, with whole-buffer moves for what sizing leaves. With placement parasitics at SS, `trial22` (commit 484e3e5) reads `ck_dev` 269.0 to 326.4 ps and `ck_bs` 241.3 to 264.8 ps. Routed, `trial18` reads 90.6 ps of skew on `ck_dev` at SS with sign-off's extraction (58.0 before routing) and 189 register clock pins over 60 ps of slew at TT in `so-trial18`; `trial22` routes without violation and reads 123.9 ps with the flow's own extraction, set by one gate copy whose cluster reaches a register 22 um away (runs/clock-gates.rst) |
 | Spare cells: 875 in 48 groups, 1.55% of the cells, and the committed map (flow/spares.tsv) | done at placement and counted apart by the checks; each domain's spare flops only where its registers are (44, 14 and 1); routed in `trial18`, 0.76 uW of leakage at TT (runs/clock-gates.rst) |
 | The ID value's low byte from eight kept tie cells | done (rtl/mdm_tie_cell.sv, `make check-id-ties`), with `mdm_apb_regs` proved equal at every output to its frozen version (`make formal`, complete) |
 | Port buffers at every scan input, macro clock feed chosen at FF, clock wires with 15% more capacitance at FF, hold aimed at 14 ps | in the flow and routed in `trial18`; the macro clock buffers are now sinks of the tree whose size is chosen at FF within 40 ps at SS, because feeds hung on the built tree slowed the registers below them (runs/clock-gates.rst) |
