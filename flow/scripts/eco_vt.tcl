@@ -1,6 +1,7 @@
-# Setup ECO on the routed and filled database by threshold swaps alone. An
-# LVT cell and its SLVT twin share size and pin shapes, so no cell moves and
-# no wire changes, and only the GDS is written again.
+# Setup and hold ECO on the routed and filled database by threshold swaps
+# alone. A cell and its twins of the other thresholds share size and pin
+# shapes, so no cell moves and no wire changes, and only the GDS is written
+# again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -17,6 +18,25 @@ proc eco_report {label} {
   utl::info FLW 200 "$label: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints fail"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
+}
+
+# The data cells of each path under the given slack, as instance names, read
+# in full before any cell changes: a path taken from the timer before a swap
+# crashes it once read after one.
+proc path_cells {delay slack} {
+  set paths {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 -slack_max $slack] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      lappend cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+    }
+    lappend paths [lsort -unique $cells]
+  }
+  return $paths
 }
 
 proc faster_twin {inst} {
@@ -38,14 +58,10 @@ set margin [expr {$::env(ECO_SETUP_MARGIN) * 1.0}]
 set swapped [dict create]
 for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
   set count 0
-  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {[dict exists $swapped [$inst getName]]} {
+  foreach cells [path_cells max $margin] {
+    foreach name $cells {
+      set inst [$block findInst $name]
+      if {[dict exists $swapped $name]} {
         continue
       }
       set twin [faster_twin $inst]
@@ -65,14 +81,9 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
 
 # swaps on new hold misses go back
 set reverted 0
-foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set name [$inst getName]
+foreach cells [path_cells min 0] {
+  foreach name $cells {
+    set inst [$block findInst $name]
     if {[dict exists $swapped $name]} {
       $inst swapMaster [[ord::get_db] findMaster [dict get $swapped $name]]
       dict unset swapped $name
@@ -81,6 +92,103 @@ foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint
   }
 }
 eco_report "after, [dict size $swapped] cells swapped, $reverted swapped back for hold"
+
+# hold
+# A top that times the block flat reads hold inside it 4 to 6 ps worse than
+# the block alone ('signoff help closing'), so the block keeps at least 6 ps
+# at FF. The repairs aim at HOLD_SLACK_MARGIN on estimated parasitics, and
+# sign-off read +0.6 ps on trial18's routed layout, where this session, with
+# the same extraction for each corner, read the same figure. On each path
+# whose hold is under ECO_HOLD_MARGIN, one data cell a pass takes its slower
+# twin, which has the same size and pins: an SLVT cell its LVT twin, an LVT
+# cell its RVT twin. The cell is the one with the most setup slack at its
+# output, and only a cell with ECO_HOLD_SETUP_ROOM of setup slack there is
+# taken; a swap that leaves a setup path under ECO_SETUP_MARGIN goes back,
+# and its cell is not taken again.
+proc slower_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $name] || [[$inst getMaster] isBlock]} {
+    return NULL
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+      return NULL
+    }
+  }
+  if {[regexp {^(.*_ASAP7_75t_)SL$} $name -> stem]} {
+    return [[ord::get_db] findMaster ${stem}L]
+  }
+  if {[regexp {^(.*_ASAP7_75t_)L$} $name -> stem]} {
+    return [[ord::get_db] findMaster ${stem}R]
+  }
+  return NULL
+}
+proc output_setup_slack {inst} {
+  set worst 1e6
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      set slack [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+# in the timer's units, ps
+set hold_margin [expr {$::env(ECO_HOLD_MARGIN) * 1.0}]
+set setup_room [expr {$::env(ECO_HOLD_SETUP_ROOM) * 1.0}]
+set slowed [dict create]
+set refused [dict create]
+for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
+  set count 0
+  # the cells are chosen on the timing before the pass, then swapped
+  set chosen {}
+  foreach cells [path_cells min $hold_margin] {
+    set best NULL
+    set best_room 0
+    foreach name $cells {
+      set inst [$block findInst $name]
+      if {[dict exists $refused $name] || [slower_twin $inst] eq "NULL"} {
+        continue
+      }
+      set room [output_setup_slack $inst]
+      if {$room >= $setup_room && ($best eq "NULL" || $room > $best_room)} {
+        set best $inst
+        set best_room $room
+      }
+    }
+    if {$best ne "NULL"} {
+      dict set chosen [$best getName] $best
+    }
+  }
+  dict for {name inst} $chosen {
+    if {![dict exists $slowed $name]} {
+      dict set slowed $name [[$inst getMaster] getName]
+    }
+    $inst swapMaster [slower_twin $inst]
+    incr count
+  }
+  # swaps that took setup under its margin go back
+  set back 0
+  foreach cells [path_cells max $margin] {
+    foreach name $cells {
+      set inst [$block findInst $name]
+      if {[dict exists $slowed $name]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $slowed $name]]
+        dict unset slowed $name
+        dict set refused $name 1
+        incr back
+      }
+    }
+  }
+  eco_report "hold pass $pass, $count cells to a slower threshold, $back back for setup"
+  if {!$count} {
+    break
+  }
+}
+utl::info FLW 201 "[dict size $slowed] cells on hold paths at a slower threshold"
 report_checks -path_delay max -fields {slew cap} -digits 1
+report_checks -path_delay min -fields {slew cap} -digits 1
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
