@@ -88,6 +88,12 @@ export CLOCK_TREE_SDC = $(PROJECT_DIR)/flow/constraints/flow.sdc
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/clock_layers.tcl
+# The global router's resistance-aware layer choice. On trial22's tree-stage
+# database, the global-route estimate read ck_dev's registers 282.9 to 372.0 ps
+# at SS with the stock routing, and 274.1 to 331.0 ps with it: the stock route
+# took one upper tree net's branch 53 um south and back on M5 (34 ps at the
+# routed branch), and with it none (runs/clock-gates.rst).
+export ENABLE_RESISTANCE_AWARE = 1
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/final_report.tcl

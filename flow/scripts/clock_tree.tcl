@@ -301,12 +301,38 @@ proc cluster_box {members} {
   }
   return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
+# The stage sits at its registers' centroid, so a register far from the rest
+# gets a long wire of its own. In the routed trial22 the clock pins with the
+# most slew (152 and 95 ps at TT) and the latest arrival lay 31 and 40 um from
+# their stage; 18 of its 993 stages reached past 24 um from their registers'
+# centroid (runs/clock-gates.rst). No register now lies more than 24 um from
+# its cluster's centroid.
+proc cluster_centroid {members} {
+  set x 0
+  set y 0
+  foreach member $members {
+    lassign $member name mx my
+    set x [expr {$x + $mx}]
+    set y [expr {$y + $my}]
+  }
+  return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+}
+proc cluster_reach {members} {
+  lassign [cluster_centroid $members] x y
+  set reach 0
+  foreach member $members {
+    lassign $member name mx my
+    set reach [expr {max($reach, abs($mx - $x) + abs($my - $y))}]
+  }
+  return $reach
+}
 proc split_cluster {members} {
   lassign [cluster_box $members] x0 y0 x1 y1
   set width [expr {$x1 - $x0}]
   set height [expr {$y1 - $y0}]
   set limit [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  if {[llength $members] <= 24 && $width + $height <= $limit} {
+  set reach [expr {24 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {[llength $members] <= 24 && $width + $height <= $limit && ([llength $members] == 1 || [cluster_reach $members] <= $reach)} {
     return [list $members]
   }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
@@ -318,9 +344,11 @@ proc split_cluster {members} {
 # gate's group. Their copies, at the smallest size, clocked their registers
 # 40 ps before the domain's mean (trial16, trial17), more than any sizing can
 # take back. Each such cluster joins the nearest cluster of the same gate
-# where the two together keep to 28 registers within 48 um.
+# where the two together keep to 28 registers within 48 um, none of them
+# more than 24 um from their centroid.
 proc merge_small {clusters} {
   set limit [expr {48 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set reach [expr {24 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set merged 1
   while {$merged} {
     set merged 0
@@ -340,7 +368,7 @@ proc merge_small {clusters} {
         }
         set together [concat $small [lindex $clusters $other]]
         lassign [cluster_box $together] u0 v0 u1 v1
-        if {[llength $together] > 28 || ($u1 - $u0) + ($v1 - $v0) > $limit} {
+        if {[llength $together] > 28 || ($u1 - $u0) + ($v1 - $v0) > $limit || [cluster_reach $together] > $reach} {
           continue
         }
         lassign [cluster_box [lindex $clusters $other]] o0 p0 o1 p1
@@ -474,15 +502,7 @@ foreach net_name $domain_nets {
     }
   }
   foreach cluster [merge_small [split_cluster $members]] {
-    set x 0
-    set y 0
-    foreach member $cluster {
-      lassign $member register rx ry
-      set x [expr {$x + $rx}]
-      set y [expr {$y + $ry}]
-    }
-    set x [expr {$x / [llength $cluster]}]
-    set y [expr {$y / [llength $cluster]}]
+    lassign [cluster_centroid $cluster] x y
     set feed $net
     # The second buffer drives the cluster: a size whose load limit in
     # clock_tree_repair.tcl covers it.
