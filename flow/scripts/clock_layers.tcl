@@ -19,6 +19,3 @@ set_global_routing_layer_adjustment M4-M7 0.15
 
 # wire parasitics for the estimates after global routing
 source [file join [file dirname [info script]] wire_rc.tcl]
-
-# the clock stages balanced on global routes
-source [file join [file dirname [info script]] clock_balance_route.tcl]
