@@ -72,8 +72,8 @@ export SETUP_SLACK_MARGIN = 40
 # slack. At 80,000 cells a full pass after global routing did not finish in
 # the cts-1 run.
 export TNS_END_PERCENT = 20
-# After the step's timing repair, the clock stages are balanced on the global
-# routes, and slew, setup and hold are repaired once more (see the script).
+# After the step's timing repair, slew is repaired once more on the final
+# global routes (see the script).
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route_repair.tcl
 
 # clock tree

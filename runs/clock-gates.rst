@@ -344,6 +344,66 @@ the final report's own extraction (6_final.spef), not sign-off's:
   (95 ps) and ``clock_gate_38_copy_2`` (62 ps); the copies of 17 to 25 registers that failed in ``so-trial18`` are
   gone with the load bounds.
 
+Routed clock against its estimates
+---------------------------------
+
+A session on ``trial22``'s final database read every clock pin's arrival at SS twice: with the placement estimate
+the tree step balances on (clock wires at M5's figures), and with the flow's own extraction (6_final.spef). Over
+14,945 ``ck_dev`` register pins the estimate lay 1.9 ps after the extraction on average with a spread of 9.4 ps
+(one standard deviation); most stages matched within 2 ps. The misses were a few nets:
+
+- ``clknet_2_2_0_clk_dev``, an upper net of 12 leaf buffers: its route to ``clkbuf_leaf_37_clk_dev``, 29 um west
+  of the driver, went 53 um south on M5 and back north, and reached that leaf 34.0 ps later than the estimate.
+  The 21 stages below that leaf, some 285 registers, came 40 ps late.
+- ``clock_gate_34_copy_1``: one of its ten registers, 31 um from the copy, read 94.4 ps later than its estimate
+  and set the latest arrival (390.2 ps) and the worst clock pin slew (152 ps at TT).
+- ``register_clock_225_1``, whose cluster put one register 40 um from the pair: 25.4 ps later, 95 ps of slew.
+
+Global routing alone (``global_route`` on ``trial22``'s tree-stage database at 4 threads, without the step's
+repairs) and the global-route estimate read the same pins as follows:
+
+=============================================  =========================  ==========  ===========  =========
+Global route                                   ``ck_dev`` at SS, ps       skew, ps    leaf 37, ps  run time
+=============================================  =========================  ==========  ===========  =========
+Stock                                          282.9 to 372.0             89.1        255.2        3 min
+Steiner alpha 1.0 on ``clknet_2_2_0_clk_dev``  284.2 to 347.3             63.1        227.0
+Steiner alpha 1.0 on all 498 upper clock nets  281.7 to 410.2             128.5       256.9        3 min
+Resistance-aware (``-resistance_aware``)       274.1 to 331.0             56.9        197.5
+Resistance-aware and alpha on upper nets       272.9 to 325.5             52.6        203.5        5 min
+=============================================  =========================  ==========  ===========  =========
+
+Against the extraction of the routed ``trial22``, the stock global-route estimate lay 25.2 ps late on average with
+a spread of 4.6 ps, half that of the placement estimate. The detour is a choice of the router's rip-up passes, not
+of the Steiner tree alone: a tree of shortest paths on every upper net made it worse. The resistance-aware router
+keeps that branch short and shortens the late end of the range by 41 ps, so the flow now routes with it
+(``ENABLE_RESISTANCE_AWARE`` in flow/config.mk).
+
+Two changes follow into the flow. The tree step's clusters keep every register within 24 um of their centroid, where
+18 of ``trial22``'s 993 stages reached further (flow/scripts/clock_tree.tcl); the stage procedures moved to
+flow/scripts/clock_stages.tcl.
+
+A third was tried and taken out again: the tree step's stage sizing and whole-buffer moves, run once more on
+global-route parasitics, each change routed again by an incremental global route before its arrivals were read. In
+``trial25`` it took ``ck_dev`` from 274.3 to 327.7 ps to 274.5 to 323.9 ps when it ran on a global route of its
+own before the step's (commits 114241c), and from 271.5 to 325.2 ps to 271.8 to 321.0 ps when it ran on the step's
+own routes after its repairs (commit ac3bb8f). Both times the resizer's next call, ``repair_design``, stopped on
+the estimator's state (EST-0104, "inconsistent parasitics state"), which was not traced. For 4 ps of range it was
+taken out (commit after ac3bb8f), and ``trial25`` routed without it.
+
+Hold by threshold swaps on the routed database
+----------------------------------------------
+
+The ECO stage (flow/scripts/eco_vt.tcl, ``make eco``) reads the routed and filled database with the flow's
+extraction for each corner; on ``trial18`` it read setup +6.2 ps and hold +0.6 ps, the figures of ``so-trial18``.
+Since commit 0b01b4a it also repairs hold without new cells: on each path under 8 ps of hold, one data cell a pass
+takes its slower twin of the same size and pins (SLVT to LVT, LVT to RVT), the one with the most setup slack at its
+output and only with 25 ps of it; a swap that takes setup under 5 ps goes back and is not tried again. On a copy of
+``trial18``'s filled database, 28 cells in the first pass and 11 in the second took hold at FF from +0.6 to +6.1 ps,
+with setup unchanged at +6.2 ps; the third pass found no cell to take. The path left at +6.1 ps runs from
+``u_apb_regs.cfg_rl[1]`` through two RVT gates to ``u_read_path.slot_wait[1]``, whose clocks lie 82 ps apart at FF,
+so only the tree can give it more. A first version of the pass crashed the timer by reading a path after a swap;
+the setup and hold passes now read every path's cells before they swap.
+
 Open
 ----
 

@@ -1,6 +1,5 @@
 # Procedures on the clock tree's stages, shared by the tree step
-# (clock_tree_repair.tcl) and the balance on global routes
-# (clock_balance_route.tcl).
+# (clock_tree_repair.tcl).
 
 # The driver of a net and the input net of that driver, or NULL at a port.
 proc driver_of {net} {
@@ -79,28 +78,6 @@ proc clock_stages {} {
   return $stages
 }
 
-# Parasitics for the stages' arrivals: the placement estimate in the tree
-# step, and the global routes once ::stage_routes is set (clock_balance_route.tcl),
-# where each change of the tree is routed again before its arrivals are read.
-proc stage_parasitics {} {
-  if {[info exists ::stage_routes] && $::stage_routes} {
-    if {$::stage_routes_open} {
-      detailed_placement
-      global_route -end_incremental {*}$::stage_route_flags
-      set ::stage_routes_open 0
-    }
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
-  }
-}
-proc stage_changes {} {
-  if {[info exists ::stage_routes] && $::stage_routes && !$::stage_routes_open} {
-    global_route -start_incremental
-    set ::stage_routes_open 1
-  }
-}
-
 # The target of each domain is its stages' mean as the first call finds
 # them, held through every round and call after: against a mean taken afresh
 # each round, the stronger steps, which no load limit stops, pulled the mean
@@ -109,7 +86,7 @@ proc stage_changes {} {
 # {clock mean clock mean ...} of the stages, in their order, on the tree as it
 # stands
 proc stage_means {stages} {
-  stage_parasitics
+  estimate_parasitics -placement
   report_worst_slack -max
   set means {}
   foreach entry $stages {
@@ -132,7 +109,6 @@ proc size_stages {stages stage_sizes stage_loads pass} {
         dict set ::stage_targets $clock [mean_of $values]
       }
     }
-    stage_changes
     set faster 0
     set slower 0
     foreach entry $stages {clock mean} $means {
@@ -168,7 +144,6 @@ proc shift_stages {stages stage_sizes stage_loads} {
   set bypassed 0
   set delayed 0
   set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
-  stage_changes
   foreach entry $stages {clock mean} $means {
     lassign $entry stage pin kind
     set sizes [dict get $stage_sizes $kind]

@@ -212,7 +212,7 @@ with another flow run paused (run `ci-19`, 811 s), on commit d75bd84 in 14.1 min
 (run `ci-22`, 1,180 s): the early sign-off run's `constrained` check found 13 APB inputs timed for setup with their
 hold cut, after commit 3789057 had cut the hold of the clock gates' enables in `shift`. Commit d38e576 bounds them,
 and on commit 947a4a0 `.ci/run` passed in 15.5 minutes on 8 cores beside a detailed route on the other 7 (run
-`ci-23`, 927 s).
+`ci-23`, 927 s), and on commit ac3bb8f in 18.5 minutes on 7 cores beside a global route (run `ci-24`, 1,110 s).
 
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
 FF, then every own check; `make hand-off` writes the LEF, the Liberty models, GDS, netlist, SPEF and SDCs from the
@@ -220,5 +220,5 @@ final database and sign-off's extraction, and `make check-views` holds them to t
 proves the FIFO pointers and flags at depths 4, 6 and 7, and `mdm_apb_regs` equal at every output to its frozen
 version with eqy (complete, 19 minutes in all on 3 cores); `make model` runs the Murphi models
 (about 2 minutes); `make report-place` builds and reports the placed design; `make eco` runs the ECO stage of
-`make signoff` on the flow's final database; `make eco-route` repairs the routed database with new cells on
+`make signoff` on the flow's final database, threshold swaps for setup and then for hold (runs/clock-gates.rst); `make eco-route` repairs the routed database with new cells on
 copies in build/eco (a trial stage, runs/eco-trial.rst).
