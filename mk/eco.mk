@@ -6,9 +6,12 @@ ECO_MAKE_VT = $(FLOW_MAKE) FLOW_VARIANT=eco
 eco: final
 	mkdir -p $(FINAL_RESULTS)
 	cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/clock_period.txt $(FINAL_RESULTS)/
-	$(ECO_MAKE_VT) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt \
-		ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_SETUP_MARGIN=5 ECO_PASSES=6 \
-		ECO_HOLD_MARGIN=8 ECO_HOLD_SETUP_ROOM=25
+	for step in setup hold check; do \
+		$(ECO_MAKE_VT) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt_$$step ECO_STEP=$$step \
+			$$([ $$step = hold ] && echo CORNERS=fast) \
+			ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_SETUP_MARGIN=5 ECO_PASSES=6 \
+			ECO_HOLD_MARGIN=8 ECO_HOLD_SETUP_ROOM=25 || exit 1; \
+	done
 	$(ECO_MAKE_VT) do-6_report do-gds
 
 # Trial ECO with new cells: extraction, hold repair in shift mode, slew,
