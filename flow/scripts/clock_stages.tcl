@@ -56,13 +56,15 @@ proc stage_registers_mean {stage pin} {
 # number of registers after it, so that the registers' clock pins keep under
 # sign-off's 60 ps of slew at TT: ICGx2 copies of 17 to 25 registers gave
 # them 55 to 73 ps with placement parasitics, and an ICGx1 copy of eight
-# spread ones 79 ps (trial18, trial19).
+# spread ones 79 ps (trial18, trial19). Sign-off's 17 register clock pins over
+# 60 ps in so-trial25, 61 to 65 ps, all lay behind five ICGx1 copies of two
+# to four registers, so ICGx1 serves one at most.
 set stage_sizes {
   ICG {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
   BUF {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 }
 set stage_loads {
-  ICG {4 12 20 26 99}
+  ICG {1 12 20 26 99}
   BUF {8 12 16 24 99 99 99}
 }
 # the stages as {instance output kind}
