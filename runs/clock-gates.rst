@@ -345,7 +345,7 @@ the final report's own extraction (6_final.spef), not sign-off's:
   gone with the load bounds.
 
 Routed clock against its estimates
----------------------------------
+----------------------------------
 
 A session on ``trial22``'s final database read every clock pin's arrival at SS twice: with the placement estimate
 the tree step balances on (clock wires at M5's figures), and with the flow's own extraction (6_final.spef). Over
@@ -385,10 +385,14 @@ flow/scripts/clock_stages.tcl.
 A third was tried and taken out again: the tree step's stage sizing and whole-buffer moves, run once more on
 global-route parasitics, each change routed again by an incremental global route before its arrivals were read. In
 ``trial25`` it took ``ck_dev`` from 274.3 to 327.7 ps to 274.5 to 323.9 ps when it ran on a global route of its
-own before the step's (commits 114241c), and from 271.5 to 325.2 ps to 271.8 to 321.0 ps when it ran on the step's
+own before the step's (commit 114241c), and from 271.5 to 325.2 ps to 271.8 to 321.0 ps when it ran on the step's
 own routes after its repairs (commit ac3bb8f). Both times the resizer's next call, ``repair_design``, stopped on
-the estimator's state (EST-0104, "inconsistent parasitics state"), which was not traced. For 4 ps of range it was
-taken out (commit after ac3bb8f), and ``trial25`` routed without it.
+the estimator's state (EST-0104, "inconsistent parasitics state"). Sessions on ``trial22``'s tree-stage database
+narrowed it down: after a global route and its estimate, one gate copy resized directly on the database, inside or
+before an incremental route, left ``repair_design`` stopping the same way; the incremental route alone did not,
+and a placement estimate read between the incremental route and the global-route estimate let it run. For 4 ps of
+range the balance was taken out (commit e58057f), and ``trial25`` routed without it; with that placement estimate
+it can be tried again.
 
 Hold by threshold swaps on the routed database
 ----------------------------------------------
@@ -397,12 +401,80 @@ The ECO stage (flow/scripts/eco_vt.tcl, ``make eco``) reads the routed and fille
 extraction for each corner; on ``trial18`` it read setup +6.2 ps and hold +0.6 ps, the figures of ``so-trial18``.
 Since commit 0b01b4a it also repairs hold without new cells: on each path under 8 ps of hold, one data cell a pass
 takes its slower twin of the same size and pins (SLVT to LVT, LVT to RVT), the one with the most setup slack at its
-output and only with 25 ps of it; a swap that takes setup under 5 ps goes back and is not tried again. On a copy of
-``trial18``'s filled database, 28 cells in the first pass and 11 in the second took hold at FF from +0.6 to +6.1 ps,
-with setup unchanged at +6.2 ps; the third pass found no cell to take. The path left at +6.1 ps runs from
-``u_apb_regs.cfg_rl[1]`` through two RVT gates to ``u_read_path.slot_wait[1]``, whose clocks lie 82 ps apart at FF,
-so only the tree can give it more. A first version of the pass crashed the timer by reading a path after a swap;
-the setup and hold passes now read every path's cells before they swap.
+output and only with 25 ps of it. On a copy of ``trial18``'s filled database, 28 cells in the first pass and 11 in
+the second took hold at FF from +0.6 to +6.1 ps, with setup unchanged at +6.2 ps; the third pass found no cell to
+take. The path left at +6.1 ps runs from ``u_apb_regs.cfg_rl[1]`` through two RVT gates to
+``u_read_path.slot_wait[1]``, whose clocks lie 82 ps apart at FF, so only the tree can give it more. A first
+version of the pass crashed the timer by reading a path after a swap; the setup and hold passes now read every
+path's cells before they swap.
+
+On ``trial25`` the same session read hold +2.8 ps before its swaps and +8.1 ps after 17 of them, but sign-off
+(``so-trial25``) read +1.6 ps in ``func`` at FF, at the fill data inputs ``bl_fill_data``. Those inputs' hold
+budgets follow the clock's mean arrival, and with both corners loaded the fast corner's budgets took the slow
+corner's latency, so the session saw those paths with more slack than they have; the worst path on ``trial18``
+was between registers, where the two agree. Since commit f4ddbd7 the stage runs three sessions: the setup swaps
+with both corners, which also list the cells with 25 ps of setup slack at their output; the hold swaps among those
+cells in a session of the fast corner alone; and a check with both corners that takes back any swap leaving setup
+under 5 ps. On a copy of ``trial25``'s filled database the fast session read setup +117.8 ps at FF, sign-off's
+figure, and hold +0.8 ps before and +8.0 ps after 29 swaps in three passes; the check took none back. Run again in
+``trial25``'s own build (``make eco``) it made the same 29 swaps, and sign-off's ``parasitics`` and ``slack`` on the
+result (run ``hold-25``) read hold at FF +8.8 ps in ``func``, +8.1 ps in ``capture`` and +8.9 ps in ``shift``,
+at least +13.6 ps at SS and TT, and setup unchanged at +47.7 ps.
+
+Routed trial25
+--------------
+
+``trial25`` (runs/runs.rst) took ``trial14``'s placed database through the flow of commit e58057f at 8 threads:
+resistance-aware global routing in 39 minutes with no overflow, setup +36.6 ps and hold +3.6 ps after its repairs
+on global-route parasitics; detailed routing in 56 minutes at up to 31.2 GB, with no violation left (652,855 um of
+wire). The ECO stage read setup +47.7 ps and hold +2.8 ps with the flow's extraction for each corner, and its hold
+passes took 9, 6 and 2 cells to a slower threshold, which left hold at +8.1 ps and setup at +47.7 ps. The picture
+is runs/trial25-routed.png, drawn by the flow's final report.
+
+``make report-clocks`` on the final database, with the flow's own extraction (not sign-off's), passed in every mode
+and corner:
+
+==========================================  ===============  ===============  ===============
+``func``, flow's extraction                 SS               TT               FF
+==========================================  ===============  ===============  ===============
+``ck_dev`` insertion                        256.2 to 304.0   199.1 to 242.4   167.6 to 213.5
+``ck_dev`` skew                             47.9 ps          43.3 ps          46.0 ps
+``ck_bs`` insertion                         215.7 to 239.3   167.5 to 187.9   142.1 to 160.8
+``ck_bs`` skew                              23.6 ps          20.4 ps          18.7 ps
+Data macro clock pins from their registers  -1.2 ps          +0.9 ps          +2.1 ps
+==========================================  ===============  ===============  ===============
+
+Against ``trial22`` routed (266.3 to 390.2 ps on ``ck_dev`` at SS), the late end came in by 86 ps; between the two
+the flow changed in the resistance-aware routing and the clusters held within 24 um of their centroid.
+
+``signoff run`` on that build (run ``so-trial25``, without ``lock``, since the work tree did not stand beside the
+project's folder) gave SIGNOFF FAIL on ``clocks`` alone among the design's checks, with ``rebuilt`` and ``record``
+failing as they must on a trial; 26 checks passed, among them ``slack`` in every mode and corner, ``power``,
+``ir``, ``electrical``, ``drc``, ``lvs``, ``routing``, ``gatesim``, ``mutants``, ``equiv`` and ``constrained``.
+Figures are estimates on the SRAMs' typical views.
+
+===========================================  =========================  ==================================
+Figure                                       ``signoff-7`` (1.2)         ``so-trial25``
+===========================================  =========================  ==================================
+Power at TT on the workload                  113.0 mW                   93.9 mW
+  flops / clock tree / other logic           23.5 / 15.2 / 8.5 mW        10.2 / 9.7 / 9.9 mW
+  macros with their allowance / leakage      64.1 / 1.6 mW              64.1 / 1.5 mW
+Setup, worst mode and corner                 +10.1 ps                   +47.7 ps (``func``, SS)
+Hold at FF, ``func`` / ``capture``           +1.0 ps                    +1.6 / +1.0 ps, at ``bl_fill_data``
+Hold in ``shift``, worst corner              met                        +8.9 ps (FF)
+Clock pin slew at TT                         47.3 ps                    64.9 ps, 17 of 15,899 pins over 60
+Port skew, ``ck_dev`` at SS                  within 44.5 ps             14.7 ps
+IR drop, VDD / VSS                           2.14%                      2.01% / 1.75%
+Wire                                         984,141 um                 652,860 um
+Cells (synthesis / placed) and cell area     77,140 / 86,137            54,489 / 71,386, 11,094 um2
+===========================================  =========================  ==================================
+
+The 17 clock pins over 60 ps (61 to 65 ps) all lie behind five gate copies that the stage sizing took down to
+``ICGx1`` with two to four registers each; since commit e7ac0ba ``ICGx1`` serves one register at most, which has
+not been run. The hold misses of the project's 6 ps are the fill data inputs, whose budgets the ECO session read
+with the slow corner's latency; the ECO stage of commit f4ddbd7 took them to +8.1 ps at worst (``hold-25``,
+section above). The 91 gates cover 11,432 of the 15,899 flops (``make
+power-split`` on the run).
 
 Open
 ----

@@ -66,6 +66,9 @@ trial21     trial14 placed, 68c0964    CTS                                      
 trial22     trial14 placed, 484e3e5    route      +18.9 ps    +18.9 ps              +14.0 ps  0         0
 trial23     trial14 placed, 71603d9    CTS        +13.2 ps    +13.2 ps              +10.4 ps  n/a       n/a
 trial24     trial22 tree, hold 20 ps   CTS                                                    n/a       n/a
+trial25     trial14 placed, e58057f    route      +36.6 ps    +36.6 ps              +3.6 ps   0         0
+so-trial25  trial25 build, e58057f     sign-off   +47.7 ps    +47.7 ps              +1.0 ps   n/a       0    71,386  11,094 um2
+hold-25     trial25, f4ddbd7 ECO       slack      +47.7 ps    +47.7 ps              +8.1 ps   n/a       n/a
 ==========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -169,5 +172,12 @@ enables in ``shift`` (``func`` and ``capture``: +0.6 ps at FF) and whose cells a
 ``trial19`` to ``trial21`` with earlier states of the scripts of 484e3e5; ``trial21`` was stopped by hand once its
 tree figures were read, and ``trial22`` was taken on to routing; its row gives the flow's slacks after global
 routing and the detailed router's final count, and its ECO stage and sign-off run were not reached. ``trial24`` repeated ``trial23`` with hold aimed at
-20 ps and stopped at the hold repair's buffer limit (RSZ-0060).
+20 ps and stopped at the hold repair's buffer limit (RSZ-0060). ``trial25`` ran the flow of commit e58057f on
+``trial14``'s placed database: its tree step ran with the scripts of commit 114241c, which differ there only in
+code that the tree step does not reach and in a procedure folded without a change of arithmetic, and its global
+routing was started three times, the first two stopped by the clock balance that commit e58057f took out
+(runs/clock-gates.rst); its row gives the flow's slacks after global routing and the detailed router's final count.
+``so-trial25`` is the sign-off run on its build, whose hold figure is at FF in ``capture`` and whose cells are
+sign-off's placed count. ``hold-25`` ran only sign-off's ``parasitics`` and ``slack`` on ``trial25`` after its
+ECO stage was run again with the scripts of commit f4ddbd7; its hold figure is at FF in ``capture``.
 

@@ -20,21 +20,24 @@ next to the PHY pins, and the FIFOs and fill engine lie south and east next to t
 
 Release 1.3, which adds clock gates, spare cells and hold margin, is in progress on the commits after 3fbae36.
 Release 1.2 stays the signed-off release, and commit c86ddf0 rebuilds it; `make signoff` on a later commit builds
-the design with clock gates, which does not yet meet the bounds below. A first layout with the gates was routed from
-commit 68c0964 and run through `signoff` as a trial (`so-trial18`, runs/clock-gates.rst): SIGNOFF FAIL, on hold in
-`shift` at the gates' enables and on clock pin slew, with 93.4 mW of power. What release 1.3 has so far:
+the design with clock gates, which does not yet meet the bounds below. The latest layout with the gates was routed
+with the flow of commit e58057f and run through `signoff` as a trial (`so-trial25`, runs/clock-gates.rst): SIGNOFF
+FAIL on clock pin slew alone among the design's checks (17 of 15,899 pins between 60 and 65 ps at TT), with
+93.9 mW of power, setup +47.7 ps and hold +1.0 ps at FF. The ECO stage of commit f4ddbd7, run again on that
+layout, took hold to +8.1 ps at FF in every mode (`hold-25`, sign-off's `slack` alone); commit e7ac0ba, for
+the slew, has not been routed. What release 1.3 has so far:
 
 | Part | State |
 |---|---|
 | Where the power of release 1.2 goes, by unit and kind, and how often each register group loads | done (runs/power-split.rst, `make power-split`): flops 23.5 mW, clock tree 15.1 mW, macros 64.1 mW of 113.0 |
 | Clock gates inferred in synthesis from the load enables, test pin on `scan_en` after synthesis | done (runs/clock-gates.rst): 91 gates over 11,432 of 15,840 flops, 9.5% less cell area; the write and read path stages and the pair outputs have no load enable in the RTL and are not gated |
 | Chain stitching, shift domains, constraint proofs, floorplan and chain check, scan shift simulation and clock report through the gates | done, each seen to fail on a bad input; in CI on the placed design |
-| Clock tree through the gates | open: 24 runs of the tree step (runs/clock-gates.rst). The tree is built over gate copies, register buffer pairs and the macros' clock buffers as sinks, each stage sized by its registers' lateness within a size its load allows, with whole-buffer moves for what sizing leaves. With placement parasitics at SS, `trial22` (commit 484e3e5) reads `ck_dev` 269.0 to 326.4 ps and `ck_bs` 241.3 to 264.8 ps. Routed, `trial18` reads 90.6 ps of skew on `ck_dev` at SS with sign-off's extraction (58.0 before routing) and 189 register clock pins over 60 ps of slew at TT in `so-trial18`; `trial22` routes without violation and reads 123.9 ps with the flow's own extraction, set by one gate copy whose cluster reaches a register 22 um away (runs/clock-gates.rst) |
+| Clock tree through the gates | open on clock pin slew: 25 runs of the tree step (runs/clock-gates.rst). The tree is built over gate copies, register buffer pairs and the macros' clock buffers as sinks, each stage sized by its registers' lateness within a size its load allows, with whole-buffer moves for what sizing leaves, clusters within 24 um of their centroid and resistance-aware global routing. Routed, `trial25` reads `ck_dev` 256.2 to 304.0 ps at SS (47.9 ps of skew) and `ck_bs` 23.6 ps with the flow's extraction, and `make report-clocks` passes at every corner; sign-off (`so-trial25`) passes port skew and finds 17 register clock pins over 60 ps at TT, behind five `ICGx1` copies, which commit e7ac0ba no longer allows for more than one register |
 | Spare cells: 875 in 48 groups, 1.55% of the cells, and the committed map (flow/spares.tsv) | done at placement and counted apart by the checks; each domain's spare flops only where its registers are (44, 14 and 1); routed in `trial18`, 0.76 uW of leakage at TT (runs/clock-gates.rst) |
 | The ID value's low byte from eight kept tie cells | done (rtl/mdm_tie_cell.sv, `make check-id-ties`), with `mdm_apb_regs` proved equal at every output to its frozen version (`make formal`, complete) |
 | Port buffers at every scan input, macro clock feed chosen at FF, clock wires with 15% more capacitance at FF, hold aimed at 14 ps | in the flow and routed in `trial18`; the macro clock buffers are now sinks of the tree whose size is chosen at FF within 40 ps at SS, because feeds hung on the built tree slowed the registers below them (runs/clock-gates.rst) |
-| Power at most 100 mW | 93.4 mW at TT on the unchanged workload in `so-trial18`, estimate (typical SRAM views): clock 9.1, sequential 10.2, combinational 10.0, macros 64.1, leakage 1.5 mW, against 113.0 mW in `signoff-7`; not yet in a signed-off layout |
-| Hold at least +6 ps at FF | open: +0.6 ps at FF in `func` and `capture` in `so-trial18`, 19 endpoints under 6 ps; in `shift` -109 ps at the gates' enables, which flow/constraints/shift.sdc no longer checks for hold since commits 3789057 and d38e576, with its reason |
+| Power at most 100 mW | 93.9 mW at TT on the unchanged workload in `so-trial25`, estimate (typical SRAM views): flops 10.2, clock tree 9.7, other logic 9.9, macros 64.1, leakage 1.5 mW, against 113.0 mW in `signoff-7`; not yet in a signed-off layout |
+| Hold at least +6 ps at FF | met on `trial25` by the ECO stage of commit f4ddbd7, not yet in a release: sign-off's `slack` on its result (`hold-25`) reads +8.8 ps in `func`, +8.1 ps in `capture` and +8.9 ps in `shift` at FF, setup +47.7 ps, where `so-trial25`, before the stage's fast-corner session, read +1.6 and +1.0 ps at the fill data inputs. The stage swaps thresholds on the routed database, 29 cells on `trial25`, with no new cell (runs/clock-gates.rst) |
 | The release's two sign-off runs | not made (signoff/pending) |
 
 Release 1.2 is commit c86ddf0, whose `make signoff` rebuilds its layout and views; the commits after it up to 3fbae36
