@@ -215,7 +215,8 @@ with another flow run paused (run `ci-19`, 811 s), on commit d75bd84 in 14.1 min
 (run `ci-22`, 1,180 s): the early sign-off run's `constrained` check found 13 APB inputs timed for setup with their
 hold cut, after commit 3789057 had cut the hold of the clock gates' enables in `shift`. Commit d38e576 bounds them,
 and on commit 947a4a0 `.ci/run` passed in 15.5 minutes on 8 cores beside a detailed route on the other 7 (run
-`ci-23`, 927 s), and on commit ac3bb8f in 18.5 minutes on 7 cores beside a global route (run `ci-24`, 1,110 s).
+`ci-23`, 927 s), and on commit ac3bb8f in 18.5 minutes on 7 cores beside a global route (run `ci-24`, 1,110 s), and on commit
+3a23acf in 19.0 minutes on the 15 cores alone (run `ci-25`, 1,138 s); the commit after it changes the README only.
 
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
 FF, then every own check; `make hand-off` writes the LEF, the Liberty models, GDS, netlist, SPEF and SDCs from the
