@@ -76,11 +76,13 @@ then the 64 beats on ``bl_wb_*``. A codeword that decodes as corrected is sent w
 as poisoned or uncorrectable is sent raw with that status, and the backing store keeps the severity of each column
 (Pickaxe-MDM interface, section Status codes).
 
-A write's CRC is checked at edge n+WL+3 (section Write pipeline), so for 11 cycles after a write command to an open
-bank the bank state cannot yet tell whether the row is dirty. A ``PRE`` in that window queues its write-back as
-tentative. The entry holds
-the transfer and write-back queues until the write is stored, which confirms it, or its CRC fails and no other
-write to the row is pending, which cancels it. A cancelled entry is skipped and sends nothing on the link.
+A write's CRC is checked at edge n+WL+3 (section Write pipeline), so the bank state cannot yet tell whether the row
+is dirty in the window of 11 cycles at every ``WL``, after a write accepted for storing into the row. A ``PRE`` of a
+clean row in that window queues its write-back as tentative, and a write stored in the ``PRE``'s own cycle makes the
+row dirty. The entry holds the transfer and write-back queues until the write is stored, which confirms it, or its
+CRC fails and no other write to the row is pending, which cancels it. A cancelled entry is skipped and sends nothing
+on the link. A write refused for ``CLOSED`` or ``FILL``, or one to the bank's previous row, makes no ``PRE``
+tentative, and the ``PRE`` of a row with no write accepted since its ``ACT`` queues nothing.
 
 Commands and timers
 -------------------

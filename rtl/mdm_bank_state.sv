@@ -93,11 +93,15 @@ module mdm_bank_state
   logic [BANKS-1:0] tras_busy;
   logic [BANKS-1:0] twtr_busy;
   logic [BANKS-1:0] commit_busy;
+  logic [BANKS-1:0] commit_stale;
+  logic [BANKS-1:0] commit_now;
+  logic [BANKS-1:0] row_commit;
   logic [27:0]      bank_address [BANKS];
 
   logic             open_now;
   logic             filling_now;
   logic             dirty_now;
+  logic             unchecked_now;
   logic             column_ok;
   logic             act_new;
   logic             pre_open;
@@ -116,10 +120,12 @@ module mdm_bank_state
 
   logic [9:0]       channel_left;
   logic             channel_adding;
-  logic [8:0]       channel_add;
-  logic [8:0]       channel_load;
+  logic [7:0]       channel_add;
+  logic [7:0]       channel_load;
   logic [10:0]      channel_sum;
+  logic [9:0]       channel_value;
   logic             channel_busy;
+  logic             channel_adds;
 
   logic [INDEX_W:0] outstanding;
   logic             queue_full;
@@ -159,20 +165,21 @@ module mdm_bank_state
   // state of the addressed bank
   assign open_now = bank_open[dec_bank];
   assign filling_now = bank_filling[dec_bank];
-  assign dirty_now = bank_dirty[dec_bank] | commit_busy[dec_bank];
+  assign dirty_now = bank_dirty[dec_bank] | row_commit[dec_bank];
+  assign unchecked_now = commit_busy[dec_bank] & ~commit_stale[dec_bank];
 
   // checks
   assign column_ok = (dec_read | dec_write) & ~dec_ccd;
   assign act_new = dec_act & ~open_now;
   assign pre_open = dec_pre & open_now;
-  assign transfer = act_new | (pre_open & dirty_now);
+  assign transfer = act_new | (pre_open & (dirty_now | unchecked_now));
   assign act_exec = act_new & ~queue_full;
-  assign wb_push = pre_open & dirty_now & ~queue_full;
+  assign wb_push = pre_open & (dirty_now | unchecked_now) & ~queue_full;
 
-  // a PRE inside the commit window of a write not yet checked queues its write-back as unsure, holding the request
-  // queue until the write commits or the window closes, because only a stored write makes the row dirty
+  // a PRE of a clean row with a write not yet checked queues its write-back as unsure, holding the request queue
+  // until the write commits or its window closes, because only a stored write makes the row dirty
   // the channel timer takes tWB at the PRE either way, which leaves a margin after a cancelled one
-  assign wb_unsure = wb_push & ~bank_dirty[dec_bank];
+  assign wb_unsure = wb_push & ~dirty_now;
   assign write_open = column_ok & dec_write & open_now;
   assign store = write_open & ~filling_now;
 
@@ -237,6 +244,11 @@ module mdm_bank_state
     logic [3:0]         commit_count;
 
     assign selected = dec_bank == 4'(b);
+    assign commit_now[b] = commit_valid & (commit_bank == 4'(b));
+
+    // commits inside a window that an ACT found running belong to the previous row, since the new row is filling
+    // and takes no write until well after that window has closed
+    assign row_commit[b] = commit_now[b] & ~commit_stale[b];
     assign fill_retired = fill_done & (retire_bank == 4'(b)) & (fill_slot == fill_retire[INDEX_W-1:0]);
 
     assign trcd_next = (act_exec & selected) ? trcd_start : count_down(trcd_count);
@@ -260,6 +272,7 @@ module mdm_bank_state
         twtr_busy[b] <= 1'b0;
         commit_count <= '0;
         commit_busy[b] <= 1'b0;
+        commit_stale[b] <= 1'b0;
       end else begin
         trcd_count <= trcd_next[7:0];
         trp_count <= trp_next[7:0];
@@ -281,7 +294,12 @@ module mdm_bank_state
           commit_busy[b] <= commit_count != 4'd1;
         end
 
-        if (commit_valid & (commit_bank == 4'(b)))
+        if (act_exec & selected)
+          commit_stale[b] <= commit_busy[b];
+        else if (~commit_busy[b])
+          commit_stale[b] <= 1'b0;
+
+        if (row_commit[b])
           bank_dirty[b] <= 1'b1;
 
         if (pre_open & selected) begin
@@ -309,16 +327,13 @@ module mdm_bank_state
   assign status_filling = bank_filling;
 
   // channel timer
-  // an addition lands one cycle late in channel_left, and the busy flag adds the pending amount so the check stays exact
-  assign channel_sum = {1'b0, channel_left} + {2'b00, channel_add};
-  assign channel_load = act_exec ? {1'b0, cfg_tfill} : {1'b0, cfg_twb};
-
-  always_comb begin
-    if (channel_adding)
-      channel_busy = (channel_left != 10'd0) | (channel_add != 9'd0);
-    else
-      channel_busy = channel_left[9:1] != 9'd0;
-  end
+  // an addition is held for one cycle in channel_add, with channel_left keeping the value that its command found,
+  // and the sum is saturated before that cycle's decrement
+  assign channel_sum = {1'b0, channel_left} + {3'b000, channel_add};
+  assign channel_value = channel_adding ? (channel_sum[10] ? 10'h3fe : channel_sum[9:0] - 10'd1) : channel_left;
+  assign channel_busy = channel_value != 10'd0;
+  assign channel_load = act_exec ? cfg_tfill : cfg_twb;
+  assign channel_adds = (act_exec & (cfg_tfill != 8'd0)) | (wb_push & (cfg_twb != 8'd0));
 
   always_ff @(posedge clk) begin
     if (transfer_rst) begin
@@ -326,12 +341,14 @@ module mdm_bank_state
       channel_adding <= 1'b0;
       channel_add <= '0;
     end else begin
-      if (channel_adding)
-        channel_left <= channel_sum[10] ? 10'h3ff : channel_sum[9:0];
-      else if (channel_left != 10'd0)
-        channel_left <= channel_left - 10'd1;
-      channel_adding <= (act_exec & (cfg_tfill != 8'd0)) | (wb_push & (cfg_twb != 8'd0));
-      channel_add <= channel_load - 9'd1;
+      channel_adding <= channel_adds;
+      channel_add <= channel_load;
+      if (channel_adds)
+        channel_left <= channel_value;
+      else if (channel_value != 10'd0)
+        channel_left <= channel_value - 10'd1;
+      else
+        channel_left <= '0;
     end
   end
 
@@ -366,7 +383,7 @@ module mdm_bank_state
 
   // unsure write-backs
   for (genvar b = 0; b < BANKS; b++) begin : g_unsure
-    assign unsure_confirm[b] = unsure_pending[b] & commit_valid & (commit_bank == 4'(b));
+    assign unsure_confirm[b] = unsure_pending[b] & commit_now[b];
     assign unsure_cancel[b] = unsure_pending[b] & ~unsure_confirm[b] & ~commit_busy[b];
   end
 

@@ -46,6 +46,11 @@ top = "pickaxe_mdm_test_mode_tb"
 files = ["tests/test_mode_tb.sv"]
 plusargs = ["+test=shift", "+test=capture_dev", "+test=capture_bs", "+test=macro_hold", "+test=return"]
 
+[[extra_bench]]
+top = "pickaxe_mdm_bank_rules_tb"
+files = ["tests/bank_rules_tb.sv"]
+plusargs = ["+test=pre_at_commit", "+test=two_tentative", "+test=late_write", "+test=channel_saturation"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
