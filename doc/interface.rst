@@ -85,7 +85,7 @@ The timing figures of this document hold for a backing store that keeps these bo
 cycles of accepting the fill request and the other 63 on consecutive cycles, and holds ``bl_wb_ready`` low for at
 most one stretch of ``T_LINK`` cycles in a write-back. tRCD and the reset lengths are derived from these bounds
 (Pickaxe-MDM specification, sections Fill and write-back timing and Resets). A slower store is served correctly,
-but the host's timings must then grow.
+but the host's timings must then grow. These figures hold at ``FIFO_DEPTH`` = 7.
 
 APB (``pclk``)
 ~~~~~~~~~~~~~~
@@ -95,8 +95,8 @@ APB4 slave with ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]
 registers live in the ``ck_dev`` domain, so every access but one to ``ID`` waits for a handshake to ``ck_dev`` and
 back, and ``apb_pready`` stays low meanwhile (about 4 ``pclk`` cycles). ``apb_pprot`` is ignored. ``apb_pstrb``
 selects the bytes written. An access to an address that is not in the map, a write to a read-only register, and any
-access to a ``ck_dev`` register while ``ck_dev`` is in reset complete in one wait-free cycle with ``apb_pslverr``
-high; a failed write changes nothing.
+access to a ``ck_dev`` register during a ``ck_dev`` reset (section Resets) complete in one wait-free cycle with
+``apb_pslverr`` high; a failed write changes nothing.
 
 Status codes
 ~~~~~~~~~~~~
@@ -144,8 +144,9 @@ Bank rules
 
 Each bank is idle, or open with a row. An ``ACT`` to an idle bank opens the row at once and requests its fill. The
 bank is *filling* until every one of its 64 codewords has been written from the fill. A ``PRE`` of an open bank
-closes it at once. If any write was stored to the row since its ``ACT``, the row is *dirty* and the ``PRE``
-requests a write-back, which reads all 64 codewords, corrects them and sends them to the backing store.
+closes it at once. A ``PRE`` also ends the filling state. If any write was stored to the row since its ``ACT``, the
+row is *dirty* and the ``PRE`` requests a write-back, which reads all 64 codewords, corrects them and sends them to
+the backing store.
 
 Fills and write-backs go to the link in the order of the commands that requested them. A fill of a bank starts
 writing the macros only after the bank's earlier write-back has read all 64 codewords, so a row can be closed and
@@ -170,8 +171,9 @@ Bit   Name          Condition                                                   
 6     ``TRP``       ``ACT`` less than ``tRP`` after the bank's ``PRE``            executed
 7     ``TRAS``      ``PRE`` less than ``tRAS`` after the bank's ``ACT``           executed
 8     ``TWTR``      ``RD`` less than ``tWTR`` after a write to the same bank      executed; old or new data (order free)
-9     ``CHANNEL``   ``ACT`` while the channel timer is not zero                   executed
-10    ``QUEUE``     ``ACT`` or dirty ``PRE`` with the transfer queue full         ``ACT`` ignored; ``PRE`` closes and loses the data
+9     ``CHANNEL``   ``ACT`` to an idle bank while the channel timer is not zero   executed
+10    ``QUEUE``     ``ACT`` to an idle bank, or ``PRE`` of a row that is dirty    ``ACT`` ignored; ``PRE`` closes and loses the data
+                    or has a write still unchecked, with the transfer queue full
 ====  ============  ============================================================  ============================================================
 
 A ``PRE`` of an idle bank is a no-operation and is not flagged. One command can set several bits, for example
@@ -181,21 +183,22 @@ while the host keeps ``tRCD``, ``tRP`` and the channel spacing.
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-=====================================================  ==================================================================
-Case                                                   Outcome
-=====================================================  ==================================================================
-read and earlier write of the same codeword            new data if the read is at least ``tWTR`` after the write, else old or new (order free) and ``TWTR``
-host read and host write reach one data pair together  both succeed; the read takes the slot and the write is held one cycle
-host access and fill or write-back on one pair         the host access has the slot; the fill or write-back waits
-fill and write-back reads on one pair                  the fill has the slot
-column command during the bank's fill                  flagged ``FILL`` (see above); the fill is not disturbed
-write during the bank's write-back readout             not possible, the bank is closed
-``ACT`` of a bank whose write-back has not read out     its fill waits for the readout; no data is lost
-two column commands in one cycle pair                  the later is ignored (``CCD``)
-APB write and ``ck_dev`` use of the same register      the new value applies from a ``ck_dev`` edge between the APB setup phase and ``apb_pready``; a command at that edge may see either value
-counter increment and APB clear in one cycle           the clear wins, the increment is lost
-error injection armed and a write that fails its CRC    the injection waits for the next stored write
-=====================================================  ==================================================================
+===========================================================  ==================================================================
+Case                                                         Outcome
+===========================================================  ==================================================================
+read and earlier write of the same codeword                  new data if the read is at least ``tWTR`` after the write, else old or new (order free) and ``TWTR``
+host read and host write reach one data pair together        both succeed; the read takes the slot and the write is held one cycle
+host access and fill or write-back on one pair               the host access has the slot; the fill or write-back waits
+fill and write-back reads on one pair                        the fill has the slot
+column command during the bank's fill                        flagged ``FILL`` (see above); the fill is not disturbed
+write during the bank's write-back readout                   not possible, the bank is closed
+``ACT`` of a bank whose write-back has not read out           its fill waits for the readout; no data is lost
+two column commands in one cycle pair                        the later is ignored (``CCD``)
+APB write and ``ck_dev`` use of the same register            the new value applies from a ``ck_dev`` edge between the APB setup phase and ``apb_pready``; a command at that edge may see either value
+counter increment and APB clear in one cycle                 the clear wins, the increment is lost
+``VIOL`` clear and a new violation of that bit in one cycle  the bit stays set
+error injection armed and a write that fails its CRC          the injection waits for the next stored write
+===========================================================  ==================================================================
 
 Data path
 ---------
@@ -252,7 +255,8 @@ Registers
 ---------
 
 Addresses are byte offsets. Registers other than ``ID`` are in the ``ck_dev`` domain and take their reset values when
-``ck_dev`` is reset. Counters (access ``RW0``) saturate at all ones and clear when written with any value.
+``ck_dev`` is reset. Counters (access ``RW0``) saturate at all ones and clear when written, whatever the value and
+``apb_pstrb``. Bits outside the fields read as 0 and ignore writes.
 
 =========  ==============  ======  ==============================================================  ===============
 Offset     Name            Access  Fields                                                          Reset
@@ -266,11 +270,11 @@ Offset     Name            Access  Fields                                       
 ``0x018``  ``INJ_POS``     RW      ``POS0[8:0]``, ``POS1[24:16]``                                  0
 ``0x020``  ``STATUS``      RO      ``FILLING[15:0]``, ``OPEN[31:16]`` by bank                      0
 ``0x024``  ``VIOL``        W1C     violation bits 10 to 0                                          0
-``0x040``  ``CNT_CORR``    RW0     reads reported corrected                                        0
-``0x044``  ``CNT_UNCORR``  RW0     reads reported uncorrectable                                    0
-``0x048``  ``CNT_POISON``  RW0     reads reported poisoned                                         0
-``0x04C``  ``CNT_WCRC``    RW0     writes dropped for a CRC error                                  0
-``0x050``  ``CNT_VIOL``    RW0     commands with at least one violation                            0
+``0x040``  ``CNT_CORR``    RW0     ``[31:0]`` reads reported corrected                             0
+``0x044``  ``CNT_UNCORR``  RW0     ``[31:0]`` reads reported uncorrectable                         0
+``0x048``  ``CNT_POISON``  RW0     ``[31:0]`` reads reported poisoned                              0
+``0x04C``  ``CNT_WCRC``    RW0     ``[31:0]`` writes dropped for a CRC error                       0
+``0x050``  ``CNT_VIOL``    RW0     ``[31:0]`` commands with at least one violation                 0
 =========  ==============  ======  ==============================================================  ===============
 
 A write of ``RL`` or ``WL`` outside its range completes with ``apb_pslverr`` and changes nothing. The counters count
@@ -285,9 +289,9 @@ lengths below are counted in cycles of the clock named, with every clock running
 ===============  =====================  =========================================================================
 Reset            Minimum length         Effect
 ===============  =====================  =========================================================================
-``rst_dev_n``    256 ``ck_dev`` cycles  Every bank is idle, open rows and dirty data are lost, and registers, counters and flags take their reset values. Requests not yet on the link are dropped. A fill on the link is drained and discarded, and a write-back on the link is completed with its remaining beats marked poisoned. The APB answers ``ck_dev`` registers with ``apb_pslverr``.
+``rst_dev_n``    256 ``ck_dev`` cycles  Every bank is idle, open rows and dirty data are lost, and registers, counters and flags take their reset values. Requests not yet on the link are dropped. A fill on the link is drained and discarded, and a write-back on the link is completed with its remaining beats marked poisoned. The APB answers ``ck_dev`` registers with ``apb_pslverr``. An access whose setup phase is sampled before the third ``pclk`` edge after the ``ck_dev`` reset ends is answered with ``apb_pslverr``. An access already waiting when the reset begins ends with ``apb_pslverr`` after its wait states, unless ``ck_dev`` took it first.
 ``rst_bs_n``     64 ``ck_bs`` cycles    Must be asserted with the backing store's own reset. The link outputs go low, and every fill and write-back queued or on the link is lost. Banks that were filling stay open but answer column commands as ``FILL`` until precharged.
-``presetn``      8 ``pclk`` cycles      The APB slave and its handshakes are cleared and an access in flight is ended. No register write is repeated or lost half-way.
+``presetn``      8 ``pclk`` cycles      The APB slave and its handshakes are cleared and an access in flight is ended. No register write is repeated or lost half-way. An APB access may start no earlier than the third ``pclk`` edge after ``presetn`` rises.
 ===============  =====================  =========================================================================
 
 A reset pin is synchronised in its own domain, so the reset acts from the third rising edge of its clock after the

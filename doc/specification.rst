@@ -119,9 +119,13 @@ Channel timer
 Because the link carries one transfer at a time, a fill can also be late when earlier fills and write-backs still hold
 the link. A single channel timer tracks this. It is a 10-bit down-counter that decrements every cycle, stops at zero
 and saturates at 1,023. An executed ``ACT`` adds ``TIMING1.tFILL`` to it, and a ``PRE`` that queues a write-back adds
-``TIMING1.tWB``, tentative write-backs included, so that the timer matches the host's count of written banks. An ``ACT`` decoded while the timer is not zero is flagged ``CHANNEL`` and still executed. The timer
-therefore bounds the time until every queued transfer has left the link, and an ``ACT`` at a timer of zero finds the
-link free and meets ``tRCD`` (section Fill and write-back timing).
+``TIMING1.tWB``, tentative write-backs included, so that the timer matches the host's count of written banks. An
+``ACT`` decoded while the timer is not zero is flagged ``CHANNEL`` and still executed. The timer also decrements in
+the cycle of an add, so an ``ACT`` ``k`` cycles after a command that found the timer at ``T`` and added ``A`` is
+flagged when ``k < T + A``. With ``tWB`` of at least 240, the timer bounds the time until every queued transfer has
+left the link, and an ``ACT`` at a timer of zero finds the link free and meets ``tRCD`` (section Fill and write-back
+timing). At the reset ``tWB`` of 225, such an ``ACT`` can find the link busy for up to 15 more cycles, which the
+margin of ``tRCD`` absorbs.
 
 The host keeps the channel spacing when it issues every ``ACT``, and every ``PRE`` of a bank that it has written
 since the ``ACT``, at a channel timer of zero. Only the ``ACT`` is flagged when it does not. The transfer queue counts
@@ -361,7 +365,8 @@ beat within ``T_LINK`` = 32 ``ck_bs`` cycles of accepting a fill request, and ``
 low for at most ``T_LINK`` cycles in a row. One such stall of the request and, for a write-back, one stall of
 ``bl_wb_ready`` are allowed for each transfer, and the 64 fill beats are taken to follow the first on consecutive
 cycles. Longer or repeated stalls lengthen a transfer cycle for cycle, and the ``CHANNEL`` flag then no longer covers
-them. Time is counted from the command edge, and ``ck_bs`` edges are placed at the worst phase.
+them. Time is counted from the command edge, and ``ck_bs`` edges are placed at the worst phase. These figures hold
+at ``FIFO_DEPTH`` = 7.
 
 FIFO depth
 ~~~~~~~~~~
@@ -465,30 +470,33 @@ the host reading at full rate, the codeword register is free every second cycle,
 The credits slow the readout further. A credit is held from the grant, through the seven cycles to the push, about
 four ``ck_dev`` cycles until the engine pops the entry, and four more until the read pointer is back and the credit
 flag registered, about 15 to 16 cycles in all. Seven credits then allow seven reads in 16 cycles, 0.44 a cycle,
-whether or not the host is reading. Counted cycle by cycle over all phases, the last read is granted at edge 159
-after the ``PRE`` with the host reading at full rate, and at edge 152 without host reads. A request stalled for
-``T_LINK`` holds back the readout once the FIFO is full, and moves the last grant to edge 177.
+whether or not the host is reading. Without host reads the last read is granted at edge 152 after the ``PRE``. With
+the host reading another bank at full rate and the store at its ``T_LINK`` bounds, it is granted at about edge 179,
+with or without a request stall.
 
 ``tRP`` covers the readout, so that an ``ACT`` of the bank at ``tRP`` does not wait for it. The last read samples the
-macros two cycles after its grant, at edge 161, or 179 after a request stall, against the reset value of 192.
+macros two cycles after its grant, at about edge 181, against the reset value of 192.
 
 ``tWB`` is the time for which a write-back holds the link, from the ``PRE`` to its last beat. The last codeword is
-pushed seven cycles after its grant, and the engine offers it four ``ck_bs`` cycles later. The cycle count gives the
-last beat at 172 cycles without stalls, 189 with a request stall, 208 with a ``bl_wb_ready`` stall on the last beat,
-and 225 with both.
+pushed seven cycles after its grant, and the engine offers it four ``ck_bs`` cycles later. Without host reads the
+last beat comes 164 to 166 cycles after the ``PRE`` without stalls, and 193 to 194 with stalls. With the host reading
+another bank at full rate, it comes 190 to 192 cycles after the ``PRE`` without stalls or with a request stall, 227
+with a ``bl_wb_ready`` stall on the last beat, with or without a request stall, and up to 240 with that stall on an
+earlier beat.
 
 =======================  ================  ================================================
 Parameter                Needed (cycles)   Reset value (cycles)
 =======================  ================  ================================================
 ``tRCD``                 174               192
-``tRP``                  179               192
+``tRP``                  181               192
 ``tFILL``                151               160
-``tWB``                  225               225
+``tWB``                  240               225
 ``tWTR``                 11                16
 =======================  ================  ================================================
 
-The write-back needs more than the fill (172 cycles even without stalls), because the credits hold the readout to
-0.44 codewords a cycle. The reset value of ``tWB`` is therefore 225 (``0xE1``).
+The write-back needs more than the fill (164 cycles even without stalls or host reads), because the credits hold the
+readout to 0.44 codewords a cycle. The reset value of ``tWB``, 225 (``0xE1``), is 15 cycles short of the need (section
+Channel timer).
 
 Read latency
 ~~~~~~~~~~~~
@@ -506,7 +514,9 @@ synchroniser whose output is a synchronous reset. Assertion is synchronised too,
 asynchronous reset. The clocks must therefore run while a reset input is low. The domain's flops are reset from the
 third edge of its clock after the input falls, and leave reset at the third edge after the input rises. In the
 ``ck_dev`` domain a command sampled at that third edge, or later, is executed, and a command sampled earlier is
-ignored. Each clock controller has its own reset synchroniser on the raw fast clock. The visible effect of each reset
+ignored. Each clock controller has its own reset synchroniser on the raw fast clock. At power-up each clock
+controller may hold back the first two edges of its clock, so the first reset acts by the fifth edge. The visible
+effect of each reset
 is listed in the Pickaxe-MDM interface, section Resets, with its minimum length. This section gives what each reset
 clears and why the lengths are sufficient.
 
@@ -551,7 +561,7 @@ cycles (228 ns) covers the longer of the two with 104 cycles to spare.
 ``rst_bs_n`` must be asserted together with the backing store's own reset, so no transfer on the link survives it.
 The link outputs go low, and every fill and write-back queued or on the link is lost. The ``ck_dev`` side sees the
 reset through a synchroniser, empties the transfer queue, clears the fill beat register and the fill queues, stops
-any write-back readout, and clears the channel timer and the epoch. Banks that were filling stay open and answer
+any write-back readout, clears the epoch, and holds the channel timer at zero until it sees the reset end. Banks that were filling stay open and answer
 column commands as ``FILL`` until they are precharged, and dirty banks stay dirty.
 
 The reset must last until both sides have cleared. It takes three ``ck_bs`` edges to enter reset and three
