@@ -290,7 +290,8 @@ utl::info FLW 156 "[llength $::macro_clock_pins] macro clock pins behind $macro_
 # the copies start at ICGx2 to ICGx5 by their load, within the load limits of
 # clock_tree_repair.tcl. The copies are the tree's sinks, beside
 # the ungated registers' buffer pairs below. The first copy keeps the gate's
-# name; each takes the gate's enable, with its test pin on scan_en.
+# name; each takes the nets of the gate's enable and test pin, so that the
+# test pins stay on the buffered scan_en tree that placement built.
 proc cluster_box {members} {
   set xs {}
   set ys {}
@@ -390,7 +391,6 @@ proc merge_small {clusters} {
   return $clusters
 }
 
-set scan_enable [$block findNet scan_en]
 set ::gate_copies {}
 set gated_registers 0
 set enable_master [$db findMaster BUFx6f_ASAP7_75t_SL]
@@ -402,6 +402,7 @@ foreach inst [$block getInsts] {
   }
   set clock [[$inst findITerm CLK] getNet]
   set enable [[$inst findITerm ENA] getNet]
+  set test_enable [[$inst findITerm SE] getNet]
   set gated [[$inst findITerm GCLK] getNet]
   set members {}
   foreach pin [$gated getITerms] {
@@ -432,9 +433,8 @@ foreach inst [$block getInsts] {
       set copy [odb::dbInst_create $block $master [$inst getName]_copy_$part]
       [$copy findITerm ENA] connect $enable
       [$copy findITerm CLK] connect $clock
+      [$copy findITerm SE] connect $test_enable
     }
-    [$copy findITerm SE] disconnect
-    [$copy findITerm SE] connect $scan_enable
     set net [odb::dbNet_create $block [$copy getName]_clock]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
