@@ -342,7 +342,9 @@ Ports                      Clock         Input, min and max  Output, min and max
 ``bl_*``                   ``ck_bs``     0 to 500 ps         0 to 500 ps          func, capture
 ``apb_*``, ``presetn``     ``pclk``      0 to 5 ns           0 to 5 ns            func (``scan_clk`` in capture)
 ``scan_in``, ``scan_out``  ``scan_clk``  0 to 5 ns           0 to 5 ns            shift, capture
-every port                 ``scan_clk``  0 to 5 ns           0 to 5 ns            shift
+``scan_en``                ``scan_clk``  0 to 4 ns after                          shift, capture
+                           pin, fall     the fall
+every other port           ``scan_clk``  0 to 5 ns           0 to 5 ns            shift
 =========================  ============  ==================  ===================  ===================================
 
 In functional mode each ``scan_in`` port is budgeted against the clock of the chain that it heads: ``scan_in[0]``
@@ -351,6 +353,13 @@ against ``pclk`` (0 to 5 ns), ``scan_in[1]`` to ``[4]`` against ``ck_bs`` (0 to 
 are bounded by one ``scan_clk`` period (10 ns) with no hold check, because the tester holds ``scan_in`` and reads
 ``scan_out`` only in shift. In shift, the data inputs reach only the D pins of scan flops, which take SI, and are
 bounded the same way.
+
+``scan_en`` is the one input that counts from its clock pin, and from the falling edge: it may change from 0 to 4 ns
+after a fall of ``scan_clk`` at the pins. ``scan_clk`` is then low at every edge of ``scan_en``, as the clock
+controllers' multiplexers require, and the enable has 1 ns to reach them and every SE pin before the next rising
+edge. Its paths into the ``ck_dev`` and ``ck_bs`` registers in capture are bounded to one ``ck_dev`` period after
+that window, with no hold check, because each controller passes its first capture edge three fast cycles after its
+synchroniser has taken the fall of ``scan_en``.
 
 ``rst_dev_n``, ``rst_bs_n`` and ``test_occ_sel`` are asynchronous inputs that reach only synchronisers; their delay
 is bounded to 0.889 ns and their hold is not checked. The clocks must run while a reset is low, and each reset has

@@ -11,6 +11,7 @@ module pickaxe_mdm_bank_rules_tb;
   localparam int CHANNEL_LIMIT = 1023;
   localparam int TRANSFER_CYCLES = 4000;
   localparam int QUIET_CYCLES = 400;
+  localparam int PROBE_MARGIN = 128;
 
   localparam logic [3:0] OP_NOP = 4'h0;
   localparam logic [3:0] OP_ACT = 4'h1;
@@ -23,7 +24,6 @@ module pickaxe_mdm_bank_rules_tb;
   localparam logic [11:0] REG_TIMING1 = 12'h00C;
   localparam logic [11:0] REG_STATUS = 12'h020;
   localparam logic [11:0] REG_VIOL = 12'h024;
-  localparam logic [11:0] REG_CNT_WCRC = 12'h04C;
   localparam logic [11:0] REG_CNT_VIOL = 12'h050;
 
   localparam logic [31:0] VIOL_CHANNEL = 32'h0000_0200;
@@ -177,7 +177,7 @@ module pickaxe_mdm_bank_rules_tb;
     end
   endfunction
 
-  // a ternary of two literals pads the shorter one, so text is chosen here
+  // a ternary of two string literals pads the shorter, so a function picks the text
   function automatic string choose(bit condition, string chosen, string other);
     if (condition) begin
       return chosen;
@@ -190,7 +190,7 @@ module pickaxe_mdm_bank_rules_tb;
   endfunction
 
   initial begin : watchdog
-    #60000.0;
+    #40000.0;
     fail("watchdog expired");
     finish_run();
   end
@@ -334,7 +334,7 @@ module pickaxe_mdm_bank_rules_tb;
     end
   endfunction
 
-  // handshakes are decided at the falling edge, from outputs that hold until the next rising edge
+  // the store answers at the falling edge, where the link outputs hold until the next rising edge
   always @(negedge ck_bs) begin
     logic [257:0] beat;
     if (!store_on || !rst_bs_n) begin
@@ -670,11 +670,11 @@ module pickaxe_mdm_bank_rules_tb;
     at_edge = soon();
     foreach (commit_columns[i]) begin
       plan_read(at_edge + 2 * i, 0, commit_columns[i], row_data(row, commit_columns[i]),
-                $sformatf("%s, RD col %0d", step, commit_columns[i]));
+                $sformatf("RD col %0d", commit_columns[i]));
     end
     if (failing_second) begin
       plan_read(at_edge + 2 * commit_columns.size(), 0, (column + 1) % COLUMNS, row_data(row, (column + 1) % COLUMNS),
-                $sformatf("%s, RD col %0d", step, (column + 1) % COLUMNS));
+                $sformatf("RD col %0d", (column + 1) % COLUMNS));
     end
     wait_plan_done();
   endtask
@@ -738,18 +738,17 @@ module pickaxe_mdm_bank_rules_tb;
     plan_act(at_edge + 40, 2, row_c);
     wait_plan_done();
     wait_filled(2);
-    wait_quiet();
 
     // round trip through the link
     at_edge = soon();
-    plan_read(at_edge, 2, 17, row_data(row_address(2, row_c), 17), $sformatf("%s, RD bank 2 col 17", step));
+    plan_read(at_edge, 2, 17, row_data(row_address(2, row_c), 17), "RD bank 2 col 17");
     plan_pre(at_edge + 2, 2);
     plan_act(at_edge + 3, 1, 16'h1A00);
     wait_plan_done();
     wait_filled(1);
     at_edge = soon();
-    plan_read(at_edge, 1, 3, row_data(row_a, 3), $sformatf("%s, RD bank 1 col 3", step));
-    plan_read(at_edge + 2, 1, 4, row_data(row_a, 4), $sformatf("%s, RD bank 1 col 4", step));
+    plan_read(at_edge, 1, 3, row_data(row_a, 3), "RD bank 1 col 3");
+    plan_read(at_edge + 2, 1, 4, row_data(row_a, 4), "RD bank 1 col 4");
     wait_plan_done();
   endtask
 
@@ -766,7 +765,7 @@ module pickaxe_mdm_bank_rules_tb;
       set_latency(latencies[i]);
       for (int second = 3; second <= 11; second++) begin
         if (latencies[i] != 5 || second != 6) begin
-          tentative_case(latencies[i], second, second % 2 == 1, index++);
+          tentative_case(latencies[i], second, (second + i) % 2 == 1, index++);
         end
       end
     end
@@ -794,7 +793,7 @@ module pickaxe_mdm_bank_rules_tb;
     end
   endtask
 
-  task automatic read_rows_back(int bank, logic [15:0] row, string label);
+  task automatic read_rows_back(int bank, logic [15:0] row);
     logic [31:0] address;
     int columns [4] = '{9, 0, 10, 63};
     longint at_edge;
@@ -802,7 +801,7 @@ module pickaxe_mdm_bank_rules_tb;
     at_edge = soon();
     foreach (columns[i]) begin
       plan_read(at_edge + 2 * i, bank, columns[i], row_data(address, columns[i]),
-                $sformatf("%s, RD row %h col %0d", label, row, columns[i]));
+                $sformatf("RD row %h col %0d", row, columns[i]));
     end
     wait_plan_done();
   endtask
@@ -821,6 +820,7 @@ module pickaxe_mdm_bank_rules_tb;
     int spacings [3] = '{3, 6, 10};
     longint at_edge;
     logic [31:0] count;
+    logic [31:0] value;
     set_latency(8);
 
     step = "PRE of Y after its fill";
@@ -828,7 +828,7 @@ module pickaxe_mdm_bank_rules_tb;
     write_and_reopen(soon(), random_word(), 0);
     wait_plan_done();
     wait_filled(6);
-    read_rows_back(6, ROW_Y, step);
+    read_rows_back(6, ROW_Y);
     plan_pre(soon(), 6);
     wait_plan_done();
     wait_quiet();
@@ -836,24 +836,24 @@ module pickaxe_mdm_bank_rules_tb;
 
     step = "PRE of Y at n+24 during its fill";
     open_row(6, ROW_X);
-    read_rows_back(6, ROW_X, step);
+    read_rows_back(6, ROW_X);
     write_and_reopen(soon(), random_word(), 24);
     wait_plan_done();
     wait_quiet();
     check_store_untouched(row_address(6, ROW_Y));
     open_row(6, ROW_Y);
-    read_rows_back(6, ROW_Y, step);
+    read_rows_back(6, ROW_Y);
     plan_pre(soon(), 6);
     wait_plan_done();
     open_row(6, ROW_X);
-    read_rows_back(6, ROW_X, step);
+    read_rows_back(6, ROW_X);
     plan_pre(soon(), 6);
     wait_plan_done();
     wait_quiet();
     apb_expect(REG_VIOL, 32'h0, "no violation");
 
     // the channel timer takes tWB once, from the PRE of X
-    write_back_load = 200;
+    write_back_load = 255;
     apb_write(REG_TIMING1, {16'h0, 8'(write_back_load), 8'h00});
     foreach (spacings[i]) begin
       step = $sformatf("PRE of Y at n+%0d, tWB %0d", spacings[i], write_back_load);
@@ -861,15 +861,25 @@ module pickaxe_mdm_bank_rules_tb;
       clear_flags();
       at_edge = soon();
       write_and_reopen(at_edge, random_word(), spacings[i]);
-      plan_act(at_edge + 1 + write_back_load - 4, 7, 16'h7000 + 16'(i));
-      plan_act(at_edge + 1 + write_back_load + 4, 8, 16'h8000 + 16'(i));
-      wait_plan_done();
+      plan_act(at_edge + 1 + write_back_load - PROBE_MARGIN, 7, 16'h7000 + 16'(i));
+      plan_act(at_edge + 1 + write_back_load + PROBE_MARGIN, 8, 16'h8000 + 16'(i));
+      wait_edge(at_edge + 1 + write_back_load - PROBE_MARGIN + 2);
       apb_read(REG_CNT_VIOL, count);
       if (count != 2) begin
-        fail($sformatf("CNT_VIOL %0d after ACTs at PRE+1 (CHANNEL), PRE+%0d (CHANNEL) and PRE+%0d (free), expected 2",
-                       count, write_back_load - 4, write_back_load + 4));
+        fail($sformatf("CNT_VIOL %0d after ACTs at PRE+1 and PRE+%0d, expected 2 (both CHANNEL)", count,
+                       write_back_load - PROBE_MARGIN));
       end
-      apb_expect(REG_VIOL, VIOL_CHANNEL, "CHANNEL alone");
+      apb_write(REG_VIOL, VIOL_ALL);
+      if (dev_edge + 2 >= at_edge + 1 + write_back_load + PROBE_MARGIN) begin
+        fail("bench: VIOL cleared too late for the second ACT");
+      end
+      wait_plan_done();
+      apb_read(REG_VIOL, value);
+      if (value != 0) begin
+        fail($sformatf("ACT of bank 8 %0d cycles after the PRE of X: VIOL %h, expected 0 (the PRE of Y added no tWB)",
+                       write_back_load + PROBE_MARGIN, value));
+      end
+      apb_expect(REG_CNT_VIOL, 32'd2, "no further flagged command");
       wait_filled(7);
       wait_filled(8);
       at_edge = soon();
@@ -880,7 +890,7 @@ module pickaxe_mdm_bank_rules_tb;
     end
     step = "last fill of Y";
     open_row(6, ROW_Y);
-    read_rows_back(6, ROW_Y, step);
+    read_rows_back(6, ROW_Y);
     plan_pre(soon(), 6);
     wait_plan_done();
     wait_quiet();

@@ -14,8 +14,10 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # test_mode high moves the pclk domain onto scan_clk and arms the burst controllers
 set_case_analysis 1 [get_ports test_mode]
-# scan_en low lets each controller pass its burst of the fast clock and selects the D pin of every scan flop
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is low through capture, so each controller multiplexer passes its
+# burst. The select pins are held there, so that scan_en itself is timed.
+set_case_analysis 0 [get_pins {u_occ_dev.u_shift_mux.u_mux/B2 u_occ_bs.u_shift_mux.u_mux/B2}]
+set_case_analysis 1 [get_pins {u_occ_dev.u_shift_mux.u_mux/A2 u_occ_bs.u_shift_mux.u_mux/A2}]
 
 source flow/constraints/common.sdc
 
@@ -54,6 +56,14 @@ set_input_delay {*}$outside -min 0 $tester_inputs
 set_output_delay {*}$outside -max 5000 $tester_outputs
 set_output_delay {*}$outside -min 0 $tester_outputs
 
+# The tester moves scan_en only while scan_clk is low, at most 4 ns after its
+# fall at the pins, which leaves 1 ns to the next rising edge. The window
+# counts from the pin and not from a register's clock, because scan_en gates
+# the clocks at the clock gates' SE, and OpenSTA does not finish the timing
+# of an input that gates the clock of its own reference pin.
+set_input_delay -clock scan_clk -clock_fall -max 4000 [get_ports scan_en]
+set_input_delay -clock scan_clk -clock_fall -min 0 [get_ports scan_en]
+
 # scan ports against the fast domains
 # The tester holds scan_in and strobes scan_out at the scan_clk rate, so a
 # path between a scan port and a ck_dev or ck_bs register is bounded by one
@@ -65,6 +75,17 @@ set_max_delay 10000 -from [get_ports {scan_in[*]}] -to [get_clocks {ck_dev ck_bs
 set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks {ck_dev ck_bs}]
 set_max_delay 10000 -from [get_clocks {ck_dev ck_bs}] -to [get_ports {scan_out[*]}]
 set_false_path -hold -from [get_clocks {ck_dev ck_bs}] -to [get_ports {scan_out[*]}]
+
+# scan_en against the fast domains
+# A controller passes its first capture edge three fast cycles after its
+# synchroniser has taken the fall of scan_en, and the burst ends at least
+# 3.5 ns before scan_en may rise again. The paths from scan_en into the ck_dev
+# and ck_bs domains are therefore bounded to one ck_dev period after the
+# window (the bound counts from the fall of scan_clk), and hold is not
+# checked. check_constraints.tcl proves that scan_en meets those domains only
+# at SE pins, macro enables and the synchronisers.
+set_max_delay -ignore_clock_latency 4889 -from [get_ports scan_en] -to [get_clocks {ck_dev ck_bs}]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks {ck_dev ck_bs}]
 
 # burst select
 # test_occ_sel is set before scan_en falls and enters each clock controller

@@ -1,10 +1,24 @@
 source flow/constraints/func.sdc
 
 # Place and route leave test_mode and scan_en free, so that the shift paths
-# into the SI pins get hold repair on the functional clocks. Both pins are
-# static within a mode, and sign-off times them in the shift and capture modes.
+# into the SI pins get hold repair on the functional clocks. test_mode is
+# static within a mode, and sign-off holds it constant in each.
 unset_case_analysis [get_ports {test_mode scan_en}]
-set_false_path -from [get_ports {test_mode scan_en}]
+set_false_path -from [get_ports test_mode]
+# scan_en is low in function, so the select pins of each controller
+# multiplexer are held on the functional leg, and scan_en's paths end at its
+# registers, clock gates and macros.
+set_case_analysis 1 [get_pins {u_occ_dev.u_shift_mux.u_mux/A2 u_occ_bs.u_shift_mux.u_mux/A2}]
+set_case_analysis 0 [get_pins {u_occ_dev.u_shift_mux.u_mux/B2 u_occ_bs.u_shift_mux.u_mux/B2}]
+
+# Sign-off times scan_en in shift and capture from the fall of scan_clk, at
+# most 4 ns after it, so the enable must reach every pin in the 1 ns left to
+# the next rising edge, less scan_clk's 300 ps of setup uncertainty. The flow
+# bounds its paths to 600 ps, so that repair builds and sizes its net, and
+# does not repair its hold, which sign-off checks half a scan_clk period from
+# its launch.
+set_max_delay -ignore_clock_latency 600 -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # Sign-off also times shift and capture, which the flow does not see. There
 # some tester ports meet their registers against other clock arrivals than

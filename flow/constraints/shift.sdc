@@ -15,8 +15,10 @@ set_clock_uncertainty -hold 8 [get_clocks ck_bs]
 
 # test_mode high moves the pclk domain onto scan_clk
 set_case_analysis 1 [get_ports test_mode]
-# scan_en high selects the scan_clk leg of each clock controller and the SI pin of every scan flop
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high through shift, so each controller multiplexer takes its
+# scan_clk leg. The select pins are held there, so that scan_en itself is timed.
+set_case_analysis 1 [get_pins {u_occ_dev.u_shift_mux.u_mux/B2 u_occ_bs.u_shift_mux.u_mux/B2}]
+set_case_analysis 0 [get_pins {u_occ_dev.u_shift_mux.u_mux/A2 u_occ_bs.u_shift_mux.u_mux/A2}]
 
 source flow/constraints/common.sdc
 
@@ -29,6 +31,14 @@ set_input_delay {*}$outside -min 0 $tester_inputs
 set_output_delay {*}$outside -max 5000 $tester_outputs
 set_output_delay {*}$outside -min 0 $tester_outputs
 
+# The tester moves scan_en only while scan_clk is low, at most 4 ns after its
+# fall at the pins, which leaves 1 ns to the next rising edge. The window
+# counts from the pin and not from a register's clock, because scan_en gates
+# the clocks at the clock gates' SE, and OpenSTA does not finish the timing
+# of an input that gates the clock of its own reference pin.
+set_input_delay -clock scan_clk -clock_fall -max 4000 [get_ports scan_en]
+set_input_delay -clock scan_clk -clock_fall -min 0 [get_ports scan_en]
+
 # controller inputs
 # rst_dev_n and rst_bs_n reach the reset synchronisers of their domain, which
 # shifts on scan_clk, and of its clock controller, which runs on the raw fast
@@ -36,6 +46,12 @@ set_output_delay {*}$outside -min 0 $tester_outputs
 # are bounded as asynchronous inputs, and hold is not checked.
 set_max_delay 889 -from [get_ports {rst_dev_n rst_bs_n test_occ_sel}]
 set_false_path -hold -from [get_ports {rst_dev_n rst_bs_n test_occ_sel}]
+
+# scan_en meets the raw fast clocks only at the controllers' synchronisers, so
+# it is bounded as an asynchronous input, to one ck_dev period after its
+# window (the bound counts from the fall of scan_clk), and hold is not checked.
+set_max_delay -ignore_clock_latency 4889 -from [get_ports scan_en] -to [get_clocks {ck_dev ck_bs}]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks {ck_dev ck_bs}]
 
 # shift domains
 # The registers clocked through one clock controller or test clock

@@ -13,21 +13,9 @@ foreach warning [regexp -all -inline {\[WARNING STA-\d+\][^\n]*} $sdc_log] {
   lappend failures $warning
 }
 
-# clock gates in shift
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, and
-# would leave every register behind a clock gate from synthesis without a
-# clock in shift. Their SE pins are held at 0 here, with ENA left free, so
-# that the gate passes the clock on its unconditional CLK to GCLK arc. The
-# shift section below proves that each SE comes from scan_en.
-if {[file tail $::env(CHECK_SDC)] eq "shift.sdc"} {
-  foreach gate [get_cells -quiet clock_gate_* -filter "ref_name =~ ICG*"] {
-    set_case_analysis 0 [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
-  }
-}
-
-# For the same reason a gate whose ENA is tied high leaves its registers
-# untimed in every mode. This names the gate behind the unconstrained
-# endpoints that it causes.
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1,
+# so a gate whose ENA is tied high leaves its registers untimed in every
+# mode. This names the gate behind the unconstrained endpoints that it causes.
 foreach gate [get_cells -quiet clock_gate_* -filter "ref_name =~ ICG*"] {
   set net [[[sta::sta_to_db_inst $gate] findITerm ENA] getNet]
   if {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" &&
@@ -104,8 +92,8 @@ proc se_on_scan_en {inst} {
 
 # shift crossings
 # The shift constraints leave hold unchecked between the domains' registers
-# because SE is held at 1. That holds only if every one of them is a scan flop
-# whose SE comes from scan_en through buffers alone.
+# because scan_en is high through shift. That holds only if every one of them
+# is a scan flop whose SE comes from scan_en through buffers alone.
 # Spare flops of the committed map are plain, and stand in the domains with
 # their output open, so that they start no path at all.
 if {[file tail $::env(CHECK_SDC)] eq "shift.sdc"} {
@@ -158,6 +146,99 @@ if {[file tail $::env(CHECK_SDC)] eq "shift.sdc"} {
     incr gates
   }
   utl::info FLW 136 "$gates clock gates have SE on scan_en"
+}
+
+# The pins that a net drives, through buffers.
+proc loads_through_buffers {net} {
+  set loads {}
+  if {$net eq "NULL"} {
+    return $loads
+  }
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend loads {*}[loads_through_buffers [[$inst findITerm Y] getNet]]
+    } else {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+# loads of scan_en
+# The test modes hold the select pins of each controller multiplexer at the
+# mode's value of scan_en, and bound the paths from scan_en into the fast
+# clocks as a crossing, since it meets them only at synchronisers or where a
+# burst starts cycles later. That holds only if scan_en reaches, through
+# buffers, nothing but the SE pins of scan flops and clock gates, B2 of both
+# controller multiplexers, one inverter that drives both A2 pins, gates that
+# drive only macro enables, and one gate into each controller's synchroniser.
+if {[file tail $::env(CHECK_SDC)] in {shift.sdc capture.sdc}} {
+  set muxes {u_occ_dev.u_shift_mux.u_mux u_occ_bs.u_shift_mux.u_mux}
+  set found [dict create enables 0 scan_legs 0 fast_legs 0 macro_enables 0 synchronisers 0]
+  set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      # a buffer left without a load after repair has no output net
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+          continue
+        }
+        set inst [$pin getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set input [[$pin getMTerm] getName]
+        if {[string match BUF* $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+          continue
+        }
+
+        # what the gate drives, through buffers
+        set loads {}
+        set macro_enables 0
+        foreach output [$inst getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [loads_through_buffers [$output getNet]] {
+            lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+            if {[string match fake* [[[$load getInst] getMaster] getName]] &&
+                [[$load getMTerm] getName] in {ce_in we_in ren_in wen_in}} {
+              incr macro_enables
+            }
+          }
+        }
+
+        if {$input eq "SE" && ([string match SDFH* $master] || ([string match clock_gate_* $name] && [string match ICG* $master]))} {
+          dict incr found enables
+        } elseif {$input eq "B2" && $name in $muxes} {
+          dict incr found scan_legs
+        } elseif {[string match INV* $master] && [lsort $loads] eq [lsort [lmap mux $muxes {string cat $mux /A2}]]} {
+          dict incr found fast_legs 2
+        } elseif {$macro_enables && $macro_enables == [llength $loads]} {
+          dict incr found macro_enables $macro_enables
+        } elseif {[llength $loads] == 1 && [regexp {^u_occ_(dev|bs)\.u_test_sync\.stage.*/D$} [lindex $loads 0]]} {
+          dict incr found synchronisers
+        } else {
+          lappend failures "scan_en reaches $name/$input ($master), which is no scan enable, controller select, macro enable or synchroniser input"
+        }
+      }
+    }
+    set nets $next
+  }
+  foreach {kind words} {scan_legs "B2 pins" fast_legs "A2 pins through one inverter" synchronisers "synchroniser inputs"} {
+    if {[dict get $found $kind] != 2} {
+      lappend failures "scan_en reaches [dict get $found $kind] controller $words, not 2"
+    }
+  }
+  utl::info FLW 137 "scan_en reaches [dict get $found enables] SE pins, [dict get $found macro_enables] macro enables and the controllers' selects and synchronisers"
 }
 
 # scan inputs in capture

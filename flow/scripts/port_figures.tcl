@@ -10,6 +10,13 @@ foreach clock [all_clocks] {
   dict set clock_pins [get_name $clock] [get_full_name [lindex [$clock sources] 0]]
 }
 
+# The timer gathers the paths under set_max_delay in one group whatever their
+# clock, so each clock gets a group of its own and so its own worst paths.
+# In capture, scan_en reaches both fast domains under one bound.
+foreach clock [all_clocks] {
+  group_path -name [get_name $clock] -to $clock
+}
+
 # Every data input launches at time 0 of a virtual clock, and every output is
 # an endpoint of it, so a path's own arrival is its delay from the pin. The
 # period is a common multiple of 889, 1000 and 10000 ps, so the timer finds
