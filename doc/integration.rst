@@ -184,7 +184,7 @@ constraints. It applies the block's 5% derates to the clock-to-output arcs, as a
 A budget counts from the block's reference register, the one nearest the mean clock arrival, while the top's
 reference is the block's clock pin. The SDC therefore adds that register's arrival to each delay, the late arrival
 to the maximum delays and the early one to the minimum delays, as the flat timing of the block does with its derates.
-Two bounds need a figure that the models cannot carry, and the top's constraints give it:
+Three bounds need a figure that the models cannot carry, and the top's constraints give it:
 
 ======================================  ===========================================================================
 Bound                                   Top's bound
@@ -192,6 +192,9 @@ Bound                                   Top's bound
 ``rst_dev_n``, ``rst_bs_n``, one        the period less the clock arrival that the block's worst path leaves out:
 ``ck_dev`` period without clock         the largest requirement without latency minus the largest with the capture
 latency (``func``, ``capture``)         register's early arrival, over the reset's paths to each clock
+``scan_en`` to ``ck_dev`` and           the same, over ``scan_en``'s paths to each clock
+``ck_bs``, 4.889 ns without clock
+latency (``shift``, ``capture``)
 ``ck_dev`` and ``ck_bs`` to             10 ns less the late arrival of the ``scan_clk`` reference register, because
 ``scan_out``, 10 ns (``capture``)       under the bound the block counts the ``scan_out`` budget from the clock edge
 ======================================  ===========================================================================

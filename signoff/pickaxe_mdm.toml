@@ -49,7 +49,7 @@ plusargs = ["+test=shift", "+test=capture_dev", "+test=capture_bs", "+test=macro
 [[extra_bench]]
 top = "pickaxe_mdm_bank_rules_tb"
 files = ["tests/bank_rules_tb.sv"]
-plusargs = ["+test=pre_at_commit", "+test=two_tentative", "+test=late_write", "+test=channel_saturation"]
+plusargs = ["+test=pre_at_commit", "+test=two_tentative", "+test=late_write", "+test=channel_saturation", "+test=stale_slot"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -24,6 +24,7 @@ module pickaxe_mdm_bank_rules_tb;
   localparam logic [11:0] REG_TIMING1 = 12'h00C;
   localparam logic [11:0] REG_STATUS = 12'h020;
   localparam logic [11:0] REG_VIOL = 12'h024;
+  localparam logic [11:0] REG_CNT_WCRC = 12'h04C;
   localparam logic [11:0] REG_CNT_VIOL = 12'h050;
 
   localparam logic [31:0] VIOL_CHANNEL = 32'h0000_0200;
@@ -981,6 +982,73 @@ module pickaxe_mdm_bank_rules_tb;
     wait_quiet();
   endtask
 
+  // bank 1's tentative write-back in the slot of bank 2's last one
+  localparam logic [15:0] ROW_STALE = 16'h5200;
+  localparam logic [15:0] ROW_FAILING = 16'h5100;
+  localparam logic [15:0] ROW_FILLER = 16'h5300;
+
+  task automatic stale_slot_round(int latency);
+    logic [255:0] data;
+    longint at_edge;
+    logic [31:0] row_stale;
+    row_stale = row_address(2, ROW_STALE);
+    set_latency(latency);
+
+    step = $sformatf("WL %0d, tentative write-back of bank 2", latency);
+    data = random_word();
+    at_edge = soon();
+    plan_write(at_edge, 2, 7, data, 1'b1);
+    plan_pre(at_edge + 1, 2);
+    truth[{row_stale, 6'd7}] = data;
+    expect_writeback(row_stale);
+    wait_plan_done();
+    wait_transfers();
+
+    // three fills bring the tail of the four-slot transfer queue back to the slot that bank 2's entry used
+    step = $sformatf("WL %0d, fills of banks 2, 3 and 1", latency);
+    at_edge = soon();
+    plan_act(at_edge, 2, ROW_STALE);
+    plan_act(at_edge + 1, 3, ROW_FILLER);
+    plan_act(at_edge + 2, 1, ROW_FAILING);
+    wait_plan_done();
+    wait_filled(2);
+    wait_filled(3);
+    wait_filled(1);
+
+    // bank 2's write commits while bank 1's entry waits for its failing CRC
+    step = $sformatf("WL %0d, bank 2 stored while bank 1 is tentative", latency);
+    data = random_word();
+    at_edge = soon();
+    plan_write(at_edge, 2, 8, data, 1'b1);
+    plan_write(at_edge + 2, 1, 5, random_word(), 1'b0);
+    plan_pre(at_edge + 3, 1);
+    plan_pre(at_edge + 16, 2);
+    plan_pre(at_edge + 17, 3);
+    truth[{row_stale, 6'd8}] = data;
+    expect_writeback(row_stale);
+    wait_plan_done();
+    wait_transfers();
+    check_store_untouched(row_address(1, ROW_FAILING));
+
+    open_row(2, ROW_STALE);
+  endtask
+
+  task automatic test_stale_slot();
+    int latencies [3] = '{2, 5, 8};
+    step = "first fill";
+    open_row(2, ROW_STALE);
+    apb_write(REG_CNT_WCRC, 32'h0);
+    foreach (latencies[i]) begin
+      stale_slot_round(latencies[i]);
+    end
+    step = "close";
+    plan_pre(soon(), 2);
+    wait_plan_done();
+    wait_quiet();
+    apb_expect(REG_VIOL, 32'h0, "no violation");
+    apb_expect(REG_CNT_WCRC, 32'd3, "one failing write a round");
+  endtask
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "pre_at_commit";
@@ -994,6 +1062,8 @@ module pickaxe_mdm_bank_rules_tb;
       test_late_write();
     end else if (test_name == "channel_saturation") begin
       test_channel_saturation();
+    end else if (test_name == "stale_slot") begin
+      test_stale_slot();
     end else begin
       fail($sformatf("unknown test %s", test_name));
     end

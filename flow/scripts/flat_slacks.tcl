@@ -49,12 +49,12 @@ foreach clock [all_clocks] {
                 [clock_arrival $pin $clock min] [clock_arrival $pin $clock max]]
 }
 
-# capture clock under the reset bounds
-# The resets' bound ignores clock latency, while a model's setup arc already
-# subtracts the capture register's early clock arrival. A top on the models
-# keeps the bound less the worst requirement without latency minus the worst
-# one with it, over the paths from the reset.
-foreach port [get_ports {rst_dev_n rst_bs_n}] {
+# capture clock under the asynchronous bounds
+# The bounds of the resets and of scan_en ignore clock latency, while a
+# model's setup arc already subtracts the capture register's early clock
+# arrival. A top on the models keeps the bound less the worst requirement
+# without latency minus the worst one with it, over the paths from the port.
+foreach port [get_ports {rst_dev_n rst_bs_n scan_en}] {
   set without {}
   set with {}
   foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1] {

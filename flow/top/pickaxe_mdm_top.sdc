@@ -1,8 +1,9 @@
 # The session sets top_mode (func, shift or capture), clock_insertion and
 # bound_latency before it reads this file. clock_insertion gives, for each
 # clock, the block's reference register and its early and late clock arrival
-# in picoseconds, and bound_latency, for each reset input and capture clock,
-# the clock arrival that its bound must leave out, from the integration notes.
+# in picoseconds, and bound_latency, for each reset input, scan_en and
+# capture clock, the clock arrival that its bound must leave out, from the
+# integration notes.
 
 # clocks
 create_clock -name ck_dev -period 889 [get_ports ck_dev]
@@ -26,15 +27,13 @@ if {$top_mode eq "func"} {
 set_propagated_clock [all_clocks]
 
 # test pins
-# test_mode, scan_en and test_occ_sel select the mode, and scan_clk is held
-# low outside the test modes.
+# test_mode selects the mode, and scan_clk is held low outside the test
+# modes. The models of shift and capture hold scan_en's value inside the
+# block, so the top times it as a data input.
 if {$top_mode eq "func"} {
   set_case_analysis 0 [get_ports {test_mode scan_en test_occ_sel scan_clk}]
-} elseif {$top_mode eq "shift"} {
-  set_case_analysis 1 [get_ports {test_mode scan_en}]
 } else {
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
 }
 
 # port drivers and loads
@@ -115,6 +114,20 @@ if {$top_mode eq "shift"} {
     }
   }
   set_false_path -hold -from [get_ports {rst_dev_n rst_bs_n}]
+}
+
+# scan_en
+# As in shift.sdc and capture.sdc, scan_en counts from the fall of scan_clk
+# at the pin, and its paths into the raw fast clocks are bounded to one
+# ck_dev period after its window, less the capture clock arrival that the
+# models' setup arcs already subtract.
+if {$top_mode ne "func"} {
+  set_input_delay -clock scan_clk -clock_fall -max 4000 [get_ports scan_en]
+  set_input_delay -clock scan_clk -clock_fall -min 0 [get_ports scan_en]
+  dict for {clock latency} [dict get $::bound_latency scan_en] {
+    set_max_delay -ignore_clock_latency [expr {4889 - $latency}] -from [get_ports scan_en] -to [get_clocks $clock]
+  }
+  set_false_path -hold -from [get_ports scan_en] -to [get_clocks {ck_dev ck_bs}]
 }
 
 # In capture the tester holds scan_in and strobes scan_out at the scan_clk
