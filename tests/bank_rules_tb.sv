@@ -1049,26 +1049,64 @@ module pickaxe_mdm_bank_rules_tb;
     apb_expect(REG_CNT_WCRC, 32'd3, "one failing write a round");
   endtask
 
+  bit started;
+  bit ended;
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "pre_at_commit";
     end
-    start_up();
-    if (test_name == "pre_at_commit") begin
-      test_pre_at_commit();
-    end else if (test_name == "two_tentative") begin
-      test_two_tentative();
-    end else if (test_name == "late_write") begin
-      test_late_write();
-    end else if (test_name == "channel_saturation") begin
-      test_channel_saturation();
-    end else if (test_name == "stale_slot") begin
-      test_stale_slot();
-    end else begin
+    if (!(test_name inside {"pre_at_commit", "two_tentative", "late_write", "channel_saturation", "stale_slot"})) begin
       fail($sformatf("unknown test %s", test_name));
+      finish_run();
     end
+    start_up();
+    started = 1'b1;
+    wait (ended);
     note($sformatf("%s ended at ck_dev edge %0d", test_name, dev_edge));
     finish_run();
+  end
+
+  // one process for each test, which keeps the code that Verilator writes for
+  // each process small enough to compile in minutes
+  initial begin : run_pre_at_commit
+    wait (started);
+    if (test_name == "pre_at_commit") begin
+      test_pre_at_commit();
+      ended = 1'b1;
+    end
+  end
+
+  initial begin : run_two_tentative
+    wait (started);
+    if (test_name == "two_tentative") begin
+      test_two_tentative();
+      ended = 1'b1;
+    end
+  end
+
+  initial begin : run_late_write
+    wait (started);
+    if (test_name == "late_write") begin
+      test_late_write();
+      ended = 1'b1;
+    end
+  end
+
+  initial begin : run_channel_saturation
+    wait (started);
+    if (test_name == "channel_saturation") begin
+      test_channel_saturation();
+      ended = 1'b1;
+    end
+  end
+
+  initial begin : run_stale_slot
+    wait (started);
+    if (test_name == "stale_slot") begin
+      test_stale_slot();
+      ended = 1'b1;
+    end
   end
 
 endmodule
