@@ -70,6 +70,12 @@ modes = ["capture"]
 reason = "each chain's last flop reaches its scan_out port, which the tester reads only in shift, after the capture pulses, when scan_clk clocks every chain"
 
 [[crossing]]
+scheme = "other"
+from = ["phy_*", "bl_*", "apb_*", "presetn"]
+modes = ["shift"]
+reason = "in shift scan_en holds every SE pin at 1, so a scan flop's D pin and a clock gate's enable capture nothing; the tester's data inputs reach only those, bounded by one scan_clk period in shift.sdc, and check_constraints.tcl proves that every register of the shift domains is a scan flop with its SE on scan_en and that every gate's SE comes from scan_en"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.ack_toggle", "u_apb_regs.request_toggle", "u_fill_fifo.rd_code", "u_fill_fifo.wr_code", "u_request_fifo.rd_code", "u_request_fifo.wr_code", "u_wb_fifo.rd_code", "u_wb_fifo.wr_code"]
 reason = "APB request and acknowledge toggles, and the Gray-coded pointers of the three asynchronous FIFOs, each into a two-flop synchroniser"
