@@ -53,11 +53,14 @@ foreach clock [all_clocks] {
 # The bounds of the resets and of scan_en ignore clock latency, while a
 # model's setup arc already subtracts the capture register's early clock
 # arrival. A top on the models keeps the bound less the worst requirement
-# without latency minus the worst one with it, over the paths from the port.
+# without latency minus the worst one with it, over every endpoint of the
+# port. scan_en reaches 16,000 endpoints in capture, and the worst one with
+# latency can be a synchroniser at the clock root that the worst thousand
+# without latency leave out.
 foreach port [get_ports {rst_dev_n rst_bs_n scan_en}] {
   set without {}
   set with {}
-  foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     if {![$path_end is_path_delay]} {
       continue
     }
