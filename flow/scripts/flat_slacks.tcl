@@ -65,11 +65,21 @@ foreach port [get_ports {rst_dev_n rst_bs_n scan_en}] {
       continue
     }
     set clock [$path_end target_clk]
-    set clock_pin [get_pins [get_full_name [get_cells -of_objects [$path_end pin]]]/CLK]
     set required [expr {[sta::time_sta_ui [[$path_end path] arrival]] + [sta::time_sta_ui [$path_end margin]]}]
     set name [get_name $clock]
     dict set without $name [expr {[dict exists $without $name] ? max([dict get $without $name], $required) : $required}]
-    set required [expr {$required - [clock_arrival $clock_pin $clock min]}]
+
+    # a register's CLK, or the clock pins of a macro that scan_en enables
+    set arrivals {}
+    foreach pin [get_pins -of_objects [get_cells -of_objects [$path_end pin]]] {
+      if {[get_property $pin lib_pin_name] in {CLK clk rclk wclk}} {
+        lappend arrivals [clock_arrival $pin $clock min]
+      }
+    }
+    if {![llength $arrivals]} {
+      error "no clock pin at [get_full_name [$path_end pin]]"
+    }
+    set required [expr {$required - [tcl::mathfunc::min {*}$arrivals]}]
     dict set with $name [expr {[dict exists $with $name] ? max([dict get $with $name], $required) : $required}]
   }
   dict for {name required} $without {
