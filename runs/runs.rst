@@ -69,6 +69,9 @@ trial24     trial22 tree, hold 20 ps   CTS                                      
 trial25     trial14 placed, e58057f    route      +36.6 ps    +36.6 ps              +3.6 ps   0         0
 so-trial25  trial25 build, e58057f     sign-off   +47.7 ps    +47.7 ps              +1.0 ps   n/a       0    71,386  11,094 um2
 hold-25     trial25, f4ddbd7 ECO       slack      +47.7 ps    +47.7 ps              +8.1 ps   n/a       n/a
+trial26     commit f8fde5e             route      +32.9 ps    +32.9 ps              +9.4 ps   0         0
+so-trial26  trial26 build, f8fde5e     slack      +42.0 ps    +42.0 ps              +6.0 ps   n/a       n/a
+signoff-8   commit 1483b08, 8b28d64    route      +33.1 ps    +33.1 ps              +14.0 ps  0         0    70,978  11,091 um2
 ==========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -146,6 +149,7 @@ signoff-7.rst                 seventh make signoff: SIGNOFF PASS in one run with
 signoff-6.rst                 sixth make signoff and record-6: release 1.2, macro pin hold margin kept
 eco-vt.rst                    threshold swaps on the filled database become the ECO stage of make signoff
 signoff-3.rst                 third make signoff: functional setup and hold met, slew misses from 639 to 54, clocks slew new
+signoff-8.rst                 eighth make signoff: bank-state repairs and scan_en timed; crossings listed, views committed
 ============================  ===================================================================
 
 ``trial1`` to ``trial11`` are the first runs with clock gates from synthesis and spare cells (runs/clock-gates.rst).
@@ -180,4 +184,12 @@ routing was started three times, the first two stopped by the clock balance that
 ``so-trial25`` is the sign-off run on its build, whose hold figure is at FF in ``capture`` and whose cells are
 sign-off's placed count. ``hold-25`` ran only sign-off's ``parasitics`` and ``slack`` on ``trial25`` after its
 ECO stage was run again with the scripts of commit f4ddbd7; its hold figure is at FF in ``capture``.
+``trial26`` ran the flow of commit f8fde5e from synthesis, the last RTL before the bank-state repairs; its row
+gives the flow's slacks after global routing and the detailed router's final count. ``so-trial26`` ran only
+sign-off's ``parasitics``, ``clocks``, ``electrical`` and ``slack`` on its build after the ECO stage, all of which
+passed; its hold figure is at FF. ``signoff-8``, the eighth ``make signoff``, laid out the RTL of commit bc96964 with
+``scan_en`` timed; its row gives the flow's slacks after global routing, the detailed router's final count and
+sign-off's placed count, and its sign-off run failed on ``crossings``, ``rebuilt`` and ``record``
+(runs/signoff-8.rst). ``crossings-8`` and ``record-8`` ran ``signoff`` again on its build, the first with
+``--only crossings`` at commit 93d0be3, the second whole with ``--record``.
 

@@ -19,25 +19,40 @@ next to the PHY pins, and the FIFOs and fill engine lie south and east next to t
 ## Status
 
 Release 1.3, which adds clock gates, spare cells and hold margin, is in progress on the commits after 3fbae36.
-Release 1.2 stays the signed-off release, and commit c86ddf0 rebuilds it; `make signoff` on a later commit builds
-the design with clock gates, which does not yet meet the bounds below. The latest layout with the gates was routed
-with the flow of commit e58057f and run through `signoff` as a trial (`so-trial25`, runs/clock-gates.rst): SIGNOFF
-FAIL on clock pin slew alone among the design's checks (17 of 15,899 pins between 60 and 65 ps at TT), with
-93.9 mW of power, setup +47.7 ps and hold +1.0 ps at FF. The ECO stage of commit f4ddbd7, run again on that
-layout, took hold to +8.1 ps at FF in every mode (`hold-25`, sign-off's `slack` alone); commit e7ac0ba, for
-the slew, has not been routed. What release 1.3 has so far:
+Release 1.2 stays the signed-off release, and commit c86ddf0 rebuilds it.
+
+The latest layout is run `signoff-8` (runs/signoff-8.rst), a `make signoff` of a clone that ran its tree step and
+everything after at commit 1483b08 and its sign-off run at 8b28d64. It lays out the RTL of commit bc96964, which
+mends four faults of the bank state (a write-back lost when a PRE met its write's CRC check, the link stopped by two
+tentative PREs of one bank, a late write dirtying the next row, and the channel timer one cycle long after
+saturating), with `scan_en` timed in `shift` and `capture`. The flow is the gated flow of release 1.3 with the tree
+step of commit f6d31f7. Its sign-off gave SIGNOFF FAIL: 26 checks passed, among them `slack` (setup +60.2 ps, hold
++2.3 ps at FF), `clocks` (clock pin slew 54.1 ps at TT), `electrical`, `drc`, `lvs`, `gatesim` and `ir`; `crossings`
+failed on the tester's data inputs in `shift`, which commit 93d0be3 lists (run `crossings-8` passes);
+`rebuilt` failed on release 1.2's views, and the views of `signoff-8` are now committed; `record` failed on
+`signoff-7`'s figures, and runs/signoff.csv now holds `signoff-8`'s (run `record-8`). `sdc` stays open on `scan_en`'s
+input window in `shift` and `capture` (signoff/pending). No `make signoff` of a clean checkout of the commit with
+these views has been made yet, and with those two rows pending its best verdict is SIGNOFF OPEN. The own checks after the sign-off run passed but `make check-top`, which with the bound corrections of commits beee313 and e90425a still reads `scan_en` in `capture` at SS 6.4 ps below the layout, over its 5 ps tolerance (signoff/pending); `check-model` passes at SS, TT and FF.
+
+`scan_en` moves only while `scan_clk` is low, from 0 to 4 ns after its fall at the pin (doc/integration.rst, Port
+budgets). The limits give every `scan_*` input 0 to 5 ns from the mean `scan_clk` arrival, which a window that must
+end before the next rising edge cannot meet, so that item stands in signoff/pending rather than being met by a
+window that the test protocol forbids. Within the stated window `scan_en` meets setup by at least 356.7 ps and hold
+by at least 4.69 ns in both modes at SS and FF, over 16,583 paths.
+
+What release 1.3 has so far:
 
 | Part | State |
 |---|---|
 | Where the power of release 1.2 goes, by unit and kind, and how often each register group loads | done (runs/power-split.rst, `make power-split`): flops 23.5 mW, clock tree 15.1 mW, macros 64.1 mW of 113.0 |
 | Clock gates inferred in synthesis from the load enables, test pin on `scan_en` after synthesis | done (runs/clock-gates.rst): 91 gates over 11,432 of 15,840 flops, 9.5% less cell area; the write and read path stages and the pair outputs have no load enable in the RTL and are not gated |
 | Chain stitching, shift domains, constraint proofs, floorplan and chain check, scan shift simulation and clock report through the gates | done, each seen to fail on a bad input; in CI on the placed design |
-| Clock tree through the gates | open on clock pin slew: 25 runs of the tree step (runs/clock-gates.rst). The tree is built over gate copies, register buffer pairs and the macros' clock buffers as sinks, each stage sized by its registers' lateness within a size its load allows, with whole-buffer moves for what sizing leaves, clusters within 24 um of their centroid and resistance-aware global routing. Routed, `trial25` reads `ck_dev` 256.2 to 304.0 ps at SS (47.9 ps of skew) and `ck_bs` 23.6 ps with the flow's extraction, and `make report-clocks` passes at every corner; sign-off (`so-trial25`) passes port skew and finds 17 register clock pins over 60 ps at TT, behind five `ICGx1` copies, which commit e7ac0ba no longer allows for more than one register |
-| Spare cells: 875 in 48 groups, 1.55% of the cells, and the committed map (flow/spares.tsv) | done at placement and counted apart by the checks; each domain's spare flops only where its registers are (44, 14 and 1); routed in `trial18`, 0.76 uW of leakage at TT (runs/clock-gates.rst) |
+| Clock tree through the gates | met in two routed layouts, not yet in a release: `trial26` (commit f8fde5e, the RTL before bc96964) passed sign-off's `clocks`, `slack` and `electrical` alone (`so-trial26`: clock pin slew 49.2 ps at TT, setup +42.0 ps, hold +6.0 ps), and `signoff-8` passed `clocks` with 54.1 ps at TT and `ck_dev` port skew of 14.9 ps at SS; `make report-clocks` on `signoff-8` reads `ck_dev` 263.5 to 304.6 ps at SS (41.1 ps of skew) and `ck_bs` 207.8 to 229.1 ps. The tree is built over gate copies, register buffer pairs and the macros' clock buffers as sinks (runs/clock-gates.rst), with `ICGx1` kept to one register (commit e7ac0ba) |
+| Spare cells: 877 in 48 groups, 1.24% of the 70,978 placed cells of `signoff-8`, and the committed map (flow/spares.tsv) | done at placement and counted apart by the checks; each domain's spare flops only where its registers are. The map is written from the final layout of `signoff-8`, since the RTL of bc96964 moved which domains are near each group; the map of `trial14` named flops that the new placement gives other domains, and failed CI on commit f6d31f7 (run `ci-26`) |
 | The ID value's low byte from eight kept tie cells | done (rtl/mdm_tie_cell.sv, `make check-id-ties`), with `mdm_apb_regs` proved equal at every output to its frozen version (`make formal`, complete) |
 | Port buffers at every scan input, macro clock feed chosen at FF, clock wires with 15% more capacitance at FF, hold aimed at 14 ps | in the flow and routed in `trial18`; the macro clock buffers are now sinks of the tree whose size is chosen at FF within 40 ps at SS, because feeds hung on the built tree slowed the registers below them (runs/clock-gates.rst) |
-| Power at most 100 mW | 93.9 mW at TT on the unchanged workload in `so-trial25`, estimate (typical SRAM views): flops 10.2, clock tree 9.7, other logic 9.9, macros 64.1, leakage 1.5 mW, against 113.0 mW in `signoff-7`; not yet in a signed-off layout |
-| Hold at least +6 ps at FF | met on `trial25` by the ECO stage of commit f4ddbd7, not yet in a release: sign-off's `slack` on its result (`hold-25`) reads +8.8 ps in `func`, +8.1 ps in `capture` and +8.9 ps in `shift` at FF, setup +47.7 ps, where `so-trial25`, before the stage's fast-corner session, read +1.6 and +1.0 ps at the fill data inputs. The stage swaps thresholds on the routed database, 29 cells on `trial25`, with no new cell (runs/clock-gates.rst) |
+| Power at most 100 mW | 94.1 mW at TT on the unchanged workload in `signoff-8`, estimate (typical SRAM views): flops 10.3, clock tree 9.6, other logic 10.2, macros 64.1, leakage 1.5 mW, against 113.0 mW in `signoff-7`; not yet in a signed-off layout |
+| Hold at least +6 ps at FF | not met in `signoff-8`: +2.3 ps at FF in `capture` (`phy_wdata[3]`), after the ECO stage swapped 211 cells to a slower threshold and left 3 endpoints under its 8 ps aim with both corners loaded. `trial26` read +6.0 ps (`so-trial26`) and `trial25` +8.1 ps after the ECO stage of commit f4ddbd7 (`hold-25`) |
 | The release's two sign-off runs | not made (signoff/pending) |
 
 Release 1.2 is commit c86ddf0, whose `make signoff` rebuilds its layout and views; the commits after it up to 3fbae36
@@ -68,7 +83,7 @@ is commit c15d406, with the views of `signoff-4` (runs/release-1.0.rst).
 
 The RTL is frozen at commit b98e975: later RTL changes need a reason from a report, a review or a failing test. One
 was made for release 1.3: the ID value's low byte comes from tie cells of its own, after scripts/check_id_ties.py
-failed on every bit of the gated netlist, where synthesis had folded the constant into the read logic. The outline and pin order of the RTL freeze (doc/outline.rst, doc/pin_order.rst) are unchanged, and
+failed on every bit of the gated netlist, where synthesis had folded the constant into the read logic. Commit bc96964 changed rtl/mdm_bank_state.sv for four faults, each shown by a run of tests/bank_rules_tb.sv that fails before it and passes after it (runs/signoff-8.rst). The outline and pin order of the RTL freeze (doc/outline.rst, doc/pin_order.rst) are unchanged, and
 doc/integration.rst gives the notes for the chip top.
 
 In `signoff-4`, which `signoff-5` repeats, the layout closed every miss of `signoff-3`, each with a short record
@@ -87,6 +102,7 @@ under runs/:
 | Specification, interface, design review, reference model, Murphi models | done |
 | RTL of every unit, macro wrappers and own macro models | done, frozen at commit b98e975 |
 | Self-checking testbench (12 runs) and test-mode bench (5 runs), coverage and mutants | done, in CI |
+| Bank-rule bench, tests/bank_rules_tb.sv (5 runs: `pre_at_commit`, `two_tentative`, `late_write`, `channel_saturation`, `stale_slot`) | done, in CI and in `make signoff` as an extra bench of `signoff`'s `coverage` and `mutants` checks, which fail on a run of it that fails (seen with an unknown test name); the first four fail on the RTL before bc96964, `stale_slot` fails on mutant 93 (runs/signoff-8.rst) |
 | Constraints for `func`, `shift` and `capture`, flow through placement on the designed floorplan | done, in CI |
 | Scan chains stitched per domain (28 chains of 92 to 589 flops), chain checks | done, in CI |
 | Clock tree with fixed controllers, pin buffers, a buffered `scan_clk` trunk, macro clock buffers and no leaf across a macro | done (`signoff-6`, `signoff-7`): insertion, skew and clock pin slew met; the macro clock feed is chosen at SS only (runs/port-buffers.rst) |
@@ -216,7 +232,7 @@ with another flow run paused (run `ci-19`, 811 s), on commit d75bd84 in 14.1 min
 hold cut, after commit 3789057 had cut the hold of the clock gates' enables in `shift`. Commit d38e576 bounds them,
 and on commit 947a4a0 `.ci/run` passed in 15.5 minutes on 8 cores beside a detailed route on the other 7 (run
 `ci-23`, 927 s), and on commit ac3bb8f in 18.5 minutes on 7 cores beside a global route (run `ci-24`, 1,110 s), and on commit
-3a23acf in 19.0 minutes on the 15 cores alone (run `ci-25`, 1,138 s); the commit after it changes the README only.
+3a23acf in 19.0 minutes on the 15 cores alone (run `ci-25`, 1,138 s); the commit after it changes the README only. On commit f6d31f7 CI failed after 23 minutes (run `ci-26`, 1,380 s): the floorplan and chain check found two spare flops that the committed map did not name, since the RTL of bc96964 placed differently; commit 1483b08 writes the map again. On commit 8b28d64 `.ci/run` with an empty HOME passed in 38.2 minutes on 7 cores beside the hand-off of `signoff-8` (run `ci-27`, 2,289 s), half an hour of it in the Verilator build of the bank-rule bench, whose tasks were inlined into one process; with one process for each test (commit da1fc4e) it passed in 16.8 minutes on 7 cores beside `signoff-8`'s sign-off run (run `ci-28`, 1,009 s, a clone of the same tree as da1fc4e).
 
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
 FF, then every own check; `make hand-off` writes the LEF, the Liberty models, GDS, netlist, SPEF and SDCs from the
