@@ -192,4 +192,6 @@ passed; its hold figure is at FF. ``signoff-8``, the eighth ``make signoff``, la
 sign-off's placed count, and its sign-off run failed on ``crossings``, ``rebuilt`` and ``record``
 (runs/signoff-8.rst). ``crossings-8`` and ``record-8`` ran ``signoff`` again on its build, the first with
 ``--only crossings`` at commit 93d0be3, the second whole with ``--record``.
-
+``views-8`` wrote the seven hand-off models again from ``signoff-8``'s build with the port figures taken over
+every endpoint under a bound, and ran ``make check-top`` on them, which passed in every mode at SS and FF
+(runs/signoff-8.rst).

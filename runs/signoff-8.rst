@@ -136,13 +136,27 @@ Every own check after the sign-off run passed but ``check-views``:
   ``scan_en`` reads +350.3 ps on the views against +356.7 ps on the layout: 6.4 ps, over the 5 ps tolerance, on the
   safe side. Every other port lies within 3.1 ps. The residual was not traced before this record was written.
 
+Views again (views-8)
+---------------------
+
+The residual came from the port figures, not from the bound correction. flow/scripts/port_figures.tcl took each
+input's setup over the ten worst paths of each clock group, and the timer ranks those by slack, which under
+``scan_en``'s bound leaves the capture clock arrival out. At SS their nominal setup into ``ck_dev`` was 236.5 ps,
+against 252.5 ps in write_timing_model's own arc, and scripts/write_views.py added to that arc the derate of the
+ten paths (35.8 ps) rather than that of the worst one (34.6 ps); into ``ck_bs`` the ten read 294.3 ps against
+379.3 ps. The script now takes every endpoint of an input whose paths lie under such a bound. Run ``views-8``
+wrote the seven models again from this build at that commit: the functional and shift models are unchanged, and
+the capture models' ``scan_en`` arcs moved (``ck_dev`` at SS from 286.2 to 285.0 ps of setup, rise). ``make
+check-top`` then passed in every mode at SS and FF, ``scan_en`` in ``capture`` at SS reading +354.5 ps on the views
+against +356.7 ps on the layout, and the largest difference of any port is 3.1 ps (``rst_bs_n`` setup at SS).
+
 Failed or unchecked
 -------------------
 
 - The verdict is not a pass, and this run is not a release. A ``make signoff`` of a clean checkout of the commit
   that holds these views has not been made; with the ``sdc`` rows pending its best verdict is SIGNOFF OPEN.
-- ``check-top`` fails in ``capture`` at SS on ``scan_en`` alone, by 6.4 ps against a tolerance of 5 ps (signoff/pending,
-  ``check-top-scan-en``).
+- ``check-top`` failed in ``capture`` at SS on ``scan_en`` alone, by 6.4 ps against a tolerance of 5 ps, until the
+  port figures were mended (run ``views-8``, above).
 - Hold at FF is +2.3 ps, under the +6 ps aimed at for release 1.3 (signoff/pending, ``hold-6ps``).
 - Two of twenty random-start seeds of the bank-rule bench fire the RTL assertions ``wb_credit_kept`` and
   ``host_spacing`` before reset; the netlist carries no assertion.

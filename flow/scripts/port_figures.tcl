@@ -43,6 +43,26 @@ set to_ps 1e12
 # driver's delay and slew into its resistance, then stay in the arcs, which
 # counted from the first cell in release 1.2 read up to 21.5 ps of setup too
 # much at scan_in[26], the one input whose first cell stands far from its pin.
+#
+# The timer ranks a group's paths by slack. Under a bound that ignores clock
+# latency (the resets, and scan_en in the test modes) that slack leaves the
+# capture clock out, so the ten worst paths need not hold the worst figure:
+# at scan_en in capture at SS they read 16 ps less than write_timing_model's
+# own arc, and their derate came from other paths. Such an input's figures
+# are taken over every endpoint, as flow/scripts/flat_slacks.tcl takes its
+# bound correction.
+proc input_paths {port input_edge side} {
+  set path_ends [find_timing_paths -${input_edge}_from $port -path_delay $side \
+                   -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path_end $path_ends {
+    if {[$path_end is_path_delay]} {
+      return [find_timing_paths -${input_edge}_from $port -path_delay $side \
+                -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    }
+  }
+  return $path_ends
+}
+
 proc input_figures {} {
   global clock_pins to_ps
   set worst {}
@@ -50,8 +70,7 @@ proc input_figures {} {
     set name [get_full_name $port]
     foreach input_edge {rise fall} {
       foreach side {max min} {
-        foreach path_end [find_timing_paths -${input_edge}_from $port -path_delay $side \
-                            -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        foreach path_end [input_paths $port $input_edge $side] {
           if {[$path_end is_unconstrained]} {
             continue
           }

@@ -32,7 +32,7 @@ failed on the tester's data inputs in `shift`, which commit 93d0be3 lists (run `
 `rebuilt` failed on release 1.2's views, and the views of `signoff-8` are now committed; `record` failed on
 `signoff-7`'s figures, and runs/signoff.csv now holds `signoff-8`'s (run `record-8`). `sdc` stays open on `scan_en`'s
 input window in `shift` and `capture` (signoff/pending). No `make signoff` of a clean checkout of the commit with
-these views has been made yet, and with those two rows pending its best verdict is SIGNOFF OPEN. The own checks after the sign-off run passed but `make check-top`, which with the bound corrections of commits beee313 and e90425a still reads `scan_en` in `capture` at SS 6.4 ps below the layout, over its 5 ps tolerance (signoff/pending); `check-model` passes at SS, TT and FF.
+these views has been made yet, and with those two rows pending its best verdict is SIGNOFF OPEN. The own checks after the sign-off run passed but `make check-top`, which read `scan_en` in `capture` at SS 6.4 ps below the layout; with the port figures of the capture models taken over every endpoint under `scan_en`'s bound, the views of run `views-8` pass it in every mode at SS and FF, every port within 3.1 ps of the layout, and `check-model` passes at SS, TT and FF.
 
 `scan_en` moves only while `scan_clk` is low, from 0 to 4 ns after its fall at the pin (doc/integration.rst, Port
 budgets). The limits give every `scan_*` input 0 to 5 ns from the mean `scan_clk` arrival, which a window that must
