@@ -2,11 +2,13 @@ Pickaxe-MDM integration notes
 =============================
 
 ``pickaxe_mdm`` is delivered as a flat hard block. The chip top places it, joins its supplies from above, drives its
-clocks and ports within the budgets below, and times it with its Liberty models. These notes describe release 1.2
-(commit c86ddf0): the layout of run ``signoff-6``, whose port buffers stand at their pins (runs/port-buffers.rst),
-which run ``signoff-7`` repeated, and its timing models, which carry the block's port timing (runs/views-ports.rst,
-runs/views-drive.rst). runs/signoff-7.rst gives the release's sign-off verdict, and runs/signoff-6.rst the layout's
-first run. signoff/pending gives each item still open with its figure.
+clocks and ports within the budgets below, and times it with its Liberty models. The views committed in views/
+are those of run ``signoff-9`` (commit 3cf2b52, RTL of commit bc96964 with the bank-state repairs and ``scan_en``
+timed in the test modes), which gave SIGNOFF OPEN on ``scan_en``'s window alone and is not a signed-off release
+(runs/signoff-9.rst); the Results below are that run's. The signed-off release is 1.2 (commit c86ddf0): the layout
+of run ``signoff-6``, which run ``signoff-7`` repeated (runs/signoff-7.rst), with the views committed at that commit.
+Figures below that name an earlier run are that run's. The timing models carry the block's port timing
+(runs/views-ports.rst, runs/views-drive.rst). signoff/pending gives each item still open with its figure.
 
 Views
 -----
@@ -129,14 +131,15 @@ flow/scripts/port_drive.tcl times that driver into each input pin of the model, 
 block's derates, and scripts/write_views.py takes the latest of that delay off each setup figure and adds the
 earliest to each hold figure. With the budgets' driver, the top then reads the layout's arrival at the first cell.
 Until commit d2af19b the figures counted from the first cell instead, which left the wire to the top as lumped
-capacitance: on ``scan_in[26]``, whose 27.9 fF net runs to a repeater with no buffer at its pin, the budgets'
+capacitance: on ``scan_in[26]``, whose 27.9 fF net in release 1.2 ran to a repeater with no buffer at its pin, the budgets'
 driver takes 69.1 ps into the extracted net and 51.6 ps into the lumped pin at SS, both late and derated, and those
 views read up to 21.5 ps of setup too much there.
 
 Two things remain outside the models. The arcs do not change with the slew at a data or clock pin. And the arcs
 hold the difference between the extracted net and the lumped pin for the budgets' driver only: another driver has
-its own delay into the net's resistance. Every input but ``scan_in[26]`` has its port buffer within a few
-micrometres of its pin, where the difference is under 0.3 ps.
+its own delay into the net's resistance. In release 1.2 every input but ``scan_in[26]`` had its port buffer
+within a few micrometres of its pin, where the difference is under 0.3 ps; in ``signoff-9`` the flow puts a port
+buffer at every scan input, ``scan_in[26]`` included.
 
 Tolerance
 ~~~~~~~~~
@@ -214,10 +217,9 @@ when a slack on the views is negative.
 Results
 ~~~~~~~
 
-Both checks ran on the layout of release 1.2 (run ``signoff-6``), ``make check-model`` and ``make check-top`` with
-the views committed in views/, which ``make hand-off`` wrote from that layout with the driver delays of
-flow/scripts/port_drive.tcl (run ``views-4``, runs/views-drive.rst). ``make check-abstract`` passed 23 items on the
-abstract of ``signoff-6``, which is unchanged: every pin of the LEF matches the GDS, the final database and
+The checks ran in ``make signoff`` of run ``signoff-9``, on its layout, with the views that its ``make hand-off``
+wrote, equal to those committed in views/ (run ``views-8`` wrote them first from the same layout of ``signoff-8``).
+``make check-abstract`` passed 23 items: every pin of the LEF matches the GDS, the final database and
 doc/pin_order.rst, the obstructions cover every routed shape on M1 to M7, and M8 and M9 hold only the 40 supply pin
 shapes.
 
@@ -227,12 +229,10 @@ tolerance of the nominal layout:
 ======  ===================  ========  ============================================================  ======
 Corner  Figures              Outside   Largest difference, model against layout                      Result
 ======  ===================  ========  ============================================================  ======
-SS      5,976 on 985 ports   0         -0.94 ps (``apb_prdata[26]``, ``pclk`` rising, rise)          PASS
-TT      5,976 on 985 ports   0         -0.92 ps (same arc, early)                                    PASS
-FF      5,976 on 985 ports   0         -0.90 ps (same arc, early)                                    PASS
+SS      5,976 on 985 ports   0         -0.76 ps (``apb_prdata[0]``, ``pclk`` rising, rise)           PASS
+TT      5,976 on 985 ports   0         -0.74 ps (same arc, early)                                    PASS
+FF      5,976 on 985 ports   0         -0.76 ps (same arc, early)                                    PASS
 ======  ===================  ========  ============================================================  ======
-
-The 12 clock-to-output outliers of release 1.1 are gone with the port buffers at their pins.
 
 ``make check-top`` timed the one-instance top on the views in every mode at SS and FF, and passed in each. No port
 slack on the views was negative, and every port's setup and hold slack lay within 5 ps of the layout's:
@@ -240,21 +240,21 @@ slack on the views was negative, and every port's setup and hold slack lay withi
 =======  ======  =============  =============  =============  =============  ====================================
 Mode     Corner  Setup, layout  Setup, views   Hold, layout   Hold, views    Largest difference at a port
 =======  ======  =============  =============  =============  =============  ====================================
-func     SS      +24.3 ps       +25.1 ps       +18.2 ps       +18.1 ps       -2.7 ps setup (``rst_bs_n``)
-func     FF      +183.9 ps      +184.2 ps      +3.9 ps        +3.8 ps        -1.4 ps setup (``rst_bs_n``)
-shift    SS      +640.7 ps      +641.6 ps      +26.7 ps       +26.6 ps       +0.9 ps setup (``apb_prdata[26]``)
-shift    FF      +721.4 ps      +721.7 ps      +15.5 ps       +15.4 ps       +0.8 ps setup (``apb_prdata[26]``)
-capture  SS      +23.5 ps       +24.4 ps       +17.5 ps       +17.4 ps       -2.7 ps setup (``rst_bs_n``)
-capture  FF      +182.9 ps      +183.3 ps      +3.3 ps        +3.2 ps        -1.4 ps setup (``rst_bs_n``)
+func     SS      +76.7 ps       +77.5 ps       +14.1 ps       +13.9 ps       -3.1 ps setup (``rst_bs_n``)
+func     FF      +233.8 ps      +234.2 ps      +2.9 ps        +2.8 ps        -1.6 ps setup (``rst_bs_n``)
+shift    SS      +391.9 ps      +392.6 ps      +45.5 ps       +45.4 ps       +0.9 ps setup (``rst_bs_n``)
+shift    FF      +498.3 ps      +498.6 ps      +27.2 ps       +27.1 ps       +0.6 ps setup (``apb_prdata[0]``)
+capture  SS      +75.9 ps       +76.8 ps       +13.4 ps       +13.2 ps       -3.1 ps setup (``rst_bs_n``)
+capture  FF      +233.2 ps      +233.5 ps      +2.3 ps        +2.2 ps        -1.6 ps setup (``rst_bs_n``)
 =======  ======  =============  =============  =============  =============  ====================================
 
-``scan_in[26]``, the one input without a buffer at its pin, now reads +0.8 ps of setup and -0.1 ps of hold against
-the layout at SS, and +0.3 and -0.1 ps at FF, where the views of commit d2af19b read +21.5
-and -18.7 ps. The arcs hold the block's wire for the budgets' driver: a top that drives ``scan_in[26]`` with a
-weaker cell than ``BUFx4_ASAP7_75t_R`` should time that port flat or keep margin there, since its driver's delay
-into the 27.9 fF net with its resistance exceeds its delay into the lumped pin by more than the budgets' driver's
-17.5 ps (SS). The resets' bounds in the top's constraints were 889 ps less 45.0 ps on ``rst_dev_n`` and 22.1 ps on
-``rst_bs_n`` at SS in ``func`` and ``capture`` (29.5 and 13.5 ps at FF).
+``scan_in[26]``, the one input without a buffer at its pin in release 1.2, has one in this layout (0.70 fF at the
+model's pin at SS) and reads +0.8 ps of setup and -0.1 ps of hold against the layout at SS, and +0.3 and -0.1 ps
+at FF. The arcs hold the block's wire from each pin to its buffer for the budgets' driver, so a top that drives a
+port with a weaker cell than ``BUFx4_ASAP7_75t_R`` should time that port flat or keep margin there. ``scan_en`` in ``capture`` reads +354.5 ps of setup on the views
+against +356.7 ps on the layout at SS. The bounds in the top's constraints were 889 ps less 38.2 ps on
+``rst_dev_n`` and 22.5 ps on ``rst_bs_n`` at SS (22.7 and 13.5 ps at FF), and 4,889 ps less 247.3 ps into
+``ck_dev`` and 126.8 ps into ``ck_bs`` on ``scan_en`` in ``capture`` at SS (167.8 and 89.9 ps at FF).
 
 Seen to fail
 ~~~~~~~~~~~~

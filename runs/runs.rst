@@ -72,6 +72,7 @@ hold-25     trial25, f4ddbd7 ECO       slack      +47.7 ps    +47.7 ps          
 trial26     commit f8fde5e             route      +32.9 ps    +32.9 ps              +9.4 ps   0         0
 so-trial26  trial26 build, f8fde5e     slack      +42.0 ps    +42.0 ps              +6.0 ps   n/a       n/a
 signoff-8   commit 1483b08, 8b28d64    route      +33.1 ps    +33.1 ps              +14.0 ps  0         0    70,978  11,091 um2
+signoff-9   commit bc4575f, 3cf2b52    route      +33.1 ps    +33.1 ps              +14.0 ps  0         0    70,978  11,091 um2
 ==========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -150,6 +151,7 @@ signoff-6.rst                 sixth make signoff and record-6: release 1.2, macr
 eco-vt.rst                    threshold swaps on the filled database become the ECO stage of make signoff
 signoff-3.rst                 third make signoff: functional setup and hold met, slew misses from 639 to 54, clocks slew new
 signoff-8.rst                 eighth make signoff: bank-state repairs and scan_en timed; crossings listed, views committed
+signoff-9.rst                 ninth make signoff, of a clean clone: signoff-8's layout again, SIGNOFF OPEN on scan_en's window
 ============================  ===================================================================
 
 ``trial1`` to ``trial11`` are the first runs with clock gates from synthesis and spare cells (runs/clock-gates.rst).
@@ -195,3 +197,6 @@ sign-off's placed count, and its sign-off run failed on ``crossings``, ``rebuilt
 ``views-8`` wrote the seven hand-off models again from ``signoff-8``'s build with the port figures taken over
 every endpoint under a bound, and ran ``make check-top`` on them, which passed in every mode at SS and FF
 (runs/signoff-8.rst).
+``signoff-9``, the ninth ``make signoff``, ran in a clean clone of commit bc4575f moved to 3cf2b52 during detailed
+routing; it repeated ``signoff-8``'s layout exactly and gave SIGNOFF OPEN, with only ``sdc`` open on ``scan_en``'s
+window (runs/signoff-9.rst).

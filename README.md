@@ -10,7 +10,8 @@ flat in ASAP7 and timed at the slow corner (SS, 0.63 V, 100 C).
 ![pickaxe_mdm routed: data macro pairs along the north edge, check macros in the centre, pins on the south and west edges](runs/routed.png)
 
 The picture is the routed layout of run `signoff-6` (runs/runs.rst), which `signoff-7` repeats pixel for pixel for release 1.2, drawn by the
-flow's final report and reduced by `make layout-picture`. The eight data macros stand in four pairs along the north
+flow's final report and reduced by `make layout-picture`; runs/signoff-8-routed.png is the same view of `signoff-8`,
+which `signoff-9` repeats. The eight data macros stand in four pairs along the north
 edge, with each pair's registers in the channel between its two macros. The check macros sit in the centre above the
 read path. The PHY and link pins fill the south edge, and APB, scan, test and reset pins sit on the west edge below
 the macro band. runs/placed.png colours the cells of run `route-2` by unit: the bank state and write path lie west
@@ -21,18 +22,18 @@ next to the PHY pins, and the FIFOs and fill engine lie south and east next to t
 Release 1.3, which adds clock gates, spare cells and hold margin, is in progress on the commits after 3fbae36.
 Release 1.2 stays the signed-off release, and commit c86ddf0 rebuilds it.
 
-The latest layout is run `signoff-8` (runs/signoff-8.rst), a `make signoff` of a clone that ran its tree step and
-everything after at commit 1483b08 and its sign-off run at 8b28d64. It lays out the RTL of commit bc96964, which
-mends four faults of the bank state (a write-back lost when a PRE met its write's CRC check, the link stopped by two
-tentative PREs of one bank, a late write dirtying the next row, and the channel timer one cycle long after
-saturating), with `scan_en` timed in `shift` and `capture`. The flow is the gated flow of release 1.3 with the tree
-step of commit f6d31f7. Its sign-off gave SIGNOFF FAIL: 26 checks passed, among them `slack` (setup +60.2 ps, hold
-+2.3 ps at FF), `clocks` (clock pin slew 54.1 ps at TT), `electrical`, `drc`, `lvs`, `gatesim` and `ir`; `crossings`
-failed on the tester's data inputs in `shift`, which commit 93d0be3 lists (run `crossings-8` passes);
-`rebuilt` failed on release 1.2's views, and the views of `signoff-8` are now committed; `record` failed on
-`signoff-7`'s figures, and runs/signoff.csv now holds `signoff-8`'s (run `record-8`). `sdc` stays open on `scan_en`'s
-input window in `shift` and `capture` (signoff/pending). No `make signoff` of a clean checkout of the commit with
-these views has been made yet, and with those two rows pending its best verdict is SIGNOFF OPEN. The own checks after the sign-off run passed but `make check-top`, which read `scan_en` in `capture` at SS 6.4 ps below the layout; with the port figures of the capture models taken over every endpoint under `scan_en`'s bound, the views of run `views-8` pass it in every mode at SS and FF, every port within 3.1 ps of the layout, and `check-model` passes at SS, TT and FF.
+The latest layout is run `signoff-9` (runs/signoff-9.rst): one `make signoff` of a clean clone of commit bc4575f,
+beside the project's folder so that `signoff`'s `lock` check applies, moved to commit 3cf2b52 during detailed
+routing (3cf2b52 changes no flow input, only the port figures that the hand-off writes, the capture models and
+records). It lays out the RTL of commit bc96964, which mends four faults of the bank state (a write-back lost when a
+PRE met its write's CRC check, the link stopped by two tentative PREs of one bank, a late write dirtying the next
+row, and the channel timer one cycle long after saturating), with `scan_en` timed in `shift` and `capture`, on the
+gated flow of release 1.3. It repeats the layout of run `signoff-8` exactly (DEF, netlist and extraction equal).
+Its sign-off gave **SIGNOFF OPEN**: 29 checks passed, `lock`, `rebuilt`, `record`, `crossings`, `slack` (setup
++60.2 ps, hold +2.3 ps at FF), `clocks`, `electrical`, `drc`, `lvs`, `gatesim` and `ir` among them, and `sdc` is
+open on the two `scan_en` rows of signoff/pending alone. Every own check passed, `check-top` too, and the run
+ended with status 0 after 3 hours 11 minutes. Commit 3cf2b52 rebuilds this layout and its views; the commits after
+it change records and documents only. It is not a signed-off release, since only SIGNOFF PASS signs off.
 
 `scan_en` moves only while `scan_clk` is low, from 0 to 4 ns after its fall at the pin (doc/integration.rst, Port
 budgets). The limits give every `scan_*` input 0 to 5 ns from the mean `scan_clk` arrival, which a window that must
@@ -53,7 +54,7 @@ What release 1.3 has so far:
 | Port buffers at every scan input, macro clock feed chosen at FF, clock wires with 15% more capacitance at FF, hold aimed at 14 ps | in the flow and routed in `trial18`; the macro clock buffers are now sinks of the tree whose size is chosen at FF within 40 ps at SS, because feeds hung on the built tree slowed the registers below them (runs/clock-gates.rst) |
 | Power at most 100 mW | 94.1 mW at TT on the unchanged workload in `signoff-8`, estimate (typical SRAM views): flops 10.3, clock tree 9.6, other logic 10.2, macros 64.1, leakage 1.5 mW, against 113.0 mW in `signoff-7`; not yet in a signed-off layout |
 | Hold at least +6 ps at FF | not met in `signoff-8`: +2.3 ps at FF in `capture` (`phy_wdata[3]`), after the ECO stage swapped 211 cells to a slower threshold and left 3 endpoints under its 8 ps aim with both corners loaded. `trial26` read +6.0 ps (`so-trial26`) and `trial25` +8.1 ps after the ECO stage of commit f4ddbd7 (`hold-25`) |
-| The release's two sign-off runs | not made (signoff/pending) |
+| The release's sign-off run | `signoff-9`, `make signoff` of a clean clone: SIGNOFF OPEN on `scan_en`'s window alone (signoff/pending); no release 1.3 is signed off |
 
 Release 1.2 is commit c86ddf0, whose `make signoff` rebuilds its layout and views; the commits after it up to 3fbae36
 add records and documents only. Run `signoff-7` gave its verdict (runs/signoff-7.rst): `make signoff` of a clean clone of commit
@@ -108,41 +109,44 @@ under runs/:
 | Clock tree with fixed controllers, pin buffers, a buffered `scan_clk` trunk, macro clock buffers and no leaf across a macro | done (`signoff-6`, `signoff-7`): insertion, skew and clock pin slew met; the macro clock feed is chosen at SS only (runs/port-buffers.rst) |
 | Port buffers at their pins | done (`signoff-6`, `signoff-7`): 1,014 moved after global placement; `scan_in[26]` has none, and the views carry its 27.9 fF wire for the budgets' driver (runs/views-drive.rst) |
 | Global and detailed routing, antenna repair, fill, GDS | done (`signoff-6`, repeated by `signoff-7`): no overflow, no router or antenna violation |
-| `make signoff` in every mode and corner from a clean checkout | done (`signoff-7`): SIGNOFF PASS with `lock`, `rebuilt` and `record`, in one run of a clean clone moved to the release commit during detailed routing |
+| `make signoff` in every mode and corner from a clean checkout | done (`signoff-7`): SIGNOFF PASS with `lock`, `rebuilt` and `record`, in one run of a clean clone moved to the release commit during detailed routing; for the RTL of bc96964, `signoff-9` gave SIGNOFF OPEN, with `sdc` open on `scan_en`'s window alone |
 | ECO stage on the routed database | threshold swaps for setup in `make signoff`; 4 cells in `signoff-6` and `signoff-7`; ECOs that add cells (`make eco-route`, runs/eco-trial.rst) do not route within the machine's memory |
-| Hand-off views (`make hand-off`) and their acceptance checks | done (`signoff-7`, views of `views-4`): LEF, seven Liberty models and their early twins committed in views/ and held by `rebuilt`; abstract, model and top checks pass |
+| Hand-off views (`make hand-off`) and their acceptance checks | done: LEF, seven Liberty models and their early twins committed in views/ and held by `rebuilt`; the committed views are those of `views-8`, which `signoff-9` wrote again equal; abstract, model and top checks pass in `signoff-9` (release 1.2's views came from `views-4`, in `signoff-7`) |
 | Own scripts for skew, insertion, SLVT share, utilisation, scan shift, four-state reset and the clock controllers on the final netlist | done, results below |
 
 Open items with their figures are listed in signoff/pending.
 
 ## Targets
 
-Figures name the run that made them. Runs are listed in runs/runs.rst. The layout figures come from run
+Figures name the run that made them. Runs are listed in runs/runs.rst. The release 1.2 figures come from run
 `signoff-7` (release 1.2, commit c86ddf0, whose flow inputs are those of commit 93e49bc; RTL of commit b98e975),
 which repeats the layout of `signoff-6`; its `record` check held the sign-off figures equal to those that `record-6`
-wrote on `signoff-6`'s build, and its own checks gave `signoff-6`'s figures. Figures from layout rest on the SRAMs'
+wrote on `signoff-6`'s build, and its own checks gave `signoff-6`'s figures. The last column comes from run
+`signoff-9` (runs/signoff-9.rst), signoff's checks and `make signoff`'s own checks, on the layout of the RTL of
+commit bc96964 with the gated flow; its `record` check held its figures equal to runs/signoff.csv, which `record-8`
+wrote on the same layout. Figures from layout rest on the SRAMs'
 typical-only timing views, derated by 10%, and are estimates.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Row-hit throughput | at least 16 bytes a `ck_dev` cycle (18 GB/s) | 16.0 | `signoff-7`, signoff `bench` |
-| Read latency, command to first beat at the pins | at most 12 cycles | 12 at `RL` = 12, 8 at `RL` = 8 | same run |
-| Row fill | at most 64 `ck_bs` cycles | 64 | same run |
-| Line and branch coverage | at least 90% | 100.0% and 98.2% | `signoff-7`, signoff `coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%), by the main testbench alone | `signoff-7`, signoff `mutants` |
-| Placed cells | about 48,000 in the requirements; about 80,000 as planned since trial synthesis | 77,525 placed without taps, 86,137 in the routed layout | `signoff-7`, `make report-cells` |
-| Die area | at most 45,539 um2 (260.280 x 174.960 um at 54% starting utilisation) | 45,539 um2 | `signoff-7`, signoff `goals` |
-| Setup at SS after placement | within 5% of each period | +1.8 ps, no failing endpoint | `place-4` |
-| Utilisation at floorplan | 54% | 54.1% (cells, taps and macros over the core) | `signoff-7`, `make report-cells` |
-| SLVT share | at most 35% of cells | 12.2% of 86,137 cells in the routed layout (11.5% placed) | `signoff-7`, `make report-cells` |
-| Skew within `ck_dev` and `ck_bs` | at most 80 ps | routed: `ck_dev` 66.7 ps at SS, 62.4 at TT; `ck_bs` 26.4 and 26.0 ps | `signoff-7`, `make report-clocks` with the extracted SPEF |
-| Insertion delay, pin to flop | at most 350 ps | routed: `ck_dev` 293.2 ps mean, 331.2 ps at most at SS; `ck_bs` 211.2 and 226.7 ps | same |
-| Setup and hold in every mode at SS, TT and FF with OCV | met | met: setup +10.1 ps (`func` and `capture`, SS), hold +1.0 ps (FF, into a scan flop's SI) | `signoff-7`, signoff `slack` |
-| Slew, capacitance and clock pin slew | met | met: 0 pins over, worst 305 ps at SS; clock pins 47.3 ps at TT | `signoff-7`, signoff `electrical` and `clocks` |
-| Static IR drop per rail | at most 3% | 2.14% on VDD, 1.78% on VSS, estimate (typical SRAM power) | `signoff-7`, signoff `ir` |
-| Power | not bounded | 113.0 mW at TT with the workload's activity, estimate | `signoff-7`, signoff `power` |
-| No chain crosses a domain | met | each of 28 chains on one clock domain | `signoff-7`, `make check-final` |
-| Two full pulses per capture, no runt | met | met on the RTL and on the final netlist at SS and FF | `make test-occ`, `make test-occ-netlist` in `signoff-7` |
+| Target | Required | Release 1.2 | Run | `signoff-9` (commit 3cf2b52, not signed off) |
+|---|---|---|---|---|
+| Row-hit throughput | at least 16 bytes a `ck_dev` cycle (18 GB/s) | 16.0 | `signoff-7`, signoff `bench` | 16 |
+| Read latency, command to first beat at the pins | at most 12 cycles | 12 at `RL` = 12, 8 at `RL` = 8 | same run | 12 |
+| Row fill | at most 64 `ck_bs` cycles | 64 | same run | 64 |
+| Line and branch coverage | at least 90% | 100.0% and 98.2% | `signoff-7`, signoff `coverage` | 100.0% and 98.5% (98.2% by the main testbench alone) |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%), by the main testbench alone | `signoff-7`, signoff `mutants` | 28 of 30 (93.3%) and 19 of 20 (95%); 93.3% and 90% by the main testbench alone |
+| Placed cells | about 48,000 in the requirements; about 80,000 as planned since trial synthesis | 77,525 placed without taps, 86,137 in the routed layout | `signoff-7`, `make report-cells` | 56,832 placed without taps, 70,978 in the routed layout |
+| Die area | at most 45,539 um2 (260.280 x 174.960 um at 54% starting utilisation) | 45,539 um2 | `signoff-7`, signoff `goals` | 45,539 um2 |
+| Setup at SS after placement | within 5% of each period | +1.8 ps, no failing endpoint | `place-4` | not read in this run |
+| Utilisation at floorplan | 54% | 54.1% (cells, taps and macros over the core) | `signoff-7`, `make report-cells` | 49.1% (signoff/pending, `start-utilisation`) |
+| SLVT share | at most 35% of cells | 12.2% of 86,137 cells in the routed layout (11.5% placed) | `signoff-7`, `make report-cells` | 13.4% of 70,978 cells in the routed layout (13.5% placed) |
+| Skew within `ck_dev` and `ck_bs` | at most 80 ps | routed: `ck_dev` 66.7 ps at SS, 62.4 at TT; `ck_bs` 26.4 and 26.0 ps | `signoff-7`, `make report-clocks` with the extracted SPEF | `ck_dev` 41.1 ps at SS, 42.0 at TT; `ck_bs` 21.3 and 18.3 ps |
+| Insertion delay, pin to flop | at most 350 ps | routed: `ck_dev` 293.2 ps mean, 331.2 ps at most at SS; `ck_bs` 211.2 and 226.7 ps | same | `ck_dev` 281.7 ps mean, 304.6 ps at most at SS; `ck_bs` 216.2 and 229.1 ps |
+| Setup and hold in every mode at SS, TT and FF with OCV | met | met: setup +10.1 ps (`func` and `capture`, SS), hold +1.0 ps (FF, into a scan flop's SI) | `signoff-7`, signoff `slack` | met: setup +60.2 ps (`func` and `capture`, SS), hold +2.3 ps (`capture`, FF, `phy_wdata[3]`) |
+| Slew, capacitance and clock pin slew | met | met: 0 pins over, worst 305 ps at SS; clock pins 47.3 ps at TT | `signoff-7`, signoff `electrical` and `clocks` | met: 0 pins over, worst 283.7 ps at SS; clock pins 54.1 ps at TT |
+| Static IR drop per rail | at most 3% | 2.14% on VDD, 1.78% on VSS, estimate (typical SRAM power) | `signoff-7`, signoff `ir` | 1.99% on VDD, 1.81% on VSS, estimate |
+| Power | not bounded | 113.0 mW at TT with the workload's activity, estimate | `signoff-7`, signoff `power` | 94.1 mW at TT, estimate |
+| No chain crosses a domain | met | each of 28 chains on one clock domain | `signoff-7`, `make check-final` | each of 28 chains on one clock domain |
+| Two full pulses per capture, no runt | met | met on the RTL and on the final netlist at SS and FF | `make test-occ`, `make test-occ-netlist` in `signoff-7` | met on the RTL and on the final netlist at SS and FF |
 
 Skew and insertion keep at least 10 ps of margin (13.3 ps of skew and 18.8 ps of insertion on `ck_dev` at SS).
 Against release 1.1, setup lost 4.4 ps and `ck_dev`'s skew grew by 6.0 ps, while the hold at the data macros' write
@@ -177,7 +181,11 @@ sign-off command, and each was seen to fail on a bad input.
 
 `make signoff` of run `signoff-7` ran every own check after its sign-off run, and every one passed, with the
 figures of `signoff-6`'s build and of run `views-4` (runs/signoff-7.rst); the run ended with status 0 after 6 hours
-2 minutes.
+2 minutes. `make signoff` of run `signoff-9` ran them all on the layout of the RTL of
+commit bc96964, and every one passed (runs/signoff-9.rst): `ck_dev` 304.6 ps and 41.1 ps at SS, `ck_bs` 229.1 and
+21.3 ps, 13.4% SLVT, 28 chains of 15,833 flops shifted, 0 unknown values in 3,782 reset checks, both clock
+controllers at SS and FF, `check-model` with 0 of 5,976 figures outside at each corner, and `check-top` in every
+mode at SS and FF with every port within 3.1 ps of the layout.
 
 ## Documents
 
