@@ -240,7 +240,7 @@ with another flow run paused (run `ci-19`, 811 s), on commit d75bd84 in 14.1 min
 hold cut, after commit 3789057 had cut the hold of the clock gates' enables in `shift`. Commit d38e576 bounds them,
 and on commit 947a4a0 `.ci/run` passed in 15.5 minutes on 8 cores beside a detailed route on the other 7 (run
 `ci-23`, 927 s), and on commit ac3bb8f in 18.5 minutes on 7 cores beside a global route (run `ci-24`, 1,110 s), and on commit
-3a23acf in 19.0 minutes on the 15 cores alone (run `ci-25`, 1,138 s); the commit after it changes the README only. On commit f6d31f7 CI failed after 23 minutes (run `ci-26`, 1,380 s): the floorplan and chain check found two spare flops that the committed map did not name, since the RTL of bc96964 placed differently; commit 1483b08 writes the map again. On commit 8b28d64 `.ci/run` with an empty HOME passed in 38.2 minutes on 7 cores beside the hand-off of `signoff-8` (run `ci-27`, 2,289 s), half an hour of it in the Verilator build of the bank-rule bench, whose tasks were inlined into one process; with one process for each test (commit da1fc4e) it passed in 16.8 minutes on 7 cores beside `signoff-8`'s sign-off run (run `ci-28`, 1,009 s, a clone of the same tree as da1fc4e). On commit 97919e6 it passed in 13.7 minutes on the 15 cores alone (run `ci-29`, 821 s); the commit after it changes the README only.
+3a23acf in 19.0 minutes on the 15 cores alone (run `ci-25`, 1,138 s); the commit after it changes the README only. On commit f6d31f7 CI failed after 23 minutes (run `ci-26`, 1,380 s): the floorplan and chain check found two spare flops that the committed map did not name, since the RTL of bc96964 placed differently; commit 1483b08 writes the map again. On commit 8b28d64 `.ci/run` with an empty HOME passed in 38.2 minutes on 7 cores beside the hand-off of `signoff-8` (run `ci-27`, 2,289 s), half an hour of it in the Verilator build of the bank-rule bench, whose tasks were inlined into one process; with one process for each test (commit da1fc4e) it passed in 16.8 minutes on 7 cores beside `signoff-8`'s sign-off run (run `ci-28`, 1,009 s, a clone of the same tree as da1fc4e). On commit 97919e6 it passed in 13.7 minutes on the 15 cores alone (run `ci-29`, 821 s), and on commit 3cf2b52 in 13.4 minutes, the same way (run `ci-31`, 801 s).
 
 Outside CI: `make signoff` builds the layout from a clean checkout and runs `signoff` in every mode at SS, TT and
 FF, then every own check; `make hand-off` writes the LEF, the Liberty models, GDS, netlist, SPEF and SDCs from the
