@@ -197,6 +197,6 @@ sign-off's placed count, and its sign-off run failed on ``crossings``, ``rebuilt
 ``views-8`` wrote the seven hand-off models again from ``signoff-8``'s build with the port figures taken over
 every endpoint under a bound, and ran ``make check-top`` on them, which passed in every mode at SS and FF
 (runs/signoff-8.rst).
-``signoff-9``, the ninth ``make signoff``, ran in a clean clone of commit bc4575f moved to 3cf2b52 during detailed
-routing; it repeated ``signoff-8``'s layout exactly and gave SIGNOFF OPEN, with only ``sdc`` open on ``scan_en``'s
+``signoff-9``, the ninth ``make signoff``, ran in a clean clone of commit bc4575f moved to 3cf2b52 as global routing
+ended; it repeated ``signoff-8``'s layout exactly and gave SIGNOFF OPEN, with only ``sdc`` open on ``scan_en``'s
 window (runs/signoff-9.rst).

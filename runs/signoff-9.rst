@@ -8,7 +8,7 @@ How it ran
 ----------
 
 ``make signoff`` ran in a clean clone of commit bc4575f beside the project's folder, at 8 threads on cores 0 to 7,
-so ``signoff``'s ``lock`` check applied, from 09:37 to 12:48 (3 hours 11 minutes). During detailed routing, at
+so ``signoff``'s ``lock`` check applied, from 09:37 to 12:48 (3 hours 11 minutes). As global routing ended, at
 10:24, the clone was moved to commit 3cf2b52, which changes no flow input: only flow/scripts/port_figures.tcl,
 which the hand-off reads, the four capture models in views/, signoff/pending and records. Every step from the
 hand-off on therefore read the files of 3cf2b52.
@@ -84,7 +84,7 @@ Failed or unchecked
 
 - The verdict is SIGNOFF OPEN, not PASS: ``sdc`` stays open on ``scan_en``'s window until the limits give it an
   entry of its own. This run is therefore not a signed-off release.
-- The clone was moved once, from bc4575f to 3cf2b52, during detailed routing, as above.
+- The clone was moved once, from bc4575f to 3cf2b52, as global routing ended, as above.
 - Hold at FF is +2.3 ps, under the +6 ps aimed at for release 1.3 (signoff/pending, ``hold-6ps``).
 - Mutant survivors 12, 24 and 106 remain; both scores are above their bars.
 - Two of twenty random-start seeds of the bank-rule bench fire the RTL assertions ``wb_credit_kept`` and

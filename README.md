@@ -23,8 +23,8 @@ Release 1.3, which adds clock gates, spare cells and hold margin, is in progress
 Release 1.2 stays the signed-off release, and commit c86ddf0 rebuilds it.
 
 The latest layout is run `signoff-9` (runs/signoff-9.rst): one `make signoff` of a clean clone of commit bc4575f,
-beside the project's folder so that `signoff`'s `lock` check applies, moved to commit 3cf2b52 during detailed
-routing (3cf2b52 changes no flow input, only the port figures that the hand-off writes, the capture models and
+beside the project's folder so that `signoff`'s `lock` check applies, moved to commit 3cf2b52 as global routing
+ended (3cf2b52 changes no flow input, only the port figures that the hand-off writes, the capture models and
 records). It lays out the RTL of commit bc96964, which mends four faults of the bank state (a write-back lost when a
 PRE met its write's CRC check, the link stopped by two tentative PREs of one bank, a late write dirtying the next
 row, and the channel timer one cycle long after saturating), with `scan_en` timed in `shift` and `capture`, on the
