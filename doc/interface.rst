@@ -96,7 +96,8 @@ registers live in the ``ck_dev`` domain, so every access but one to ``ID`` waits
 back, and ``apb_pready`` stays low meanwhile (about 4 ``pclk`` cycles). ``apb_pprot`` is ignored. ``apb_pstrb``
 selects the bytes written. An access to an address that is not in the map, a write to a read-only register, and any
 access to a ``ck_dev`` register during a ``ck_dev`` reset (section Resets) complete in one wait-free cycle with
-``apb_pslverr`` high; a failed write changes nothing.
+``apb_pslverr`` high, but for the wait cycles that section Resets gives at the start of a ``ck_dev`` reset; a failed
+write changes nothing.
 
 Status codes
 ~~~~~~~~~~~~
@@ -289,7 +290,7 @@ lengths below are counted in cycles of the clock named, with every clock running
 ===============  =====================  =========================================================================
 Reset            Minimum length         Effect
 ===============  =====================  =========================================================================
-``rst_dev_n``    256 ``ck_dev`` cycles  Every bank is idle, open rows and dirty data are lost, and registers, counters and flags take their reset values. Requests not yet on the link are dropped. A fill on the link is drained and discarded, and a write-back on the link is completed with its remaining beats marked poisoned. The APB answers ``ck_dev`` registers with ``apb_pslverr``. An access whose setup phase is sampled before the third ``pclk`` edge after the ``ck_dev`` reset ends is answered with ``apb_pslverr``. An access already waiting when the reset begins ends with ``apb_pslverr`` after its wait states, unless ``ck_dev`` took it first.
+``rst_dev_n``    256 ``ck_dev`` cycles  Every bank is idle, open rows and dirty data are lost, and registers, counters and flags take their reset values. Requests not yet on the link are dropped. A fill on the link is drained and discarded, and a write-back on the link is completed with its remaining beats marked poisoned. The APB answers ``ck_dev`` registers with ``apb_pslverr``. An access whose setup phase is sampled at the first or second ``pclk`` edge after a ``ck_dev`` reset begins may take up to two wait cycles before its ``apb_pslverr``. An access whose setup phase is sampled before the third ``pclk`` edge after the ``ck_dev`` reset ends may be answered with ``apb_pslverr``. An access already waiting when the reset begins ends with ``apb_pslverr`` after its wait states, unless ``ck_dev`` took it first.
 ``rst_bs_n``     64 ``ck_bs`` cycles    Must be asserted with the backing store's own reset. The link outputs go low, and every fill and write-back queued or on the link is lost. Banks that were filling stay open but answer column commands as ``FILL`` until precharged.
 ``presetn``      8 ``pclk`` cycles      The APB slave and its handshakes are cleared and an access in flight is ended. No register write is repeated or lost half-way. An APB access may start no earlier than the third ``pclk`` edge after ``presetn`` rises.
 ===============  =====================  =========================================================================
