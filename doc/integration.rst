@@ -196,7 +196,7 @@ Bound                                   Top's bound
 ``ck_dev`` period without clock         the largest requirement without latency minus the largest with the capture
 latency (``func``, ``capture``)         register's early arrival, over the reset's paths to each clock
 ``scan_en`` to ``ck_dev`` and           the same, over ``scan_en``'s paths to each clock
-``ck_bs``, 4.889 ns without clock
+``ck_bs``, 5.889 ns without clock
 latency (``shift``, ``capture``)
 ``ck_dev`` and ``ck_bs`` to             10 ns less the late arrival of the ``scan_clk`` reference register, because
 ``scan_out``, 10 ns (``capture``)       under the bound the block counts the ``scan_out`` budget from the clock edge
@@ -345,8 +345,7 @@ Ports                      Clock         Input, min and max  Output, min and max
 ``bl_*``                   ``ck_bs``     0 to 500 ps         0 to 500 ps          func, capture
 ``apb_*``, ``presetn``     ``pclk``      0 to 5 ns           0 to 5 ns            func (``scan_clk`` in capture)
 ``scan_in``, ``scan_out``  ``scan_clk``  0 to 5 ns           0 to 5 ns            shift, capture
-``scan_en``                ``scan_clk``  0 to 4 ns after                          shift, capture
-                           pin, fall     the fall
+``scan_en``                ``scan_clk``  0 to 5 ns                                shift, capture
 every other port           ``scan_clk``  0 to 5 ns           0 to 5 ns            shift
 =========================  ============  ==================  ===================  ===================================
 
@@ -357,12 +356,13 @@ are bounded by one ``scan_clk`` period (10 ns) with no hold check, because the t
 ``scan_out`` only in shift. In shift, the data inputs reach only the D pins of scan flops, which take SI, and are
 bounded the same way.
 
-``scan_en`` is the one input that counts from its clock pin, and from the falling edge: it may change from 0 to 4 ns
-after a fall of ``scan_clk`` at the pins. ``scan_clk`` is then low at every edge of ``scan_en``, as the clock
-controllers' multiplexers require, and the enable has 1 ns to reach them and every SE pin before the next rising
-edge. Its paths into the ``ck_dev`` and ``ck_bs`` registers in capture are bounded to one ``ck_dev`` period after
-that window, with no hold check, because each controller passes its first capture edge three fast cycles after its
-synchroniser has taken the fall of ``scan_en``.
+``scan_en`` has the scan ports' budget. The tester moves it only in a cycle in which ``scan_clk`` gives no pulse, 0
+to 5 ns after the time of that cycle's rising edge, so ``scan_clk`` is low at every edge of ``scan_en`` and both
+inputs of each clock controller's multiplexer are low when it switches. Setup is timed to the next rising edge, one
+period later, and hold to the skipped edge itself. Its paths into the ``ck_dev`` and ``ck_bs`` registers in capture
+are bounded to one ``ck_dev`` period after that window (5.889 ns from the ``scan_clk`` edge, with the window counted
+from the reference register), with no hold check, because each controller passes its first capture edge three fast
+cycles after its synchroniser has taken the fall of ``scan_en``.
 
 ``rst_dev_n``, ``rst_bs_n`` and ``test_occ_sel`` are asynchronous inputs that reach only synchronisers; their delay
 is bounded to 0.889 ns and their hold is not checked. The clocks must run while a reset is low, and each reset has

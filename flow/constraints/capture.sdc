@@ -56,13 +56,13 @@ set_input_delay {*}$outside -min 0 $tester_inputs
 set_output_delay {*}$outside -max 5000 $tester_outputs
 set_output_delay {*}$outside -min 0 $tester_outputs
 
-# The tester moves scan_en only while scan_clk is low, at most 4 ns after its
-# fall at the pins, which leaves 1 ns to the next rising edge. The window
-# counts from the pin and not from a register's clock, because scan_en gates
-# the clocks at the clock gates' SE, and OpenSTA does not finish the timing
-# of an input that gates the clock of its own reference pin.
-set_input_delay -clock scan_clk -clock_fall -max 4000 [get_ports scan_en]
-set_input_delay -clock scan_clk -clock_fall -min 0 [get_ports scan_en]
+# scan_en has the scan ports' window, 0 to 5 ns from the mean scan_clk
+# arrival. The tester moves it only in a cycle in which scan_clk gives no
+# pulse, so both legs of each controller multiplexer are low when it
+# switches. Setup is timed to the next rising edge, one period on, and hold
+# to the skipped edge itself.
+set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # scan ports against the fast domains
 # The tester holds scan_in and strobes scan_out at the scan_clk rate, so a
@@ -81,10 +81,10 @@ set_false_path -hold -from [get_clocks {ck_dev ck_bs}] -to [get_ports {scan_out[
 # synchroniser has taken the fall of scan_en, and the burst ends at least
 # 3.5 ns before scan_en may rise again. The paths from scan_en into the ck_dev
 # and ck_bs domains are therefore bounded to one ck_dev period after the
-# window (the bound counts from the fall of scan_clk), and hold is not
-# checked. check_constraints.tcl proves that scan_en meets those domains only
-# at SE pins, macro enables and the synchronisers.
-set_max_delay -ignore_clock_latency 4889 -from [get_ports scan_en] -to [get_clocks {ck_dev ck_bs}]
+# window, as in shift.sdc, and hold is not checked. check_constraints.tcl
+# proves that scan_en meets those domains only at SE pins, macro enables and
+# the synchronisers.
+set_max_delay -ignore_clock_latency 5889 -from [get_ports scan_en] -to [get_clocks {ck_dev ck_bs}]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks {ck_dev ck_bs}]
 
 # burst select

@@ -11,12 +11,13 @@ set_false_path -from [get_ports test_mode]
 set_case_analysis 1 [get_pins {u_occ_dev.u_shift_mux.u_mux/A2 u_occ_bs.u_shift_mux.u_mux/A2}]
 set_case_analysis 0 [get_pins {u_occ_dev.u_shift_mux.u_mux/B2 u_occ_bs.u_shift_mux.u_mux/B2}]
 
-# Sign-off times scan_en in shift and capture from the fall of scan_clk, at
-# most 4 ns after it, so the enable must reach every pin in the 1 ns left to
-# the next rising edge, less scan_clk's 300 ps of setup uncertainty. The flow
-# bounds its paths to 600 ps, so that repair builds and sizes its net, and
-# does not repair its hold, which sign-off checks half a scan_clk period from
-# its launch.
+# Sign-off times scan_en in shift and capture 0 to 5 ns from the mean
+# scan_clk arrival, so the enable must reach every pin in the 5 ns left to the
+# next rising edge, less scan_clk's 300 ps of setup uncertainty, and its hold
+# counts from the same edge, against how far each register's clock lies from
+# the mean. The flow bounds its paths to 600 ps, so that repair builds and
+# sizes its net, and does not repair their hold: the net's buffers outlast
+# that spread, which sign-off checks.
 set_max_delay -ignore_clock_latency 600 -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 

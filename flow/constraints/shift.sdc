@@ -31,13 +31,13 @@ set_input_delay {*}$outside -min 0 $tester_inputs
 set_output_delay {*}$outside -max 5000 $tester_outputs
 set_output_delay {*}$outside -min 0 $tester_outputs
 
-# The tester moves scan_en only while scan_clk is low, at most 4 ns after its
-# fall at the pins, which leaves 1 ns to the next rising edge. The window
-# counts from the pin and not from a register's clock, because scan_en gates
-# the clocks at the clock gates' SE, and OpenSTA does not finish the timing
-# of an input that gates the clock of its own reference pin.
-set_input_delay -clock scan_clk -clock_fall -max 4000 [get_ports scan_en]
-set_input_delay -clock scan_clk -clock_fall -min 0 [get_ports scan_en]
+# scan_en has the scan ports' window, 0 to 5 ns from the mean scan_clk
+# arrival. The tester moves it only in a cycle in which scan_clk gives no
+# pulse, so both legs of each controller multiplexer are low when it
+# switches. Setup is timed to the next rising edge, one period on, and hold
+# to the skipped edge itself.
+set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # controller inputs
 # rst_dev_n and rst_bs_n reach the reset synchronisers of their domain, which
@@ -49,8 +49,10 @@ set_false_path -hold -from [get_ports {rst_dev_n rst_bs_n test_occ_sel}]
 
 # scan_en meets the raw fast clocks only at the controllers' synchronisers, so
 # it is bounded as an asynchronous input, to one ck_dev period after its
-# window (the bound counts from the fall of scan_clk), and hold is not checked.
-set_max_delay -ignore_clock_latency 4889 -from [get_ports scan_en] -to [get_clocks {ck_dev ck_bs}]
+# window, and hold is not checked. The bound counts from the scan_clk edge,
+# and the window's end from the reference register's clock, so the path from
+# the pin gets one ck_dev period less that clock's arrival.
+set_max_delay -ignore_clock_latency 5889 -from [get_ports scan_en] -to [get_clocks {ck_dev ck_bs}]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks {ck_dev ck_bs}]
 
 # shift domains

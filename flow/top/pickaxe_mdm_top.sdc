@@ -117,15 +117,14 @@ if {$top_mode eq "shift"} {
 }
 
 # scan_en
-# As in shift.sdc and capture.sdc, scan_en counts from the fall of scan_clk
-# at the pin, and its paths into the raw fast clocks are bounded to one
-# ck_dev period after its window, less the capture clock arrival that the
-# models' setup arcs already subtract.
+# As in shift.sdc and capture.sdc, scan_en has the scan ports' budget of
+# 0 to 5 ns against scan_clk, and its paths into the raw fast clocks are
+# bounded to one ck_dev period after that window, less the capture clock
+# arrival that the models' setup arcs already subtract.
 if {$top_mode ne "func"} {
-  set_input_delay -clock scan_clk -clock_fall -max 4000 [get_ports scan_en]
-  set_input_delay -clock scan_clk -clock_fall -min 0 [get_ports scan_en]
+  port_budget scan_clk [get_ports scan_en] {} 5000
   dict for {clock latency} [dict get $::bound_latency scan_en] {
-    set_max_delay -ignore_clock_latency [expr {4889 - $latency}] -from [get_ports scan_en] -to [get_clocks $clock]
+    set_max_delay -ignore_clock_latency [expr {5889 - $latency}] -from [get_ports scan_en] -to [get_clocks $clock]
   }
   set_false_path -hold -from [get_ports scan_en] -to [get_clocks {ck_dev ck_bs}]
 }
