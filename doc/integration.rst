@@ -186,8 +186,10 @@ constraints. It applies the block's 5% derates to the clock-to-output arcs, as a
 
 A budget counts from the block's reference register, the one nearest the mean clock arrival, while the top's
 reference is the block's clock pin. The SDC therefore adds that register's arrival to each delay, the late arrival
-to the maximum delays and the early one to the minimum delays, as the flat timing of the block does with its derates.
-Three bounds need a figure that the models cannot carry, and the top's constraints give it:
+to the maximum delays and the early one to the minimum delays, as the flat timing of the block does with its
+derates. ``scan_en``'s window counts from the mean arrival itself, which the flat session writes beside the
+reference register's arrivals, and the SDC adds that to both of its delays. Three bounds need a figure that the
+models cannot carry, and the top's constraints give it:
 
 ======================================  ===========================================================================
 Bound                                   Top's bound
@@ -356,13 +358,14 @@ are bounded by one ``scan_clk`` period (10 ns) with no hold check, because the t
 ``scan_out`` only in shift. In shift, the data inputs reach only the D pins of scan flops, which take SI, and are
 bounded the same way.
 
-``scan_en`` has the scan ports' budget. The tester moves it only in a cycle in which ``scan_clk`` gives no pulse, 0
-to 5 ns after the time of that cycle's rising edge, so ``scan_clk`` is low at every edge of ``scan_en`` and both
-inputs of each clock controller's multiplexer are low when it switches. Setup is timed to the next rising edge, one
-period later, and hold to the skipped edge itself. Its paths into the ``ck_dev`` and ``ck_bs`` registers in capture
-are bounded to one ``ck_dev`` period after that window (5.889 ns from the ``scan_clk`` edge, with the window counted
-from the reference register), with no hold check, because each controller passes its first capture edge three fast
-cycles after its synchroniser has taken the fall of ``scan_en``.
+``scan_en`` has the scan ports' budget, counted from the mean ``scan_clk`` arrival itself rather than from a
+reference register (flow/constraints/shift.sdc gives the reason). The tester moves it only in a cycle in which
+``scan_clk`` gives no pulse, 0 to 5 ns after the time of that cycle's rising edge, so ``scan_clk`` is low at every
+edge of ``scan_en`` and both inputs of each clock controller's multiplexer are low when it switches. Setup is timed
+to the next rising edge, one period later, and hold to the skipped edge itself. Its paths into the ``ck_dev`` and
+``ck_bs`` registers in capture are bounded to one ``ck_dev`` period after that window (5.889 ns from the
+``scan_clk`` edge, with the window counted from the mean arrival), with no hold check, because each controller
+passes its first capture edge three fast cycles after its synchroniser has taken the fall of ``scan_en``.
 
 ``rst_dev_n``, ``rst_bs_n`` and ``test_occ_sel`` are asynchronous inputs that reach only synchronisers; their delay
 is bounded to 0.889 ns and their hold is not checked. The clocks must run while a reset is low, and each reset has

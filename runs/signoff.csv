@@ -8,7 +8,7 @@ pickaxe_mdm,die_area_um2,45538.6
 pickaxe_mdm,excepted_endpoints,71276
 pickaxe_mdm,exceptions,54
 pickaxe_mdm,hold_slack_ns,0.002276
-pickaxe_mdm,max_delays_ns,15.978
+pickaxe_mdm,max_delays_ns,16.978
 pickaxe_mdm,period_ns,0.889
 pickaxe_mdm,power_mw,94.0978
 pickaxe_mdm,setup_slack_ns,0.060171

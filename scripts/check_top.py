@@ -21,7 +21,7 @@ def read_slacks(path, mode, corner):
         fields = line.split()
         if fields[0] == 'port' and len(fields) == 4:
             ports[fields[1]] = (slack(fields[2]), slack(fields[3]))
-        elif (fields[0], len(fields)) not in (('insertion', 5), ('latency', 4)):
+        elif (fields[0], len(fields)) not in (('insertion', 5), ('mean', 3), ('latency', 4)):
             raise ValueError(f'{path}:{number}: unparsed line: {line}')
     if not ports:
         raise ValueError(f'{path}: no ports')

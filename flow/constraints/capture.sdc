@@ -60,9 +60,19 @@ set_output_delay {*}$outside -min 0 $tester_outputs
 # arrival. The tester moves it only in a cycle in which scan_clk gives no
 # pulse, so both legs of each controller multiplexer are low when it
 # switches. Setup is timed to the next rising edge, one period on, and hold
-# to the skipped edge itself.
-set_input_delay {*}$outside -max 5000 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+# to the skipped edge itself. The window takes the mean as a number and not
+# the other ports' reference register, whose clock gate scan_en reaches at
+# SE: OpenSTA does not finish a search from an input that gates the clock of
+# its own reference pin. Its ends are rounded outward to 1 fs. With several
+# corners in one session no number serves them all, and the reference
+# register does.
+if {[catch {mean_clock_arrival scan_clk} mean]} {
+  set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+} else {
+  set_input_delay -clock scan_clk -max [expr {ceil(($mean + 5000) * 1000) / 1000.0}] [get_ports scan_en]
+  set_input_delay -clock scan_clk -min [expr {floor($mean * 1000) / 1000.0}] [get_ports scan_en]
+}
 
 # scan ports against the fast domains
 # The tester holds scan_in and strobes scan_out at the scan_clk rate, so a

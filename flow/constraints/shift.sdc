@@ -35,9 +35,19 @@ set_output_delay {*}$outside -min 0 $tester_outputs
 # arrival. The tester moves it only in a cycle in which scan_clk gives no
 # pulse, so both legs of each controller multiplexer are low when it
 # switches. Setup is timed to the next rising edge, one period on, and hold
-# to the skipped edge itself.
-set_input_delay {*}$outside -max 5000 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+# to the skipped edge itself. The window takes the mean as a number and not
+# the other ports' reference register, whose clock gate scan_en reaches at
+# SE: OpenSTA does not finish a search from an input that gates the clock of
+# its own reference pin. Its ends are rounded outward to 1 fs. With several
+# corners in one session no number serves them all, and the reference
+# register does.
+if {[catch {mean_clock_arrival scan_clk} mean]} {
+  set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+} else {
+  set_input_delay -clock scan_clk -max [expr {ceil(($mean + 5000) * 1000) / 1000.0}] [get_ports scan_en]
+  set_input_delay -clock scan_clk -min [expr {floor($mean * 1000) / 1000.0}] [get_ports scan_en]
+}
 
 # controller inputs
 # rst_dev_n and rst_bs_n reach the reset synchronisers of their domain, which
@@ -49,9 +59,9 @@ set_false_path -hold -from [get_ports {rst_dev_n rst_bs_n test_occ_sel}]
 
 # scan_en meets the raw fast clocks only at the controllers' synchronisers, so
 # it is bounded as an asynchronous input, to one ck_dev period after its
-# window, and hold is not checked. The bound counts from the scan_clk edge,
-# and the window's end from the reference register's clock, so the path from
-# the pin gets one ck_dev period less that clock's arrival.
+# window, and hold is not checked. The bound counts from the scan_clk edge
+# and the window from the mean arrival, so the path from the pin gets one
+# ck_dev period less that arrival.
 set_max_delay -ignore_clock_latency 5889 -from [get_ports scan_en] -to [get_clocks {ck_dev ck_bs}]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks {ck_dev ck_bs}]
 

@@ -47,6 +47,8 @@ foreach clock [all_clocks] {
   set pin [dict get $reference -reference_pin]
   puts $file [format "insertion %s %s %.3f %.3f" [get_name $clock] [get_full_name $pin] \
                 [clock_arrival $pin $clock min] [clock_arrival $pin $clock max]]
+  # the mean itself, from which scan_en's window counts
+  puts $file [format "mean %s %.3f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
 }
 
 # capture clock under the asynchronous bounds

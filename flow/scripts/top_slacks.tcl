@@ -24,9 +24,11 @@ read_liberty [lsearch -inline -glob $::env($libraries) *INVBUF_RVT*]
 read_verilog flow/top/pickaxe_mdm_top.v
 link_design pickaxe_mdm_top
 
-# reference arrivals of the block's clocks, and the capture clock arrivals
-# under the reset bounds, from the flat layout of the same mode and corner
+# reference arrivals and mean arrivals of the block's clocks, and the capture
+# clock arrivals under the reset bounds, from the flat layout of the same mode
+# and corner
 set clock_insertion {}
+set clock_mean {}
 set bound_latency {}
 set file [open $::env(TOP_INSERTION)]
 foreach line [split [read $file] \n] {
@@ -34,6 +36,9 @@ foreach line [split [read $file] \n] {
   switch -- [lindex $fields 0] {
     insertion {
       dict set clock_insertion [lindex $fields 1] [lrange $fields 2 4]
+    }
+    mean {
+      dict set clock_mean [lindex $fields 1] [lindex $fields 2]
     }
     latency {
       dict set bound_latency [lindex $fields 1] [lindex $fields 2] [lindex $fields 3]

@@ -1,7 +1,8 @@
-# The session sets top_mode (func, shift or capture), clock_insertion and
-# bound_latency before it reads this file. clock_insertion gives, for each
-# clock, the block's reference register and its early and late clock arrival
-# in picoseconds, and bound_latency, for each reset input, scan_en and
+# The session sets top_mode (func, shift or capture), clock_insertion,
+# clock_mean and bound_latency before it reads this file. clock_insertion
+# gives, for each clock, the block's reference register and its early and
+# late clock arrival in picoseconds, clock_mean the mean arrival at the
+# block's registers, and bound_latency, for each reset input, scan_en and
 # capture clock, the clock arrival that its bound must leave out, from the
 # integration notes.
 
@@ -118,11 +119,14 @@ if {$top_mode eq "shift"} {
 
 # scan_en
 # As in shift.sdc and capture.sdc, scan_en has the scan ports' budget of
-# 0 to 5 ns against scan_clk, and its paths into the raw fast clocks are
-# bounded to one ck_dev period after that window, less the capture clock
-# arrival that the models' setup arcs already subtract.
+# 0 to 5 ns against scan_clk, counted from the block's mean scan_clk arrival
+# itself, and its paths into the raw fast clocks are bounded to one ck_dev
+# period after that window, less the capture clock arrival that the models'
+# setup arcs already subtract.
 if {$top_mode ne "func"} {
-  port_budget scan_clk [get_ports scan_en] {} 5000
+  set mean [dict get $::clock_mean scan_clk]
+  set_input_delay -clock scan_clk -max [expr {$mean + 5000}] [get_ports scan_en]
+  set_input_delay -clock scan_clk -min $mean [get_ports scan_en]
   dict for {clock latency} [dict get $::bound_latency scan_en] {
     set_max_delay -ignore_clock_latency [expr {5889 - $latency}] -from [get_ports scan_en] -to [get_clocks $clock]
   }
