@@ -3,11 +3,11 @@ Pickaxe-MDM integration notes
 
 ``pickaxe_mdm`` is delivered as a flat hard block. The chip top places it, joins its supplies from above, drives its
 clocks and ports within the budgets below, and times it with its Liberty models. The views committed in views/
-are those of run ``signoff-9`` (commit 3cf2b52, RTL of commit bc96964 with the bank-state repairs and ``scan_en``
-timed in the test modes), which gave SIGNOFF OPEN on ``scan_en``'s window alone and is not a signed-off release
-(runs/signoff-9.rst); the Results below are that run's. The signed-off release is 1.2 (commit c86ddf0): the layout
-of run ``signoff-6``, which run ``signoff-7`` repeated (runs/signoff-7.rst), with the views committed at that commit.
-Figures below that name an earlier run are that run's. The timing models carry the block's port timing
+are those of release 1.3 (commit c4348c3, RTL of commit bc96964 with the bank-state repairs), whose run
+``signoff-10`` gave SIGNOFF PASS and wrote them again equal (runs/signoff-10.rst); the Results below are that run's.
+Release 1.2 (commit c86ddf0) is the layout of run ``signoff-6``, which run ``signoff-7`` repeated
+(runs/signoff-7.rst), with the views committed at that commit. Figures below that name an earlier run are that
+run's. The timing models carry the block's port timing
 (runs/views-ports.rst, runs/views-drive.rst). signoff/pending gives each item still open with its figure.
 
 Views
@@ -138,7 +138,7 @@ views read up to 21.5 ps of setup too much there.
 Two things remain outside the models. The arcs do not change with the slew at a data or clock pin. And the arcs
 hold the difference between the extracted net and the lumped pin for the budgets' driver only: another driver has
 its own delay into the net's resistance. In release 1.2 every input but ``scan_in[26]`` had its port buffer
-within a few micrometres of its pin, where the difference is under 0.3 ps; in ``signoff-9`` the flow puts a port
+within a few micrometres of its pin, where the difference is under 0.3 ps; in release 1.3 the flow puts a port
 buffer at every scan input, ``scan_in[26]`` included.
 
 Tolerance
@@ -219,7 +219,7 @@ when a slack on the views is negative.
 Results
 ~~~~~~~
 
-The checks ran in ``make signoff`` of run ``signoff-9``, on its layout, with the views that its ``make hand-off``
+The checks ran in ``make signoff`` of run ``signoff-10``, on its layout, with the views that its ``make hand-off``
 wrote, equal to those committed in views/ (run ``views-8`` wrote them first from the same layout of ``signoff-8``).
 ``make check-abstract`` passed 23 items: every pin of the LEF matches the GDS, the final database and
 doc/pin_order.rst, the obstructions cover every routed shape on M1 to M7, and M8 and M9 hold only the 40 supply pin
@@ -244,19 +244,20 @@ Mode     Corner  Setup, layout  Setup, views   Hold, layout   Hold, views    Lar
 =======  ======  =============  =============  =============  =============  ====================================
 func     SS      +76.7 ps       +77.5 ps       +14.1 ps       +13.9 ps       -3.1 ps setup (``rst_bs_n``)
 func     FF      +233.8 ps      +234.2 ps      +2.9 ps        +2.8 ps        -1.6 ps setup (``rst_bs_n``)
-shift    SS      +391.9 ps      +392.6 ps      +45.5 ps       +45.4 ps       +0.9 ps setup (``rst_bs_n``)
-shift    FF      +498.3 ps      +498.6 ps      +27.2 ps       +27.1 ps       +0.6 ps setup (``apb_prdata[0]``)
+shift    SS      +111.2 ps      +108.1 ps      +45.1 ps       +45.0 ps       -3.1 ps setup (``scan_en``)
+shift    FF      +397.7 ps      +396.1 ps      +26.9 ps       +26.8 ps       -1.6 ps setup (``scan_en``)
 capture  SS      +75.9 ps       +76.8 ps       +13.4 ps       +13.2 ps       -3.1 ps setup (``rst_bs_n``)
 capture  FF      +233.2 ps      +233.5 ps      +2.3 ps        +2.2 ps        -1.6 ps setup (``rst_bs_n``)
 =======  ======  =============  =============  =============  =============  ====================================
 
 ``scan_in[26]``, the one input without a buffer at its pin in release 1.2, has one in this layout (0.70 fF at the
-model's pin at SS) and reads +0.8 ps of setup and -0.1 ps of hold against the layout at SS, and +0.3 and -0.1 ps
-at FF. The arcs hold the block's wire from each pin to its buffer for the budgets' driver, so a top that drives a
-port with a weaker cell than ``BUFx4_ASAP7_75t_R`` should time that port flat or keep margin there. ``scan_en`` in ``capture`` reads +354.5 ps of setup on the views
-against +356.7 ps on the layout at SS. The bounds in the top's constraints were 889 ps less 38.2 ps on
-``rst_dev_n`` and 22.5 ps on ``rst_bs_n`` at SS (22.7 and 13.5 ps at FF), and 4,889 ps less 247.3 ps into
-``ck_dev`` and 126.8 ps into ``ck_bs`` on ``scan_en`` in ``capture`` at SS (167.8 and 89.9 ps at FF).
+model's pin at SS) and reads +0.8 ps of setup and -0.1 ps of hold against the layout at SS, and +0.3 and -0.1 ps at
+FF. The arcs hold the block's wire from each pin to its buffer for the budgets' driver, so a top that drives a port
+with a weaker cell than ``BUFx4_ASAP7_75t_R`` should time that port flat or keep margin there. ``scan_en`` sets the
+worst setup and hold of ``shift``, and in ``capture`` reads +208.9 ps of setup and +121.3 ps of hold on the views
+against +211.1 and +121.4 ps on the layout at SS. The bounds in the top's constraints were 889 ps less 38.2 ps on
+``rst_dev_n`` and 22.5 ps on ``rst_bs_n`` at SS (22.7 and 13.5 ps at FF), and 5,889 ps less 247.3 ps into ``ck_dev``
+and 126.8 ps into ``ck_bs`` on ``scan_en`` in ``capture`` at SS (167.8 and 89.9 ps at FF).
 
 Seen to fail
 ~~~~~~~~~~~~

@@ -73,6 +73,9 @@ trial26     commit f8fde5e             route      +32.9 ps    +32.9 ps          
 so-trial26  trial26 build, f8fde5e     slack      +42.0 ps    +42.0 ps              +6.0 ps   n/a       n/a
 signoff-8   commit 1483b08, 8b28d64    route      +33.1 ps    +33.1 ps              +14.0 ps  0         0    70,978  11,091 um2
 signoff-9   commit bc4575f, 3cf2b52    route      +33.1 ps    +33.1 ps              +14.0 ps  0         0    70,978  11,091 um2
+se-a        signoff-9 build, 0fa8dbf   slack      +60.2 ps    +60.2 ps              +2.3 ps   n/a       n/a
+record-10   signoff-9 build, c4348c3   slack      +60.2 ps    +60.2 ps              +2.3 ps   n/a       n/a
+signoff-10  commit 0fa8dbf, c4348c3    route      +33.1 ps    +33.1 ps              +14.0 ps  0         0    70,978  11,091 um2
 ==========  =========================  =========  ==========  =========  =========  ========  ========  ===  ======  ==========
 
 Overflow is from global routing of the run's database. The CTS rows give the flow's own worst slack after the
@@ -152,6 +155,7 @@ eco-vt.rst                    threshold swaps on the filled database become the 
 signoff-3.rst                 third make signoff: functional setup and hold met, slew misses from 639 to 54, clocks slew new
 signoff-8.rst                 eighth make signoff: bank-state repairs and scan_en timed; crossings listed, views committed
 signoff-9.rst                 ninth make signoff, of a clean clone: signoff-8's layout again, SIGNOFF OPEN on scan_en's window
+signoff-10.rst                tenth make signoff: scan_en with the scan ports' budget, SIGNOFF PASS, release 1.3 at c4348c3
 ============================  ===================================================================
 
 ``trial1`` to ``trial11`` are the first runs with clock gates from synthesis and spare cells (runs/clock-gates.rst).
@@ -200,3 +204,9 @@ every endpoint under a bound, and ran ``make check-top`` on them, which passed i
 ``signoff-9``, the ninth ``make signoff``, ran in a clean clone of commit bc4575f moved to 3cf2b52 as global routing
 ended; it repeated ``signoff-8``'s layout exactly and gave SIGNOFF OPEN, with only ``sdc`` open on ``scan_en``'s
 window (runs/signoff-9.rst).
+``se-a`` and ``record-10`` ran ``signoff --only`` with the timing checks on ``signoff-9``'s build, with ``scan_en``
+timed 0 to 5 ns from the mean ``scan_clk`` arrival, the first against the reference register of commit 0fa8dbf, the
+second from the mean as a number (commit c4348c3) and with ``--record``; their hold figures are at FF in ``capture``.
+``early33`` ran ``signoff --early`` on ``signoff-9``'s placed database with the constraints of c4348c3.
+``signoff-10``, the tenth ``make signoff``, ran in a clean clone of commit 0fa8dbf moved to c4348c3 during detailed
+routing; it repeated ``signoff-8``'s layout exactly and gave SIGNOFF PASS, release 1.3 (runs/signoff-10.rst).
